@@ -1,0 +1,645 @@
+======================
+Shetland-VBE interface
+======================
+
+From outside, Shetland-VBE is a 192-bit AXI4-Stream input and a 160-bit
+AXI4-Stream output on ``core_clk``, an AHB-Lite register slave on ``hclk``
+and the scan ports. Stripes come in on the input stream, each addressed to
+one of the four partitions by TDEST, and leave blurred on the output stream
+with the same TDEST and stripe index. The registers enable the partitions,
+give each one its frame size and report status and counts. This document
+gives everything that can be seen at these ports and at the partition link,
+and the rest of the design is in the specification.
+
+
+Ports
+=====
+
+.. list-table:: vbe_top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.188 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 400 MHz, asynchronous to core_clk
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core_clk
+     - Input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core_clk
+     - Input beat accepted
+   * - ``s_axis_tdata``
+     - in
+     - 192
+     - core_clk
+     - Eight pixels with radii
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core_clk
+     - Last beat of a row
+   * - ``s_axis_tuser``
+     - in
+     - 7
+     - core_clk
+     - Bit 0 first beat of a stripe, bits 6:1 stripe index
+   * - ``s_axis_tdest``
+     - in
+     - 2
+     - core_clk
+     - Partition
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - core_clk
+     - Output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - Output beat accepted
+   * - ``m_axis_tdata``
+     - out
+     - 160
+     - core_clk
+     - Eight pixels
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - core_clk
+     - Last beat of a row
+   * - ``m_axis_tuser``
+     - out
+     - 7
+     - core_clk
+     - Bit 0 first beat of a stripe, bits 6:1 stripe index
+   * - ``m_axis_tdest``
+     - out
+     - 2
+     - core_clk
+     - Partition
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - Slave select
+   * - ``haddr``
+     - in
+     - 12
+     - hclk
+     - Byte address
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - Transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - Write
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - Transfer size, only word (3'b010) is accepted
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - Write data
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - Previous transfer complete
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - This slave's transfer complete
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - Read data
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - ERROR when high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 11
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 11
+     -
+     - Scan chain outputs
+
+
+Input stream
+============
+
+Every beat carries eight pixels. Lane i is ``s_axis_tdata[24i+23:24i]``.
+
+.. list-table:: Input lane
+   :header-rows: 1
+
+   * - Bits of the lane
+     - Content
+   * - 9:0
+     - Y
+   * - 19:10
+     - C (Cb on even frame columns, Cr on odd ones)
+   * - 23:20
+     - radius r, 0 to 15 (values above 7 act as 7)
+
+A stripe k of a frame W wide is 170 pixels a row, for frame columns
+128k - 21 to 128k + 148, and pixel s of the row sits in beat s/8, lane
+s mod 8. A row is therefore 22 beats. The 22nd beat carries two pixels in
+lanes 0 and 1, its other lanes are ignored, and it has ``s_axis_tlast``
+set. Pixels outside the frame (in the apron of the first and last stripes)
+may hold any value.
+
+For each TDEST the source sends whole stripes. A stripe's first beat has
+``s_axis_tuser[0]`` set and its index k (0 to W/128 - 1) in
+``s_axis_tuser[6:1]``, and the stripe is then exactly H rows of 22 beats,
+where H is that partition's height as sampled at the first beat. The index
+on later beats is not used. The engine counts beats and rows itself and
+does not check ``s_axis_tlast`` or the row count, so a stripe of the wrong
+length gives undefined output for its partition. After a core reset, the
+first beat for each TDEST must be a stripe's first beat. Stripes of one
+frame may go to any partitions in any order, because every stripe is
+filtered on its own.
+
+Interleave
+----------
+
+The input stream is in order, and each partition has a queue of 128 beats
+in the top. A beat for a partition whose queue is full holds
+``s_axis_tready`` low, which blocks the beats for every other partition
+behind it. To keep all four partitions busy, the source sends rows to the
+partitions in turn, 22 beats for TDEST 0, then 1, 2 and 3, and it never runs
+more than 128 beats ahead on one TDEST compared with the others. Row
+interleave at full rate needs half a beat per cycle on average (four pixels
+per cycle), 4.75 Gpixel/s including the apron.
+
+A source that sends a whole stripe to one TDEST before moving to the next
+still gets correct results, with no deadlock. After 128 beats it waits for
+that one partition, so the block runs at about a quarter of its rate, about
+1.19 Gpixel/s, below the 2.65 Gpixel/s that four UHDp60 channels need.
+
+
+Output stream
+=============
+
+Lane i is ``m_axis_tdata[20i+19:20i]``, with Y in bits 9:0 and C in bits
+19:10 of the lane. An output row is the 128 columns of the stripe in 16
+beats, column c = 8b + i in beat b and lane i, which is frame column
+128k + c. ``m_axis_tlast`` marks the 16th beat of every row. The first beat
+of a stripe has ``m_axis_tuser[0]`` set, and every beat carries the stripe
+index in ``m_axis_tuser[6:1]`` and the partition in ``m_axis_tdest``. A
+stripe is H rows, with the H that was sampled at its first input beat. A
+disabled partition's stripes produce no output.
+
+For one TDEST, stripes and beats leave in the order they came in. Between
+TDESTs the order is free. Once ``m_axis_tvalid`` is high, the beat is held
+until ``m_axis_tready`` takes it, except when the core reset asserts.
+
+
+Partition link
+==============
+
+Each partition is joined to the top by a narrow link with credit flow
+control. Every partition port is registered at its pin, ``core_rst_n``
+included.
+
+.. list-table:: vbe_part ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top, active low
+   * - ``pix_in_valid``
+     - in
+     - 1
+     - One pixel, for one cycle
+   * - ``pix_in_data``
+     - in
+     - 28
+     - Y in 9:0, C in 19:10, rh in 23:20, rv in 27:24
+   * - ``pix_in_stripe_start``
+     - in
+     - 1
+     - First pixel of a stripe (s = 0, y = 0)
+   * - ``pix_in_row_end``
+     - in
+     - 1
+     - Last pixel of a row (s = 169)
+   * - ``pix_in_stripe_end``
+     - in
+     - 1
+     - Last pixel of a stripe (s = 169, y = H - 1), with row end also set
+   * - ``pix_in_credit``
+     - out
+     - 1
+     - One credit returned, for one cycle
+   * - ``pix_out_valid``
+     - out
+     - 1
+     - One pixel, for one cycle
+   * - ``pix_out_data``
+     - out
+     - 20
+     - Y in 9:0, C in 19:10
+   * - ``pix_out_stripe_start``
+     - out
+     - 1
+     - First pixel of a stripe (c = 0, y = 0)
+   * - ``pix_out_row_end``
+     - out
+     - 1
+     - Last pixel of a row (c = 127)
+   * - ``pix_out_stripe_end``
+     - out
+     - 1
+     - Last pixel of a stripe (c = 127, y = H - 1), with row end also set
+   * - ``pix_out_credit``
+     - in
+     - 1
+     - One credit returned, for one cycle
+   * - ``busy``
+     - out
+     - 1
+     - The partition holds a pixel whose outputs have not all left
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Scan chains
+
+Pixels cross the link in stripe order, rows top to bottom, positions left
+to right. Flags are sent in the same cycle as their pixel. A partition
+receives 170 x H pixels and returns 128 x H for every stripe.
+
+On the input link the distributor keeps a credit counter that resets to 12,
+the depth of the partition's input FIFO. It sends a pixel only while the
+counter is above zero, counts down for every pixel and up for every
+``pix_in_credit`` pulse. The partition pulses ``pix_in_credit`` once for
+each entry that leaves its input FIFO. The output link works the same way
+the other round. The partition's counter resets to 16, and the top's
+gatherer has a 16-entry FIFO for the partition and pulses ``pix_out_credit``
+once for each entry that leaves it. Partitions 0 and 3 have one link stage
+in the top, a register on every link signal in both directions, and 1 and 2
+have none.
+
+
+Registers
+=========
+
+Registers are 32-bit words on ``hclk``, at ``haddr[11:0]``. Fields not shown
+read as 0, and writes to them are ignored. Counters are 32 bits and wrap.
+
+.. list-table:: Register map (p = 0 to 3)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] identifier
+     - 0x56420001
+   * - 0x004
+     - CTRL
+     - RW
+     - [3:0] enable of partition p in bit p
+     - 0x0
+   * - 0x008
+     - STATUS
+     - RO
+     - [3:0] busy, [7:4] input queue not empty, [11:8] discarding, bit p
+       of each field for partition p
+     - 0x0
+   * - 0x00C
+     - COUNTER_CLEAR
+     - WO, reads 0
+     - [3:0] a 1 in bit p clears the three counters of partition p
+     - 0x0
+   * - 0x010 + 0x10 p
+     - WIDTH_p
+     - RW
+     - [13:0] frame width, a multiple of 128 from 128 to 8192
+     - 3840
+   * - 0x014 + 0x10 p
+     - HEIGHT_p
+     - RW
+     - [12:0] frame height, 16 to 8191
+     - 2160
+   * - 0x100 + 0x10 p
+     - IN_PIXELS_p
+     - RO
+     - [31:0] pixels sent to partition p
+     - 0
+   * - 0x104 + 0x10 p
+     - OUT_PIXELS_p
+     - RO
+     - [31:0] pixels received from partition p
+     - 0
+   * - 0x108 + 0x10 p
+     - STALL_CYCLES_p
+     - RO
+     - [31:0] core cycles in which the distributor of partition p holds a
+       pixel and has no credit
+     - 0
+
+WIDTH and HEIGHT are at 0x010, 0x014, 0x020, 0x024, 0x030, 0x034, 0x040 and
+0x044. Every other address is unmapped. STATUS bit busy[p] is the
+partition's ``busy``, queue not empty[p] says that the partition's input
+queue in the top holds a beat, and discarding[p] is set from the first beat
+of a discarded stripe until the next stripe for p is accepted with p
+enabled. STATUS and the counters read from the latest status snapshot (see
+the next section), and the counters count only pixels of stripes that were
+not discarded.
+
+A transfer is a cycle with ``hsel``, ``hready`` and ``htrans`` NONSEQ or
+SEQ. IDLE and BUSY get OKAY with no wait state, and so does every transfer
+that is not in error, since the slave never inserts wait states except after
+its reset (see Resets). Bursts are taken as single transfers. The slave
+answers ERROR for:
+
+* ``hsize`` other than a word,
+* ``haddr[1:0]`` not zero,
+* an unmapped address,
+* a write to a RO register,
+* a WIDTH write whose bits 13:0 are 0, not a multiple of 128, or above 8192,
+* a HEIGHT write whose bits 12:0 are below 16.
+
+An ERROR takes two cycles of the data phase, the first with ``hreadyout``
+low and ``hresp`` high and the second with both high. A register keeps its
+value after an ERROR. A read that follows a write to the same register
+returns the written value.
+
+
+Configuration and status transfer
+=================================
+
+The registers live on ``hclk`` and the core needs a copy of the
+configuration. ``vbe_cfg_sync`` runs a continuous two-phase handshake
+between the clocks. The hclk side loads a data register with the whole
+configuration (enables, widths, heights and any pending counter clears) and
+toggles its request. The core side sees the synchronized request differ
+from its acknowledge, captures the configuration, takes a snapshot of its
+status (busy, queue not empty, discarding and the twelve counters) and
+toggles its acknowledge. The hclk side sees the synchronized acknowledge
+equal its request, captures the snapshot and starts the next transfer in
+the same step. The core's copy is therefore never more than one round trip
+old, and a reset of either side alone heals itself within one round trip.
+
+Each direction crosses a two-flop synchronizer, with one more edge when the
+toggle lands close to an edge, and the receiving side acts on the next edge.
+A round trip is therefore at most 4 core_clk and 4 hclk cycles, 13.4 ns.
+The figures below follow from it.
+
+.. list-table:: Handshake timing
+   :header-rows: 1
+
+   * - Event
+     - At most
+   * - Round trip
+     - 13.4 ns (4 core_clk + 4 hclk cycles)
+   * - A written value reaches the core's copy, after the write's data phase
+     - two round trips, 27 ns
+   * - Age of the snapshot that a STATUS or counter read returns
+     - two round trips, 27 ns
+   * - Counter reads show a clear, after the COUNTER_CLEAR data phase
+     - three round trips, 40 ns
+
+A transfer carries the registers as they stand when it starts, so a value
+that stands for less than a round trip may never reach the core. The slave
+never waits for the handshake. With the core in reset, reads return the last
+snapshot, and writes land in the registers and reach the core after it
+leaves reset.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Complete output beats of two or more partitions in one cycle
+     - The sender picks them round robin. With ``m_axis_tready`` high, a
+       waiting partition is sent within four beats. The order between
+       TDESTs is free, and within one TDEST beats stay in order.
+   * - An input beat for a partition whose queue is full
+     - ``s_axis_tready`` stays low until that partition's distributor reads
+       a word, and every later beat waits behind it.
+   * - Distributor read and receiver write on one input staging memory in
+       one cycle
+     - The read goes first. The receiver holds the beat in its skid buffer,
+       and ``s_axis_tready`` falls only when that buffer is full.
+   * - Both distributors of one input memory in one cycle
+     - The order is free. A distributor needs a word at most every
+       eighth cycle, and twice in three cycles at a row end, so neither
+       keeps the other waiting long enough to lose a pixel.
+   * - Gatherer write and sender read on one output staging memory in one
+       cycle
+     - The write goes first, and the sender sends the beat a cycle later.
+   * - Both gatherers of one output memory in one cycle
+     - The order is free. Each writes at most one word in eight cycles.
+   * - COUNTER_CLEAR against a counter increment in the same core cycle
+     - The clear wins, and the event of that cycle is not counted. Clears
+       written before the next handshake transfer starts are merged into
+       one.
+   * - WIDTH, HEIGHT or CTRL written while a stripe of that partition is
+       under way
+     - The stripe finishes with the values it started with. The new values
+       apply from the next stripe of that partition whose first beat is
+       accepted at ``s_axis`` after the handshake has delivered them.
+       Enable, width and height are sampled together at that beat and
+       carried in the queue word, so the later start of the stripe in the
+       distributor does not matter. Values written in separate transfers may
+       reach the core in different handshake transfers, so software that
+       changes width and height together writes both and waits two round
+       trips before it sends the stripe.
+   * - Stripe for a disabled partition
+     - If the partition is disabled when the stripe's first beat is
+       accepted, the whole stripe (that beat and every later beat for the
+       TDEST up to the next beat with ``s_axis_tuser[0]`` set) is accepted
+       at full rate and discarded. ``s_axis_tready`` never waits for it, no
+       output or count is produced, STATUS shows discarding, and the other
+       partitions keep running. Enabling the partition takes effect at its
+       next stripe, and disabling it lets a stripe under way finish.
+
+
+Resets
+======
+
+Each domain has its own reset with asynchronous assertion. Inside, a
+synchronizer releases it on the domain's own clock, and ``test_mode``
+bypasses the synchronizer. No port accepts a transfer while the logic behind
+it is in reset. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the
+asynchronously asserted reset, so they fall as ``core_rst_n`` falls, not at
+the next edge. While ``hresetn`` is low the slave answers every cycle with
+``hreadyout`` high and ``hresp`` low and writes nothing (AHB-Lite masters
+issue only IDLE in reset).
+
+Core reset alone
+----------------
+
+All core_clk state clears, which includes the queues, the partitions, the
+counters and the core's copy of the configuration. Stripes in flight are
+lost. The AHB registers keep their values, and reads return the last
+snapshot until the handshake refreshes it. After the release the top leaves
+reset two edges after ``core_rst_n`` rises, partitions 1 and 2 five edges
+after it and partitions 0 and 3 six (synchronizer 2, distribution 2, link
+stage 1, pin flop 1). Each distributor waits 8 cycles after its own release
+before it sends, so every partition is out of reset first. ``s_axis_tready``
+rises once the receiver is out of reset and the first handshake transfer
+after the release has loaded the core's copy of the configuration, at most
+two edges plus one round trip (about 15 ns) after ``core_rst_n`` rises. This
+keeps the first stripe after a reset from being sampled against reset
+values.
+
+The minimum length follows from how far the reset has to travel and what it
+has to clear. Counted in core_clk edges:
+
+.. list-table:: core_rst_n minimum length
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - Reset synchronizer, two stages
+     - 2
+   * - Distribution to the partitions, two flops
+     - 2
+   * - Link stage of partitions 0 and 3
+     - 1
+   * - Partition pin flop
+     - 1
+   * - One edge to clear the partition's flops
+     - 1
+   * - Longest credit loop to empty (output link of partitions 0 and 3)
+     - 9
+   * - Total
+     - 16
+
+The synchronizer asserts at once, and we count its two stages anyway to
+cover a fall close to an edge or a start from a random state. After a
+partition has cleared, a pixel or credit launched just before can still be
+on its way round its loop, and the top must still be in reset when it
+arrives, so the longest loop is added. ``core_rst_n`` must be low for at
+least 16 core_clk cycles (19 ns). The top stays in reset two edges longer
+than the pin, which is further margin.
+
+Fabric reset alone
+------------------
+
+All hclk state clears. The registers return to their reset values and the
+snapshot to zero. The core keeps streaming with its copy until the first
+handshake transfer after the release delivers the reset values, and from
+then on every partition is disabled at its next stripe start. Stripes under
+way finish. A transfer in the first cycle after ``hresetn`` rises is
+completed normally, and the slave may add up to two wait states to it while
+its own reset synchronizer releases.
+
+.. list-table:: hresetn minimum length
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - Reset synchronizer, two stages
+     - 2
+   * - One edge to clear
+     - 1
+   * - Acknowledge synchronizer of the handshake, which has no reset, two
+       stages to carry the core's present acknowledge
+     - 2
+   * - Compare on the hclk side
+     - 1
+   * - Margin
+     - 2
+   * - Total
+     - 8
+
+``hresetn`` must be low for at least 8 hclk cycles (20 ns), so that the
+hclk side restarts the handshake from known state.
+
+First transfer after a reset
+----------------------------
+
+After either reset, the first transfer on each port may come in the first
+cycle after the release. A beat offered on ``s_axis`` then is accepted when
+``s_axis_tready`` rises and is processed normally. ``m_axis_tready`` may be
+high from the first cycle, and ``m_axis_tvalid`` stays low until an output
+beat is complete. An AHB-Lite transfer in that cycle completes as above.
+Resets applied together behave as each alone, and the core then waits for
+the fabric side's first transfer before ``s_axis_tready`` rises.
+
+
+Scan and test
+=============
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and both clocks run at 100 MHz. ``test_mode`` takes each reset
+straight from its pin, bypassing the synchronizer, and ``scan_en`` opens
+every clock gate. The top has 11 chains, where ``scan_in[2p+k]`` to
+``scan_out[2p+k]`` is chain k of partition p (p = 0 to 3, k = 0 or 1), bits
+8 and 9 are the top's core_clk chains and bit 10 its hclk chain. Scan ports
+are timed with 3 ns of input and output delay in the 10 ns shift cycle.

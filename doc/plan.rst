@@ -1,0 +1,856 @@
+==========================
+Shetland-VBE specification
+==========================
+
+Shetland-VBE blurs video with a radius that can change from pixel to pixel.
+It is the blur engine of our four-channel UHD effects processor, built in
+ASAP7 at 1.188 GHz. The frame store hands us each image as vertical stripes,
+and every stripe goes through three horizontal box filters and then three
+vertical ones, so the result approaches a Gaussian of the requested radius.
+Four identical partitions (``vbe_part``) do the filtering, each on its own
+stripe at one pixel per core cycle. The top (``vbe_top``) holds the stream
+ports, the staging memories, the frame-edge clamp and the AHB-Lite
+registers. What is seen at the ports and registers is given in the interface
+specification. The whole block is about 99,000 placed cells and 64 SRAM
+macros.
+
+
+Function
+========
+
+Pixels and stripes
+------------------
+
+A frame is W columns by H rows, with W a multiple of 128 (128 to 8192) and
+H from 16 to 8191. It is cut into W/128 stripes. Stripe k covers output
+columns 128k to 128k+127 and carries 21 apron columns on each side, so an
+input row of a stripe is 170 pixels and an output row is 128. Position s
+(0 to 169) of stripe k is frame column x = 128k - 21 + s. A stripe always
+runs the full frame height, and each stripe is filtered on its own, so the
+engine never needs to know which stripes make up a frame.
+
+Pixels are 4:2:2 with a 10-bit Y and a 10-bit C. C is Cb on even frame
+columns and Cr on odd ones. Every input pixel also carries a 4-bit radius r.
+
+Windows
+-------
+
+Each box stage sums a window of 2r'+1 samples centred on the output and
+scales the sum by the reciprocal of the window length. r' is the clamped
+radius described below, and it is never above 7, so windows are 1 to 15
+long. Three stages of reach 7 use exactly the 21 apron columns.
+
+Luma uses the window as it is. Chroma is filtered per component over the
+same span of the picture, which means a horizontal chroma window holds only
+the same-component samples at even offsets, 2rc+1 samples with
+rc = floor(rh/2). The components therefore never mix. A vertical stage sees
+one component per column, so its chroma window is the full 2rv+1 rows, the
+same as luma. Written out, with the same clamped radius in all three stages
+of a direction::
+
+    Y'[s] = N(sum Y[s+j],  j = -rh .. rh,  2rh+1)
+    C'[s] = N(sum C[s+2j], j = -rc .. rc,  2rc+1)      horizontal
+    Y'[y] = N(sum Y[y+j],  j = -rv .. rv,  2rv+1)      vertical, C the same
+
+Radius clamp
+------------
+
+The top clamps the radius separately for each direction, so that a window
+never leaves the frame or the stripe but is never cut where the picture
+continues::
+
+    rh = min(r, 7, s, 169 - s, x, W - 1 - x)       rh = 0 when x < 0 or x >= W
+    rv = min(r, 7, y, H - 1 - y)
+
+Both clamped radii travel with the pixel. A clamp keeps neighbouring radii
+within one of each other in its own direction whenever r does, and it makes
+the first window of every row and of every stripe a single sample, so the
+running sums start from zero with no extra taps. Apron pixels outside the
+frame get rh = 0 and carry any value, because they never reach a kept
+output. The table shows a few pixels of a 3840 x 2160 frame with r = 7.
+
+.. list-table:: Clamped radii in a 3840 x 2160 frame, r = 7
+   :header-rows: 1
+
+   * - Frame pixel (x, y)
+     - Stripe k, position s
+     - rh
+     - rv
+     - Note
+   * - (1000, 0)
+     - 7, 125
+     - 7
+     - 0
+     - full 15-pixel row window, single-row column window
+   * - (1000, 1080)
+     - 7, 125
+     - 7
+     - 7
+     - interior pixel
+   * - (3, 2158)
+     - 0, 24
+     - 3
+     - 1
+     - three columns from the left edge, one row from the bottom
+   * - (3839, 100)
+     - 29, 148
+     - 0
+     - 7
+     - last frame column
+   * - (1005, 500)
+     - 7, 130
+     - 7
+     - 7
+     - kept output of stripe 7
+   * - (1005, 500)
+     - 8, 2
+     - 2
+     - 7
+     - apron of stripe 8, clamped by the stripe edge, never kept
+   * - (-5, 500)
+     - 0, 16
+     - 0
+     - 7
+     - apron outside the frame
+
+Running sums
+------------
+
+A stage keeps a running sum and moves it by one position per pixel. Let d
+be the change of radius from the previous centre. When d is -1, 0 or 1, the
+window gains and loses two taps in all (one entry and one exit, two entries,
+or two exits). Otherwise it gains or loses 2 abs(d) taps. The update is
+sum + entry - exit + correction, a four-operand 14-bit add done in one
+cycle. On a step of one the correction operand carries the second entry or
+exit and the opposite tap is zero. Each tap beyond two takes one more cycle
+through the correction operand, and the stage holds its input for that
+cycle. A radius map that steps by at most one therefore runs at one pixel
+per cycle. Sums are 14 bits because 15 samples of 1023 (15,345) fit.
+
+Rounding
+--------
+
+Every stage rounds back to 10 bits with ::
+
+    N(sum, L) = (sum * R(L) + 32768) >> 16,    R(L) = round(65536 / L)
+
+.. list-table:: Reciprocal table
+   :header-rows: 1
+
+   * - L
+     - 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+     - 13
+     - 15
+   * - R(L)
+     - 65536
+     - 21845
+     - 13107
+     - 9362
+     - 7282
+     - 5958
+     - 5041
+     - 4369
+
+R(1) = 2^16 needs a seventeenth bit, so the multiplier is 14 x 17. As an
+example, samples 100, 101 and 103 give N(304, 3) = (304 * 21845 + 32768)
+>> 16 = 101.
+
+The result always fits 10 bits. R(L) is within 1/2 of 65536/L, so
+L * R(L) <= 65536 + L/2, and with sum <= 1023 L ::
+
+    sum * R(L) + 32768 <= 1023 (65536 + L/2) + 32768 < 1024 * 65536
+
+whenever L < 64. The worst entries are L = 9 and 11, where L * R(L) = 65538
+and a full-scale window gives 67,078,142 >> 16 = 1023. The reference model
+fixes every bit, and the testbench compares every output bit against it.
+
+
+Partition
+=========
+
+A partition takes one pixel per cycle over its input link, runs the six
+stages and returns one pixel per cycle over its output link. Stages are
+joined by small FIFOs with credit flow control. Nothing stalls inside a
+stage. Valid bits travel with the data, and a stage holds only its own
+input, when it needs extra tap cycles or has no downstream credit. This
+keeps SRAM read data out of every stall path.
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``vbe_part_in``
+     - Input FIFO behind the credit link from the top
+     - 12 entries of flops
+   * - ``vbe_hbox`` x3
+     - Horizontal box stage, centre 7 pixels behind its input
+     - 16-pixel delay line, radius pipeline
+   * - ``vbe_hcrop``
+     - Keeps stripe positions 21 to 148 for the vertical stages
+     - none
+   * - ``vbe_vbox`` x3
+     - Vertical box stage, centre 7 rows behind its input
+     - 4 x 256x64 history, 1 x 128x64 sums
+   * - ``vbe_norm`` x12
+     - Reciprocal table and 14 x 17 multiplier, two cycles, one for luma and
+       one for chroma in every stage
+     - none
+   * - ``vbe_part_out``
+     - Output FIFO behind the third vertical stage and the credit link to
+       the top
+     - 16 entries of flops
+
+The FIFO behind each horizontal stage has 12 entries and the one behind each
+vertical stage 16 (the last of them is ``vbe_part_out``). How these depths
+follow from the credit loops is shown below.
+
+Horizontal stage
+----------------
+
+The stage keeps the last 16 pixels, from centre - 8 to centre + 7, in a flop
+delay line. That covers every entry, exit and correction tap of luma and of
+both chroma components. Chroma keeps two sums, one per component, and each
+is updated every second pixel as its window steps from centre - 2 to centre.
+Its exit tap can then be centre - 8, which sets the length of the line. Tap
+selects are decoded one cycle ahead from the radii, so the one-cycle
+recurrence holds only the four-operand add and the sum register. Every
+extra tap stalls the input for one cycle.
+
+Output position s is released by input s + 7, so the first seven inputs of a
+row release nothing. Stage 1 produces positions 0 to 162, stage 2 0 to 155
+and stage 3 0 to 148. The row-end and stripe-end flags leave a stage with
+the output that their input pixel releases, seven positions earlier, so they
+reach the crop with position 148 and a stripe drains without any further
+input. The crop keeps positions 21 to 148 as output columns c = s - 21 and
+moves the stripe-start flag to position 21.
+
+Vertical stage
+--------------
+
+The stage keeps a ring of the last 16 rows of its 128 columns in four
+single-port 256x64 memories, two pixels (20 bits each) to a 64-bit word.
+Column 2w sits in bits 19:0 (Y in 9:0, C in 19:10) and column 2w+1 in bits
+39:20, and bits 63:40 are zero. For word column w = c/2 (0 to 63), word
+(row, w) lives in bank w mod 4 at address 16 * (row mod 16) + w/4. Each bank
+thus holds 16 rows of 16 words.
+
+With the centre at row y, the input brings row y + 7. The taps lie between
+the exit y - 8 and the entry y + 7, which is the 16-row ring, and the
+incoming row overwrites row y - 9, which no window needs any more. An entry
+tap on the incoming row is taken from the input and never read.
+
+The stage works on column pairs. All accesses for pair w, the write of the
+incoming pair and up to four tap reads (an entry and an exit for each of the
+two columns), touch word column w and so bank w mod 4. Pair w owns its bank
+from the arrival of its first pixel until the first pixel of pair w + 4,
+which is eight cycles at one pixel per cycle. The pairs that can be active
+at the same moment are w, w+1, w+2 and w+3, and they use the four banks in
+turn, so no two of them ever compete for a bank, whatever the radii. The
+numbering continues across rows (row 1 pair 0 follows row 0 pair 63, and
+64 is a multiple of 4), so the argument holds with no idle cycles between
+rows, as in the flush. A pair needs at most five accesses in its eight
+cycles. Each extra tap stalls the input for a cycle, which delays pair w + 4
+by the same cycle, so the window grows exactly as fast as the accesses do.
+
+The column sums sit in one 1R1W 128x64 register file, one word per column
+at address c.
+
+.. list-table:: Sum memory word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 13:0
+     - luma sum
+   * - 27:14
+     - chroma sum
+   * - 59:28
+     - radius queue, entry i in bits 31+4i:28+4i holding rv of row y - 1 + i
+       (entry 0 is the previous centre row, entries 1 to 7 the centre row
+       and the six rows after it)
+   * - 63:60
+     - zero
+
+A column is read when its pixel arrives and written back a few cycles later
+with the queue shifted by one and the incoming row's rv in entry 7. The same
+column comes round again 128 pixels later, so the memory never reads and
+writes one address in the same cycle. At the first centre row of a stripe
+the previous window is empty, so the exit operand is zero.
+
+Rows 0 to 6 of a stripe release no output. After the last row, each stage
+flushes seven rows of 128 columns with no input to produce output rows H - 7
+to H - 1, and then accepts the next stripe. The first vertical stage
+therefore holds its input for 7 x 128 = 896 cycles per stripe, 0.24% of the
+367,200 input cycles of a 2160-row stripe. The later stages flush while the
+stage in front of them fills its own first seven rows, so the loss does not
+add up. The throughput figure is measured within a stripe. Overlapping the
+flush with the next stripe's first rows is allowed where it proves cheap.
+Frames are at least 16 rows high. Below 8 rows the flush would produce rows
+that do not exist.
+
+FIFOs and credit loops
+----------------------
+
+A sender spends a credit for every entry it will write into the next FIFO,
+and the credit comes back only after that entry has left the FIFO. With a
+loop of n registers, a credit is reusable n cycles after it was spent, so n
+credits just sustain one pixel per cycle. We require every FIFO to be at
+least as deep as its loop plus two. A horizontal stage spends a credit only
+for an input that releases an output, and the third one only for outputs
+that the crop keeps.
+
+The table counts each loop register by register, from the edge on which the
+credit is spent to the edge on which the counter takes it back. Partitions
+0 and 3 have a link stage in both directions of both links.
+
+.. list-table:: Credit loops
+   :header-rows: 1
+
+   * - Loop
+     - Output flop or stage
+     - Link stage
+     - Link input flop
+     - FIFO write
+     - Read
+     - Credit flop
+     - Link stage
+     - Credit input flop
+     - Counter
+     - Loop
+     - Needed
+     - Depth
+   * - Input link, partitions 1 and 2
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 6
+     - 8
+     - 12
+   * - Input link, partitions 0 and 3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+     - 8
+     - 10
+     - 12
+   * - Horizontal stage to next FIFO
+     - 5
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 9
+     - 11
+     - 12
+   * - Vertical stage to next FIFO
+     - 9
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 13
+     - 15
+     - 16
+   * - Output link, partitions 1 and 2
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     - 7
+     - 9
+     - 16
+   * - Output link, partitions 0 and 3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 9
+     - 11
+     - 16
+
+On the input link the output flop is in ``vbe_dist``, the link input flop,
+FIFO and credit flop are the partition's pin flop, ``vbe_part_in`` and the
+``pix_in_credit`` pin flop, and the counter is the distributor's. On the
+output link the output flop is the partition's pin flop, the link input
+flop, FIFO, read and credit flop are in ``vbe_gather``, the credit input
+flop is the partition's ``pix_out_credit`` pin flop, and the counter is the
+partition's.
+
+.. list-table:: Stage registers in the loops
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Count
+   * - Horizontal
+     - input accepted into the delay line, tap selects, sum, normalizer
+       product, normalizer result
+     - 5
+   * - Vertical
+     - input accepted (sum memory read issued), sum word captured, wait for
+       the bank slot, first tap read, second tap read, tap captured, sum,
+       normalizer product, normalizer result
+     - 9
+
+The vertical count follows the second column of a pair, whose reads come
+after the first column's. Both columns are given the same latency, so
+results leave in order.
+
+
+Top
+===
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``vbe_ahb_regs``
+     - hclk
+     - AHB-Lite slave and register file
+   * - ``vbe_cfg_sync``
+     - both
+     - Handshake transfer of the configuration to core_clk and of status to
+       hclk
+   * - ``vbe_reset_sync`` x2
+     - each
+     - Reset synchronizer of each domain
+   * - ``vbe_axis_rx``
+     - core_clk
+     - Accepts input beats, samples the stripe configuration at a stripe's
+       first beat, writes the queue of partition TDEST or discards the beat
+   * - ``vbe_dist`` x4
+     - core_clk
+     - Reads staged words, applies the clamp, sends one pixel per cycle
+   * - ``vbe_gather`` x4
+     - core_clk
+     - Receives a partition's pixels, packs eight into a beat and writes the
+       output queue, keeps the stripe indices in flight
+   * - ``vbe_axis_tx``
+     - core_clk
+     - Sends complete beats, round robin over the partitions
+   * - ``vbe_link_stage`` x2
+     - core_clk
+     - A register on every link signal of partitions 0 and 3, placed in the
+       channels
+
+Input staging memory IN0 holds the queues of partitions 0 and 1 and IN1
+those of 2 and 3, 128 words each (addresses 0 to 127 and 128 to 255). OUT0
+and OUT1 are split the same way. At full rate the input memories see about
+one access per cycle between them (0.5 beats written, 0.5 words read) and
+the output memories about 0.75, against a capacity of two. On IN the
+distributor's read takes the port ahead of the receiver's write, and on OUT
+the gatherer's write goes ahead of the sender's read, so the side facing the
+partitions always wins.
+
+.. list-table:: Input queue word
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 191:0
+     - beat data
+   * - 192
+     - tlast
+   * - 199:193
+     - tuser
+   * - 213:200
+     - frame width, in a stripe's first word
+   * - 226:214
+     - frame height, in a stripe's first word
+   * - 255:227
+     - zero
+
+The distributor follows its own counters, 22 words (170 pixels) to a row and
+H rows to a stripe, and starts a new stripe at a word with tuser[0] set.
+tlast is stored but not used.
+
+The input stream is in order, so a full queue blocks the others. The source
+must therefore interleave the partitions row by row, and a source that does
+not gets about a quarter of the rate, as the interface specification
+describes. The partition links are narrow (28 data bits and three flags
+toward a partition, 20 and three back, each with a credit return). Credits
+make them correct with any number of retiming stages, which lets the end
+partitions sit 300 um from the centre, and the 192-bit and 160-bit buses
+stay inside the centre region.
+
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Size (um)
+     - Count
+     - Power (mW)
+     - Wrapper
+   * - History, per vertical stage
+     - fakeram_256x64, single port
+     - 16.72 x 42.0
+     - 12 per partition
+     - 1.5
+     - ``vbe_sram_256x64``
+   * - Column sums, per vertical stage
+     - fakeregfile_128x64, 1R1W
+     - 8.36 x 33.6
+     - 3 per partition
+     - 1.0
+     - ``vbe_rf_128x64``
+   * - Input staging IN0, IN1
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - 3.0
+     - ``vbe_sram_256x256``
+   * - Output staging OUT0, OUT1
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - 3.0
+     - ``vbe_sram_256x256``
+
+That is 60 macros in the partitions and 4 in the top. Every macro has its
+pins on its left edge on M4. Read data is registered in the macro and is
+valid only in the cycle after a read, so it is captured there. All of them
+have a typical view only, so they carry a 10% derate and any figure that
+rests on them is an estimate. The register file in the kit ships with a
+simulation model whose ports are wrong, so we use our own. Each macro sits
+behind its wrapper, and its instance inside the wrapper is ``u_macro``.
+
+
+Clocks, resets and test
+=======================
+
+``core_clk`` runs at 1.188 GHz (841.7 ps), twice the UHD pixel clock, and
+``hclk`` at 400 MHz, asynchronous to it. The modes are ``func`` and
+``shift``. In ``shift`` both clocks run at 100 MHz, and ``scan_en`` and
+``test_mode`` are 1. Each domain has a reset synchronizer with asynchronous
+assertion and synchronous release, bypassed by ``test_mode``. Every other
+flop is a scan flop with a synchronous reset, because the ASAP7 scan flops
+have no asynchronous reset. A partition gets its reset from the top through
+a two-flop pipeline, plus the link stage for partitions 0 and 3. Clock gates
+use the ICG cell behind ``vbe_clock_gate``, with its test enable on
+``scan_en``, for the delay lines and the FIFO storage arrays.
+
+A ready or valid output driven by a synchronous-reset flop would still read
+1 at the first edge after the reset asserts, so ``s_axis_tready`` and
+``m_axis_tvalid`` are also gated by the asynchronously asserted reset of
+their domain. What a reset of each domain alone does, and the minimum
+length of each reset, are given in the interface specification.
+
+
+Floorplan
+=========
+
+The die is a 6:1 strip, about 845 by 141 um at the first estimate, between
+the frame-store interface on the north and the compositor on the south. From
+west to east it holds a west channel with the AHB-Lite slave and the hclk
+logic, partitions 0 and 1, the centre region, and partitions 2 and 3.
+Partitions 2 and 3 are mirrored about the vertical axis, so every
+partition's pins face the centre. Channels between the regions and along the
+north and south edges are at most 12 um wide.
+
+.. list-table:: Strip, west to east (um)
+   :header-rows: 1
+
+   * - Region
+     - Width
+   * - West channel
+     - 12
+   * - Partitions, 4 x 150
+     - 600
+   * - Channels between the regions, 4 x 10
+     - 40
+   * - Centre region
+     - 188
+   * - East margin
+     - 5
+
+The height is the partition's 121 um plus a 10 um channel on the north and
+on the south. The centre region holds IN0 and OUT0 in its west half for
+partitions 0 and 1, and IN1 and OUT1 in its east half. The four macros stand
+side by side (133 um), with their pin edges toward a 55 um middle column
+where the receiver, the sender, the distributors and the gatherers sit. The
+input receiver is under the stream input pins at the middle of the north
+edge, and the output sender over the output pins at the middle of the south
+edge. AHB-Lite pins are on the west edge, and core_clk enters at the middle
+of the north edge.
+
+Partitions route M1 to M6 and the top M1 to M7, with M8 and M9 for power.
+M7 is vertical in ASAP7, so nothing crosses a partition from east to west,
+and the links run in the north channel (input links) and the south channel
+(output links) on M2, M4 and M6, with their link stages placed there.
+
+Partition outline
+-----------------
+
+A partition's SRAMs stand in rows along its north and south edges, each
+unrotated or mirrored so that its pin edge faces a short channel into a
+central band. The horizontal stages run along the band from the pin edge,
+and the vertical stages follow around the memory rows and come back to the
+pin edge.
+
+The utilization target of 52% is measured over the placeable area, which is
+the core less the macros and their halos. The macros alone cover more than
+half of the core, so the utilization that the tools report, which counts
+them, is not this figure. The outline is sized from the scan-inserted
+netlist plus an allowance for hold buffers and the clock tree, because scan
+swaps every flop for a larger cell and every SRAM input needs about 50 ps
+of hold delay at the fast corner.
+
+.. list-table:: Partition area at the first estimate
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - Synthesized cells, 22,000 at about 0.14 um2
+     - 3,100
+   * - Scan flops, about 4,500 at 0.073 um2 more (SDFHx1 against DFFHQNx1)
+     - 328
+   * - Hold buffers, five HB1xp67 (0.058 um2) on each of 1,128 macro inputs
+       (74 per 256x64, 80 per 128x64 with the write mask tied)
+     - 329
+   * - Clock tree, 2%
+     - 75
+   * - Cells in all
+     - 3,832
+   * - Placeable area at 52%
+     - 7,370
+   * - Macros (12 x 702.2 + 3 x 280.9)
+     - 9,270
+   * - Halos of 1 um on the three sides of each macro that face the core
+     - 1,465
+   * - Core
+     - 18,105
+
+At 150 um wide this gives 120.7 um, so the outline is 150 x 121 um, and the
+placeable area is then 7,415 um2, 51.7% used. The floorplan check measures
+the real figure on every placed run.
+
+
+Power and clock distribution
+============================
+
+Supply enters from VDD and VSS bumps in a 50 um array over the strip,
+checkerboarded, about 17 by 3 sites, and the top's IR analysis uses the bumps
+as its sources. The top's grid has wide straps on M8 and M9 and straps on M7
+that reach the partitions' M6 supply pins. A partition has M1 and M2 rails
+and M5 and M6 straps, with its supply pins on M6, and M5 straps reach the
+SRAMs' M4 supply pins.
+
+The target is 3% static drop per rail at 1.25 times virus power. Drop scales
+with current, so that is 2.4% at virus power, shared as 0.6% inside a
+partition and 1.8% from the bumps to the partition pins and the top's
+cells. The virus runs all four partitions at full rate on random pixels,
+with the radius sawtoothing by one every pixel so that the correction
+operand is used every cycle, and the testbench's workload run gives that
+activity. In IR analysis each 256x64 counts as 1.5 mW, each 128x64 as
+1.0 mW and each 256x256 as 3.0 mW (21 mW of macros per partition, 12 mW in
+the top). The power check adds its macro figure to the SRAM's own Liberty
+power, so the SRAM view used for power is set up so that each macro comes to
+exactly these figures.
+
+The top builds a balanced trunk from the clock pin to the four partition
+clock pins and the centre, so that the partitions see equal latency, and
+balances its own registers against a partition's pin latency plus its
+insertion delay. Skew across the whole hierarchy must stay within 100 ps,
+measured flat.
+
+
+Timing budgets
+==============
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Hold is
+also checked at the fast corner, with 8 ps of hold uncertainty.
+
+.. list-table:: Core cycle
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 841.7
+   * - Setup uncertainty
+     - 25
+   * - Left for a register-to-register path
+     - 816.7
+   * - The same after 5% OCV
+     - about 778
+   * - SRAM clock to data, typical
+     - 218
+   * - SRAM clock to data with the 10% derate
+     - 240
+
+SRAM outputs go straight into flops, so the derated typical view is never in
+series with logic.
+
+Stream inputs arrive 340 ps after the edge and outputs must be at the pins
+380 ps before it, both against the mean clock arrival at our registers. That
+leaves 476.7 ps from an input pin to its first register and 436.7 ps from
+the last register to an output pin, before OCV, so the receiver and the
+sender sit right at their pins. AHB-Lite inputs and outputs have 1.1 ns of
+the 2.5 ns hclk cycle, which leaves 1,325 ps after the 75 ps fabric
+uncertainty.
+
+Every partition port is a flop, so each link leg has nearly a full cycle for
+about 150 um of wire, and the end partitions' links are cut in two by their
+link stage. Flat timing across the hierarchy must still close. The flat
+analysis sees the top's real clock arrival at the link registers instead of
+the partition's ideal pin latency, so we fix hold in the partition with 6 ps
+of margin over the 8 ps uncertainty. SLVT cells are at most 32% of the
+cells at each level.
+
+
+MAX_WINDOW
+==========
+
+MAX_WINDOW is the sizing parameter, planned at 15 and acceptable from 11 to
+19. It sets the reach (MAX_WINDOW - 1)/2, the apron (three times the reach)
+and with it the stream's row length, the ring (2 x reach + 2 rows), the
+horizontal delay line (same length), the history memories per vertical stage
+(ring rows / 4, rounded up), the sum width ceil(log2(MAX_WINDOW * 1023 + 1)),
+the radius queue (reach + 1 entries) and the reciprocal table.
+
+.. list-table:: What MAX_WINDOW sets
+   :header-rows: 1
+
+   * - MAX_WINDOW
+     - 11
+     - 13
+     - 15
+     - 17
+     - 19
+   * - Reach, apron
+     - 5, 15
+     - 6, 18
+     - 7, 21
+     - 8, 24
+     - 9, 27
+   * - Input row (pixels, beats)
+     - 158, 20
+     - 164, 21
+     - 170, 22
+     - 176, 22
+     - 182, 23
+   * - Ring rows, history memories per stage
+     - 12, 3
+     - 14, 4
+     - 16, 4
+     - 18, 5
+     - 20, 5
+   * - Sum bits (largest sum)
+     - 14 (11,253)
+     - 14 (13,299)
+     - 14 (15,345)
+     - 15 (17,391)
+     - 15 (19,437)
+   * - Sum word bits (two sums, queue)
+     - 52
+     - 56
+     - 60
+     - 66
+     - 70
+
+The bank map above is written for four banks and 16 rows. Any other value
+needs its own bank map, checked by the same argument that every pair's
+accesses fall in one bank and that the pairs active together use different
+banks. Above 15 the sum word no longer fits 64 bits, so such a value also
+needs a second sum memory per vertical stage. The normalizer is unchanged
+(the 10-bit bound holds for L < 64).
+
+Cell counts at first synthesis
+------------------------------
+
+This table is filled from the first synthesis of the full design, and the
+MAX_WINDOW choice is confirmed or revised from it.
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - MAX_WINDOW choice
+   * - ``vbe_part``
+     - not yet measured
+     - not yet measured
+   * - ``vbe_top``, own cells
+     - not yet measured
+     - not yet measured
+   * - Whole block
+     - not yet measured
+     - not yet measured
+
+
+Scan
+====
+
+Scan is full, with chains kept per clock domain. A partition has two chains
+(``scan_in[1:0]`` to ``scan_out[1:0]``). The top has 11 chain ports, which
+carry the two chains of each partition, two core_clk chains of the top's own
+and one hclk chain (the bit assignment is in the interface specification,
+section Scan and test). In the RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unread, and the flow stitches the chains. A chain never ends
+on a synchronizer's first stage, because ``scan_out`` also toggles in
+functional mode and a possibly metastable flop must not drive a port. The
+ASAP7 scan flop (SDFH) has only a QN output, so every flop in a chain
+inverts, and a bit shifted through a chain of n flops comes out inverted
+when n is odd.
+
+
+RTL freeze
+==========
+
+The RTL is not frozen yet. At freeze the outlines join the signed-off
+limits, and coverage joins the checks made on every landing. The credit loop
+counts above are derived from the structure described here and are to be
+confirmed against the RTL:
+
+* the partition input and output pin flops, and whether ``vbe_gather``
+  registers the link before its FIFO,
+* whether the distributor takes ``pix_in_credit`` into its counter without
+  a register,
+* the five horizontal and nine vertical stage registers, and whether the
+  crop adds one,
+* that ``vbe_part_out`` reads its entries straight into the output pin
+  flops.
