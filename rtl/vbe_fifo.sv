@@ -17,21 +17,26 @@ module vbe_fifo #(
 
   localparam int PTR_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
-  logic             storage_clk;
 
   // storage array
-  vbe_clock_gate u_gate (
-    .clk     (clk),
-    .enable  (push),
-    .scan_en (scan_en),
-    .gclk    (storage_clk)
-  );
+  // Each entry has its own clock gate, so a write needs no enable mux in
+  // front of every storage flop.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge storage_clk) begin
-    storage[write_ptr] <= push_data;
+    vbe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && (write_ptr == PTR_W'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= push_data;
+    end
   end
 
   assign pop_data = storage[read_ptr];
@@ -49,7 +54,7 @@ module vbe_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + $bits(count)'(push) - $bits(count)'(pop);
     end
   end
 
