@@ -416,10 +416,13 @@ the next section), and the counters count only pixels of stripes that were
 not discarded.
 
 A transfer is a cycle with ``hsel``, ``hready`` and ``htrans`` NONSEQ or
-SEQ. IDLE and BUSY get OKAY with no wait state, and so does every transfer
-that is not in error, since the slave never inserts wait states except after
-its reset (see Resets). Bursts are taken as single transfers. The slave
-answers ERROR for:
+SEQ. IDLE and BUSY get OKAY with no wait state. A write to WIDTH or HEIGHT
+gets exactly one wait state, because its value is checked in a register
+before the slave answers, so it takes two data-phase cycles when it is
+accepted. Up to two wait states are added to a transfer in the first two
+cycles after ``hresetn`` is released (see Resets). Every other transfer
+completes with no wait state. Bursts are taken as single transfers. The
+slave answers ERROR for:
 
 * ``hsize`` other than a word,
 * ``haddr[1:0]`` not zero,
@@ -429,7 +432,9 @@ answers ERROR for:
 * a HEIGHT write whose bits 12:0 are below 16.
 
 An ERROR takes two cycles of the data phase, the first with ``hreadyout``
-low and ``hresp`` high and the second with both high. A register keeps its
+low and ``hresp`` high and the second with both high. A rejected WIDTH or
+HEIGHT write therefore takes three cycles: the wait state with ``hresp``
+low, then the two ERROR cycles. A register keeps its
 value after an ERROR. A read that follows a write to the same register
 returns the written value.
 
