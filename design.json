@@ -82,6 +82,7 @@
   "spec": "doc/plan.rst",
   "model": "model/vbe_model.py",
   "macros": [
+    "vbe_part",
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeram7_256x256"

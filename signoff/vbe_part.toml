@@ -1,0 +1,62 @@
+include = "signoff/vbe_part.limits.toml"
+design = "designs/vbe_part.json"
+
+[files]
+synth = "build/vbe_part/signoff/synth.v"
+odb = "build/vbe_part/signoff/final.odb"
+gds = "build/vbe_part/signoff/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vbe_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vbe_part_shift.sdc"]
+
+# link ports: the top's launching flop and about 150 um of buffered wire on
+# one side, the partition's pin flop on the other (see the specification,
+# section Timing budgets)
+[[timing.port]]
+name = ["pix_*", "busy", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
