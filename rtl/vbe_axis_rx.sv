@@ -123,7 +123,9 @@ module vbe_axis_rx (
   );
 
   // Ready for the next cycle counts every beat that may still arrive: the one
-  // in the port register, the one accepted now and the next one.
+  // in the port register, the one accepted now and the next one. After a core
+  // reset we stay not ready until the first configuration copy has arrived,
+  // so that no stripe is judged against reset values.
   logic [3:0] skid_reserved;
 
   assign skid_reserved = {1'b0, skid_count} + {3'd0, in_valid} + {3'd0, accept} + 4'd1;
@@ -188,7 +190,7 @@ module vbe_axis_rx (
       end else if (read_grant[2*m]) begin
         mem_addr[m] = {1'b0, read_addr[2*m]};
       end else begin
-        mem_addr[m] = {head_dest[0], write_ptr[head_dest][6:0]};
+        mem_addr[m] = {head_dest[0], 7'(write_ptr[head_dest])};
       end
     end
   end

@@ -122,7 +122,7 @@ module vbe_axis_tx (
       end else if (write_grant[2*m]) begin
         mem_addr[m] = {1'b0, write_addr[2*m]};
       end else begin
-        mem_addr[m] = {read_dest[0], read_ptr[read_dest][6:0]};
+        mem_addr[m] = {read_dest[0], 7'(read_ptr[read_dest])};
       end
     end
   end
