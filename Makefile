@@ -9,8 +9,8 @@ NUM_THREADS ?= 8
 all: signoff
 
 # per-level flows
--include flow/vbe_part/part.mk
--include flow/vbe_top/top.mk
+include flow/vbe_part/part.mk
+include flow/vbe_top/top.mk
 include scripts/checks.mk
 
 # reference model

@@ -1,11 +1,10 @@
 // AHB-Lite register slave
 //
 // The response flops (hreadyout, hresp) and hrdata are loaded in the address
-// phase, so every output leaves a flop. Reads and plain writes finish without
-// wait states. A write to WIDTH_p or HEIGHT_p takes one wait state in which
-// hwdata is checked, because an error on the written value could not otherwise
-// come from a flop. Errors use the two-cycle ERROR response and leave the
-// register as it was.
+// phase, so every output leaves a flop, and reads and plain writes finish
+// without wait states. A write to WIDTH_p or HEIGHT_p takes one wait state in
+// which hwdata is checked, because an error on the written value could not
+// otherwise come from a flop. Errors leave the register as it was.
 module vbe_ahb_regs (
   input  logic             hclk,
   input  logic             hresetn,

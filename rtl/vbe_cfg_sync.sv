@@ -1,12 +1,11 @@
 // Configuration and status transfer between hclk and core_clk
 //
 // A two-phase handshake runs all the time. The hclk side loads the whole
-// configuration into its data register and toggles req. The core side sees
-// the synchronised req differ from ack, copies the configuration, captures a
-// status snapshot and toggles ack. When ack comes back, the hclk side takes
-// the snapshot and starts the next transfer in the same cycle. Both data
-// registers only change while the other side is not sampling them, and a reset
-// of either side alone leaves req and ack in a state that one transfer heals.
+// configuration and toggles req, and the core side copies it, captures a status
+// snapshot and toggles ack. When ack comes back, the hclk side takes the
+// snapshot and starts the next transfer in the same cycle, so each data register
+// only changes while the other side is not sampling it. A reset of either side
+// alone is healed by the next transfer.
 module vbe_cfg_sync (
   // hclk side
   input  logic             hclk,

@@ -1,0 +1,9 @@
+# Constraints and repair once the tree is built
+
+# Port budgets follow the mean register clock arrival, which exists only now,
+# so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(VBE_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

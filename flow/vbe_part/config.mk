@@ -1,0 +1,93 @@
+# vbe_part on ASAP7
+
+export DESIGN_NAME = vbe_part
+export DESIGN_NICKNAME = vbe_part
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PART_FLOW_DIR = $(PROJECT_ROOT)/flow/vbe_part
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
+
+# sources
+# The RTL list is the one that sign-off reads for this level.
+PART_RTL_LIST = $(shell $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/vbe_part.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(PART_RTL_LIST))
+export VBE_MODE_SDC = $(PROJECT_ROOT)/constraints/vbe_part.sdc
+export SDC_FILE = $(PART_FLOW_DIR)/flow.sdc
+export VBE_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -nE 's/.*create_clock.*-period +([0-9.]+).*/\1/p' $(VBE_MODE_SDC) | head -1)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Vt mix
+# LVT comes first, so flops, clock buffers, taps and ties are LVT. SLVT must
+# stay under 32% of the cells, which the placed database is checked for.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+# DFFHQx4 has no scan twin, so it goes into DONT_USE_CELLS on make's command
+# line (the platform sets that list after this file).
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# outline
+# outline.tcl sizes the die from the synthesized netlist, keeping the shape
+# of PART_DIE_WIDTH by PART_DIE_HEIGHT, and writes DIE_AREA and CORE_AREA
+# into outline.mk.
+PART_OUTLINE_MK ?= $(WORK_HOME)/outline.mk
+-include $(PART_OUTLINE_MK)
+export PART_TARGET_UTIL = 0.52
+export PART_DIE_WIDTH = 150.0
+export PART_DIE_HEIGHT = 121.0
+export PART_CORE_MARGIN = 1.08
+
+# macro rows
+# A channel between two facing pin edges is exactly two halos wide, so it
+# carries routing and no cells.
+export PART_CHANNEL = 5.4
+export PART_GAP_MIN = 1.08
+export MACRO_ROWS_HALO_X = 2.7
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_PLACE_HALO = 2.7 2.16
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
+
+# pins, grid and scan
+export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+
+# routing layers and parasitics
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0 core_clk:1
+
+# timing repair
+# The partition keeps 6 ps of hold beyond its own constraints, for flat
+# timing at the top.
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,78 @@
+# vbe_part flow targets, included from the root Makefile
+
+PART_WORK := $(abspath build/vbe_part)
+PART_RESULTS = $(PART_WORK)/results/asap7/vbe_part/base
+PART_THREADS ?= $(if $(NUM_THREADS),$(NUM_THREADS),4)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design
+# configuration, so the full list goes on make's command line.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/vbe_part/config.mk) \
+	WORK_HOME=$(PART_WORK) \
+	NUM_CORES=$(PART_THREADS) \
+	DONT_USE_CELLS='$(PART_DONT_USE)'
+
+# stage inputs
+PART_RTL = designs/vbe_part.json \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vbe_part.json"))["files"]))')
+PART_SETTINGS = flow/vbe_part/config.mk flow/vbe_part/part.mk
+PART_SYNTH_IN = $(PART_RTL) $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_part/flow.sdc
+PART_FLOORPLAN_IN = $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_part/flow.sdc \
+	flow/vbe_part/outline.tcl flow/vbe_part/macro_rows.tcl \
+	flow/vbe_part/macros.tcl flow/vbe_part/pins.tcl flow/vbe_part/pdn.tcl \
+	flow/common/scan_swap.tcl flow/common/wire_rc.tcl
+PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl
+PART_CTS_IN = $(PART_SETTINGS) flow/common/post_cts.tcl
+
+# A stage runs again when the hash of its inputs and of the stage before it
+# changes, whatever the files' dates say. ORFS's own do- targets run a stage
+# without looking at dates.
+define part_stage
+	@mkdir -p $(PART_WORK)
+	@hash=$$(cat $(2) $(3) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(PART_WORK)/$(1).stamp 2>/dev/null)" ]; then \
+	  echo "vbe_part $(1): up to date"; \
+	else \
+	  rm -f $(PART_WORK)/$(1).stamp && \
+	  $(4) && \
+	  echo $$hash > $(PART_WORK)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: part-synth part-floorplan part-place part-cts part-check
+
+part-synth:
+	$(call part_stage,synth,$(PART_SYNTH_IN),,\
+	  $(PART_ORFS) clean_synth && \
+	  $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  cp $(PART_RESULTS)/1_2_yosys.v $(PART_WORK)/synth.v)
+
+part-floorplan: part-synth
+	$(call part_stage,floorplan,$(PART_FLOORPLAN_IN),$(PART_WORK)/synth.stamp,\
+	  $(PART_ORFS) clean_floorplan && \
+	  rm -f $(PART_WORK)/outline.mk && \
+	  $(PART_ORFS) OUTLINE_ODB=$(PART_RESULTS)/1_synth.odb run RUN_SCRIPT=$(abspath flow/vbe_part/outline.tcl) && \
+	  test -s $(PART_WORK)/outline.mk && \
+	  $(PART_ORFS) do-floorplan)
+
+part-place: part-floorplan
+	$(call part_stage,place,$(PART_PLACE_IN),$(PART_WORK)/floorplan.stamp,\
+	  $(PART_ORFS) clean_place && \
+	  $(PART_ORFS) do-place && \
+	  cp $(PART_RESULTS)/3_place.odb $(PART_WORK)/placed.odb)
+
+part-cts: part-place
+	$(call part_stage,cts,$(PART_CTS_IN),$(PART_WORK)/place.stamp,\
+	  $(PART_ORFS) clean_cts && \
+	  $(PART_ORFS) do-cts)
+
+# floorplan and scan targets of the placed database
+part-check: part-place
+	openroad -exit -no_init -no_splash \
+	  -python scripts/check_floorplan.py -- $(PART_WORK)/placed.odb flow/vbe_part/config.mk
+
+# placement legality and supply connections of the placed database
+part-check-legal: part-place
+	DB=$(PART_WORK)/placed.odb openroad -exit -no_init -no_splash scripts/check_legal.tcl

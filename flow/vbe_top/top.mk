@@ -1,0 +1,84 @@
+# vbe_top flow targets, included from the root Makefile
+
+TOP_WORK := $(abspath build/vbe_top)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vbe_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/vbe_top/base
+TOP_THREADS ?= 8
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after the design
+# configuration, so the full list goes on make's command line.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Partition views, by default those that the partition flow writes
+TOP_PART_VIEWS ?= $(abspath build/vbe_part/views)
+TOP_PART_LEF ?= $(TOP_PART_VIEWS)/vbe_part.lef
+TOP_PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/vbe_part_slow.lib
+TOP_PART_LIB_FAST ?= $(TOP_PART_VIEWS)/vbe_part_fast.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/vbe_top/config.mk) \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	VBE_PART_LEF=$(TOP_PART_LEF) \
+	VBE_PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
+	VBE_PART_LIB_FAST=$(TOP_PART_LIB_FAST)
+
+# stage inputs
+include flow/vbe_top/rtl.mk
+TOP_SETTINGS = flow/vbe_top/config.mk flow/vbe_top/top.mk flow/vbe_top/rtl.mk
+TOP_SYNTH_IN = $(TOP_SETTINGS) $(addprefix rtl/,$(VBE_TOP_RTL)) constraints/vbe_top.sdc \
+	$(TOP_PART_LIB_SLOW) flow/vbe_top/scan_swap.tcl flow/common/scan_swap.tcl
+TOP_FLOORPLAN_IN = $(TOP_SETTINGS) constraints/vbe_top.sdc $(TOP_PART_LEF) \
+	$(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) \
+	flow/vbe_top/floorplan.tcl flow/vbe_top/pins.tcl flow/vbe_top/pdn.tcl \
+	flow/vbe_top/bumps.tcl flow/vbe_top/write_bumps.tcl flow/common/wire_rc.tcl
+TOP_PLACE_IN = $(TOP_SETTINGS) flow/vbe_top/global_place_post.tcl flow/vbe_top/link_stages.tcl \
+	flow/vbe_top/scan_chains.tcl flow/common/scan_stitch.tcl
+
+# A stage runs again when the hash of its inputs and of the stage before it
+# changes, whatever the files' dates say. ORFS's own do- targets run a stage
+# without looking at dates.
+define top_stage
+	@mkdir -p $(TOP_WORK)
+	@hash=$$(cat $(2) $(3) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(TOP_WORK)/$(1).stamp 2>/dev/null)" ]; then \
+	  echo "vbe_top $(1): up to date"; \
+	else \
+	  rm -f $(TOP_WORK)/$(1).stamp && \
+	  $(4) && \
+	  echo $$hash > $(TOP_WORK)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	$(call top_stage,synth,$(TOP_SYNTH_IN),,\
+	  $(TOP_ORFS) clean_synth && \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/vbe_top/scan_swap.tcl) \
+	    VBE_TOP_ODB=$(TOP_RESULTS)/1_synth.odb && \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v)
+
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(TOP_FLOORPLAN_IN),$(TOP_WORK)/synth.stamp,\
+	  $(TOP_ORFS) clean_floorplan && \
+	  $(TOP_ORFS) do-floorplan && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/vbe_top/write_bumps.tcl) \
+	    VBE_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	    VBE_TOP_BUMPS_TOML=$(TOP_WORK)/bumps.toml \
+	    VBE_TOP_BUMPS_CSV=$(TOP_WORK)/bumps.csv)
+
+top-place: top-floorplan
+	$(call top_stage,place,$(TOP_PLACE_IN),$(TOP_WORK)/floorplan.stamp,\
+	  $(TOP_ORFS) clean_place && \
+	  $(TOP_ORFS) do-place && \
+	  cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb)
+	@if [ ! $(TOP_WORK)/place_timing.rpt -nt $(TOP_WORK)/placed.odb ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/vbe_top/place_report.tcl) \
+	    VBE_TOP_ODB=$(TOP_WORK)/placed.odb VBE_TOP_REPORT=$(TOP_WORK)/place_timing.rpt && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/vbe_top/place_boxes.tcl) \
+	    VBE_TOP_ODB=$(TOP_WORK)/placed.odb VBE_TOP_BOXES=$(TOP_WORK)/placed.boxes && \
+	  $(PYTHON_EXE) flow/vbe_top/place_image.py $(TOP_WORK)/placed.boxes $(TOP_WORK)/placed.png; \
+	fi

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks: model, bench, partition through global placement, early sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL; anything else fails the step
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step "reference model" make model
+step "four-state reset check" make xcheck
+step "bench on the RTL" signoff_step build/ci/bench.log run signoff/vbe_top.toml --only lock,design,bench --out build/signoff/ci_bench
+step "partition through placement" make part-place NUM_THREADS=8
+step "partition floorplan and scan targets" make part-check
+step "partition legal placement and supplies" make part-check-legal
+step "early sign-off, partition" signoff_step build/ci/early_part.log run signoff/vbe_part.toml --early build/vbe_part/placed.odb --out build/signoff/ci_early_part
+step "top synthesis" make top-synth NUM_THREADS=8
+step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_top.toml --early build/vbe_top/synth.v --out build/signoff/ci_early_top
+
+if [ $failed -gt 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
