@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are at the slow
+corner (SS, 5% OCV, 10% on the SRAMs, 25 ps setup uncertainty) with ideal
+clocks unless the stage says otherwise. Overflow is the global router's
+total overflow. Area is the standard-cell area without macros. A dash means
+the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - vbe_part
+     - synthesis, three settings
+     - +81 / +41 / +51
+     - .
+     - .
+     - .
+     - .
+     - 7,516 (first RTL)
+     - `P1 <p1_part_synthesis.rst>`_
+   * - P2
+     - vbe_part
+     - detailed placement
+     - +11.5
+     - 0
+     - -9.5 (before repair)
+     - 0
+     - .
+     - 6,741 at synthesis
+     - `P2 <p2_part_place.rst>`_
+   * - P3
+     - vbe_part
+     - clock tree (trial)
+     - +0.2 (propagated)
+     - .
+     - -2.3
+     - .
+     - .
+     - .
+     - `P3 <p3_part_cts.rst>`_
+   * - T1
+     - vbe_top
+     - detailed placement, stand-in partition view
+     - -402.9
+     - -20,749
+     - .
+     - .
+     - .
+     - 6,053
+     - `T1 <t1_top_place.rst>`_
