@@ -469,7 +469,7 @@ The figures below follow from it.
    * - A written value reaches the core's copy, after the write's data phase
      - two round trips, 27 ns
    * - Age of the snapshot that a STATUS or counter read returns
-     - two round trips, 27 ns
+     - two round trips and one core_clk cycle, 28 ns
    * - Counter reads show a clear, after the COUNTER_CLEAR data phase
      - three round trips, 40 ns
 
@@ -558,7 +558,7 @@ stage 1, pin flop 1). Each distributor waits 8 cycles after its own release
 before it sends, so every partition is out of reset first. ``s_axis_tready``
 rises once the receiver is out of reset and the first handshake transfer
 after the release has loaded the core's copy of the configuration, at most
-two edges plus one round trip (about 15 ns) after ``core_rst_n`` rises. This
+three edges plus one round trip (about 15 ns) after ``core_rst_n`` rises. This
 keeps the first stripe after a reset from being sampled against reset
 values.
 

@@ -122,9 +122,10 @@ window gains and loses two taps in all (one entry and one exit, two entries,
 or two exits). Otherwise it gains or loses 2 abs(d) taps. The update is
 sum + entry - exit + correction, a four-operand 14-bit add done in one
 cycle. On a step of one the correction operand carries the second entry or
-exit and the opposite tap is zero. Each tap beyond two takes one more cycle
-through the correction operand, and the stage holds its input for that
-cycle. A radius map that steps by at most one therefore runs at one pixel
+exit and the opposite tap is zero. Taps beyond two take extra cycles
+through the correction operand, and the stage holds its input meanwhile
+(one cycle per pair of taps horizontally and per tap vertically, as the
+stage sections explain). A radius map that steps by at most one therefore runs at one pixel
 per cycle. Sums are 14 bits because 15 samples of 1023 (15,345) fit.
 
 Rounding
@@ -220,8 +221,11 @@ both chroma components. Chroma keeps two sums, one per component, and each
 is updated every second pixel as its window steps from centre - 2 to centre.
 Its exit tap can then be centre - 8, which sets the length of the line. Tap
 selects are decoded one cycle ahead from the radii, so the one-cycle
-recurrence holds only the four-operand add and the sum register. Every
-extra tap stalls the input for one cycle.
+recurrence holds only the four-operand add and the sum register. A radius
+step of d > 1 holds the input for d - 1 extra cycles, because each extra
+cycle takes one tap through the entry or exit operand and one through the
+correction operand. The vertical stage, which reads its taps from the
+SRAMs, spends one extra cycle per tap beyond two.
 
 Output position s is released by input s + 7, so the first seven inputs of a
 row release nothing. Stage 1 produces positions 0 to 162, stage 2 0 to 155
@@ -802,25 +806,40 @@ needs a second sum memory per vertical stage. The normalizer is unchanged
 Cell counts at first synthesis
 ------------------------------
 
-This table is filled from the first synthesis of the full design, and the
-MAX_WINDOW choice is confirmed or revised from it.
+The full design was synthesized at MAX_WINDOW 15 with the flow's own
+settings (slang, hierarchical, no ABC, LVT, RVT and SLVT). Counts include
+scan-less flops and clock gates, and leave out the macros.
 
 .. list-table:: Cell counts at first synthesis
    :header-rows: 1
 
    * - Level
      - Cells
-     - MAX_WINDOW choice
+     - Plan
+     - Run
    * - ``vbe_part``
-     - not yet measured
-     - not yet measured
+     - 48,875 (10,524 flops, 6,741 um2)
+     - 22,000
+     - P2, commit a0444a9
    * - ``vbe_top``, own cells
-     - not yet measured
-     - not yet measured
+     - TOP_CELLS
+     - 11,000
+     - TOP_RUN
    * - Whole block
-     - not yet measured
-     - not yet measured
+     - TOTAL_CELLS
+     - 99,000
+     - .
 
+The count is about twice the plan, and MAX_WINDOW hardly moves it. Per
+module, the twelve normalizers of a partition (about 1,250 cells each), the
+flop FIFOs that the credit loops need, and the vertical stages' operation
+pipelines make up most of it, and none of them scales with the window. At
+MAX_WINDOW 11 the delay lines lose four pixels and the ring loses four rows
+(three banks in place of four), which saves a few hundred cells and three
+SRAMs per partition but cuts the blur reach from 7 to 5. We therefore keep
+MAX_WINDOW at 15. The partition outline follows from the measured count, so
+the floorplan below uses the measured figures rather than the first
+estimate.
 
 Scan
 ====

@@ -95,32 +95,60 @@ module vbe_axis_rx (
   end
 
   // skid FIFO
-  logic                      skid_push;
-  logic                      skid_pop;
-  logic [WORD_W-1:0]         skid_word;
-  logic [WORD_W-1:0]         head;
-  logic                      skid_empty;
-  logic                      skid_full;
-  logic [2:0]                skid_count;
+  // The pointers are one-hot, so the head is an AND-OR of the four entries
+  // instead of a multiplexer on each of the 229 bits.
+  logic                                skid_push;
+  logic                                skid_pop;
+  logic [WORD_W-1:0]                   skid_word;
+  logic [SKID_DEPTH-1:0]               skid_write_select;
+  logic [SKID_DEPTH-1:0]               skid_read_select;
+  logic [SKID_DEPTH-1:0][WORD_W-1:0]   skid_entries;
+  logic [WORD_W-1:0]                   head;
+  logic                                skid_empty;
+  logic [2:0]                          skid_count;
 
   assign skid_push = in_valid && !drop;
   assign skid_word = {in_dest, stripe_height, stripe_width, in_user, in_last, in_data};
 
-  vbe_fifo #(
-    .WIDTH (WORD_W),
-    .DEPTH (SKID_DEPTH)
-  ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (skid_push),
-    .push_data (skid_word),
-    .pop       (skid_pop),
-    .pop_data  (head),
-    .empty     (skid_empty),
-    .full      (skid_full),
-    .count     (skid_count)
-  );
+  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
+    logic skid_clk;
+
+    vbe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (skid_push && skid_write_select[entry]),
+      .scan_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_entries[entry] <= skid_word;
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      head = head | (skid_entries[entry] & {WORD_W{skid_read_select[entry]}});
+    end
+  end
+
+  assign skid_empty = (skid_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_write_select <= SKID_DEPTH'(1);
+      skid_read_select <= SKID_DEPTH'(1);
+      skid_count <= 3'd0;
+    end else begin
+      if (skid_push) begin
+        skid_write_select <= {skid_write_select[SKID_DEPTH-2:0], skid_write_select[SKID_DEPTH-1]};
+      end
+      if (skid_pop) begin
+        skid_read_select <= {skid_read_select[SKID_DEPTH-2:0], skid_read_select[SKID_DEPTH-1]};
+      end
+      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+    end
+  end
 
   // Ready for the next cycle counts every beat that may still arrive: the one
   // in the port register, the one accepted now and the next one. After a core
@@ -163,20 +191,30 @@ module vbe_axis_rx (
   end
 
   // queue write
+  // Room is worked out for every queue before the head's tdest is known, so
+  // only a four-way select of one bit follows the skid read. A queue is full
+  // when its pointers differ in the top bit alone.
   logic [1:0] head_dest;
-  logic [7:0] head_fill;
-  logic       head_queue_full;
+  logic [3:0] queue_ready;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      queue_ready[d] = (write_ptr[d] != (read_ptr[d] ^ 8'h80)) && !read_busy[d / 2];
+    end
+  end
 
   assign head_dest = head[228:227];
-  assign head_fill = write_ptr[head_dest] - read_ptr[head_dest];
-  assign head_queue_full = head_fill[7];
-  assign skid_pop = !skid_empty && !head_queue_full && !read_busy[head_dest[1]];
+  assign skid_pop = !skid_empty && queue_ready[head_dest];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-    end else if (skid_pop) begin
-      write_ptr[head_dest] <= write_ptr[head_dest] + 8'd1;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (skid_pop && (head_dest == 2'(d))) begin
+          write_ptr[d] <= write_ptr[d] + 8'd1;
+        end
+      end
     end
   end
 

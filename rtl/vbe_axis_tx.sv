@@ -128,29 +128,56 @@ module vbe_axis_tx (
   end
 
   // beat FIFO, loaded straight from the memory that was read
-  logic         beat_pop;
-  logic [169:0] beat_head;
-  logic         beat_empty;
-  logic         beat_full;
-  logic [167:0] read_word;
+  // The pointers are one-hot, so the head is an AND-OR of the three entries.
+  logic                         beat_pop;
+  logic [BEAT_DEPTH-1:0]        beat_write_select;
+  logic [BEAT_DEPTH-1:0]        beat_read_select;
+  logic [BEAT_DEPTH-1:0][169:0] beat_entries;
+  logic [169:0]                 beat_head;
+  logic                         beat_empty;
+  logic [167:0]                 read_word;
 
   assign read_word = in_flight_dest[1] ? mem_rdata[1][167:0] : mem_rdata[0][167:0];
 
-  vbe_fifo #(
-    .WIDTH (170),
-    .DEPTH (BEAT_DEPTH)
-  ) u_beats (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (in_flight),
-    .push_data ({in_flight_dest, read_word}),
-    .pop       (beat_pop),
-    .pop_data  (beat_head),
-    .empty     (beat_empty),
-    .full      (beat_full),
-    .count     (beat_count)
-  );
+  for (genvar entry = 0; entry < BEAT_DEPTH; entry++) begin : g_beat
+    logic beat_clk;
+
+    vbe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (in_flight && beat_write_select[entry]),
+      .scan_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_entries[entry] <= {in_flight_dest, read_word};
+    end
+  end
+
+  always_comb begin
+    beat_head = '0;
+    for (int entry = 0; entry < BEAT_DEPTH; entry++) begin
+      beat_head = beat_head | (beat_entries[entry] & {170{beat_read_select[entry]}});
+    end
+  end
+
+  assign beat_empty = (beat_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_write_select <= BEAT_DEPTH'(1);
+      beat_read_select <= BEAT_DEPTH'(1);
+      beat_count <= 2'd0;
+    end else begin
+      if (in_flight) begin
+        beat_write_select <= {beat_write_select[BEAT_DEPTH-2:0], beat_write_select[BEAT_DEPTH-1]};
+      end
+      if (beat_pop) begin
+        beat_read_select <= {beat_read_select[BEAT_DEPTH-2:0], beat_read_select[BEAT_DEPTH-1]};
+      end
+      beat_count <= beat_count + 2'(in_flight) - 2'(beat_pop);
+    end
+  end
 
   // port register
   logic out_valid;
@@ -179,10 +206,17 @@ module vbe_axis_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      m_axis_tdata <= beat_head[159:0];
-    end
+  logic data_clk;
+
+  vbe_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (beat_pop),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    m_axis_tdata <= beat_head[159:0];
   end
 
   assign m_axis_tvalid = out_valid && rst_n;

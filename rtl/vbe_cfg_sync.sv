@@ -7,6 +7,8 @@
 // only changes while the other side is not sampling it. A reset of either side
 // alone is healed by the next transfer.
 module vbe_cfg_sync (
+  input  logic             scan_en,
+
   // hclk side
   input  logic             hclk,
   input  logic             h_rst_n,
@@ -60,23 +62,44 @@ module vbe_cfg_sync (
     if (!h_rst_n) begin
       req_q <= 1'b0;
       clear_pending <= 4'h0;
+    end else begin
+      if (launch) begin
+        req_q <= !req_q;
+      end
+
+      // A clear request rides on the next transfer only.
+      clear_pending <= (launch ? 4'h0 : clear_pending) | (h_clear_write ? h_clear_bits : 4'h0);
+    end
+  end
+
+  // hclk data and snapshot registers
+  // The reset goes through the gate enable and an AND on the data, which is
+  // cheaper than an enable multiplexer on each of the 512 flops.
+  logic h_load;
+  logic h_load_clk;
+
+  assign h_load = launch || !h_rst_n;
+
+  vbe_clock_gate u_h_gate (
+    .clk     (hclk),
+    .enable  (h_load),
+    .scan_en (scan_en),
+    .gclk    (h_load_clk)
+  );
+
+  always_ff @(posedge h_load_clk) begin
+    if (!h_rst_n) begin
       data_enable <= 4'h0;
       data_width <= {4{WIDTH_RESET}};
       data_height <= {4{HEIGHT_RESET}};
       data_clear <= 4'h0;
       status_h_q <= '0;
     end else begin
-      if (launch) begin
-        req_q <= !req_q;
-        data_enable <= h_enable;
-        data_width <= h_width;
-        data_height <= h_height;
-        data_clear <= clear_pending;
-        status_h_q <= status_core_q;
-      end
-
-      // A clear request rides on the next transfer only.
-      clear_pending <= (launch ? 4'h0 : clear_pending) | (h_clear_write ? h_clear_bits : 4'h0);
+      data_enable <= h_enable;
+      data_width <= h_width;
+      data_height <= h_height;
+      data_clear <= clear_pending;
+      status_h_q <= status_core_q;
     end
   end
 
@@ -89,19 +112,49 @@ module vbe_cfg_sync (
     .q   (req_synced)
   );
 
-  assign capture = (req_synced != ack_q);
+  // The core reset reaches most of the core flops, so the handshake takes a
+  // registered copy of its own to keep it off the snapshot paths. It is kept
+  // apart from the equal flops of the partition reset pipelines, which sit
+  // beside the partitions.
+  logic core_rst_q;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_rst_q <= core_rst_n;
+  end
+
+  assign capture = (req_synced != ack_q) && core_rst_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_q) begin
       ack_q <= 1'b0;
       core_valid <= 1'b0;
+    end else if (capture) begin
+      ack_q <= !ack_q;
+      core_valid <= 1'b1;
+    end
+  end
+
+  // core copy and snapshot registers
+  logic core_load;
+  logic core_load_clk;
+
+  assign core_load = capture || !core_rst_q;
+
+  vbe_clock_gate u_core_gate (
+    .clk     (core_clk),
+    .enable  (core_load),
+    .scan_en (scan_en),
+    .gclk    (core_load_clk)
+  );
+
+  always_ff @(posedge core_load_clk) begin
+    if (!core_rst_q) begin
       core_enable <= 4'h0;
       core_width <= {4{WIDTH_RESET}};
       core_height <= {4{HEIGHT_RESET}};
       status_core_q <= '0;
-    end else if (capture) begin
-      ack_q <= !ack_q;
-      core_valid <= 1'b1;
+    end else begin
       core_enable <= data_enable;
       core_width <= data_width;
       core_height <= data_height;

@@ -61,31 +61,59 @@ module vbe_dist
   end
 
   // word FIFO
-  logic         word_push;
-  logic         word_pop;
-  logic [192:0] head;
-  logic         word_empty;
-  logic         word_full;
-  logic [1:0]   word_count;
-  logic         in_flight;
+  // The pointers are one-hot, so the head is an AND-OR of the three entries
+  // instead of a multiplexer on each of the 193 bits.
+  logic                          word_push;
+  logic                          word_pop;
+  logic [WORD_DEPTH-1:0]         word_write_select;
+  logic [WORD_DEPTH-1:0]         word_read_select;
+  logic [WORD_DEPTH-1:0][192:0]  word_entries;
+  logic [192:0]                  head;
+  logic                          word_empty;
+  logic [1:0]                    word_count;
+  logic                          in_flight;
 
   assign word_push = in_flight;
 
-  vbe_fifo #(
-    .WIDTH (193),
-    .DEPTH (WORD_DEPTH)
-  ) u_words (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (word_push),
-    .push_data ({read_data[193], read_data[191:0]}),
-    .pop       (word_pop),
-    .pop_data  (head),
-    .empty     (word_empty),
-    .full      (word_full),
-    .count     (word_count)
-  );
+  for (genvar entry = 0; entry < WORD_DEPTH; entry++) begin : g_word
+    logic word_clk;
+
+    vbe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (word_push && word_write_select[entry]),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_entries[entry] <= {read_data[193], read_data[191:0]};
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < WORD_DEPTH; entry++) begin
+      head = head | (word_entries[entry] & {193{word_read_select[entry]}});
+    end
+  end
+
+  assign word_empty = (word_count == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_write_select <= WORD_DEPTH'(1);
+      word_read_select <= WORD_DEPTH'(1);
+      word_count <= 2'd0;
+    end else begin
+      if (word_push) begin
+        word_write_select <= {word_write_select[WORD_DEPTH-2:0], word_write_select[WORD_DEPTH-1]};
+      end
+      if (word_pop) begin
+        word_read_select <= {word_read_select[WORD_DEPTH-2:0], word_read_select[WORD_DEPTH-1]};
+      end
+      word_count <= word_count + 2'(word_push) - 2'(word_pop);
+    end
+  end
 
   // queue reads
   logic [7:0] read_ptr_next;

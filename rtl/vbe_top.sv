@@ -106,6 +106,7 @@ module vbe_top
   );
 
   vbe_cfg_sync u_cfg_sync (
+    .scan_en            (scan_en),
     .hclk               (hclk),
     .h_rst_n            (hclk_rst_sync_n),
     .h_enable           (h_enable),
@@ -265,7 +266,10 @@ module vbe_top
 
   for (genvar p = 0; p < 4; p++) begin : gen_lane
 
-    // The partition leaves reset two cycles after the top.
+    // The partition leaves reset two cycles after the top. Each partition
+    // keeps a pipeline of its own, placed next to it, so synthesis must not
+    // merge the four.
+    (* keep *)
     always_ff @(posedge core_clk) begin
       part_reset_pipe[p] <= {part_reset_pipe[p][0], core_rst_sync_n};
     end
