@@ -73,13 +73,18 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$fabric_outside -max 1100 [get_ports {scan_out[10]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[10]}]
 
-# In functional mode scan_en is 0, so scan_in reaches only deselected scan
-# inputs, and scan_out is not observed. The partitions' chains also run
-# straight to pins up to 400 um away. Shift mode times the chains, and hold
-# stays checked here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-# The same holds for the chain outputs.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# The flow stitches the chains after placement and keeps the two exceptions
+# below from the start. A netlist without chains has no path for them.
+set chains [expr {[info exists ::env(VBE_SCAN_FREE)] || [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]}]
+if {$chains} {
+  # In functional mode scan_en is 0, so scan_in reaches only deselected scan
+  # inputs, and scan_out is not observed. The partitions' chains also run
+  # straight to pins up to 400 um away. Shift mode times the chains, and hold
+  # stays checked here.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # The same holds for the chain outputs.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # test controls left free by the flow
 if {[info exists ::env(VBE_SCAN_FREE)] && $::env(VBE_SCAN_FREE)} {
@@ -87,6 +92,11 @@ if {[info exists ::env(VBE_SCAN_FREE)] && $::env(VBE_SCAN_FREE)} {
   set_input_delay {*}$core_outside -min 0 $test_controls
   set_input_delay {*}$fabric_outside -max 1100 -add_delay $test_controls
   set_input_delay {*}$fabric_outside -min 0 -add_delay $test_controls
+  # scan_en and test_mode change only while the clocks are held between
+  # shift and capture, and shift runs at 10 ns, so the flow gives them ten
+  # cycles, as the partition's flow does.
+  set_multicycle_path -setup 10 -from $test_controls
+  set_multicycle_path -hold 9 -from $test_controls
 }
 
 # asynchronous resets

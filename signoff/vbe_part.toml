@@ -2,7 +2,7 @@ include = "signoff/vbe_part.limits.toml"
 design = "designs/vbe_part.json"
 
 [files]
-synth = "build/vbe_part/signoff/synth.v"
+synth = "build/vbe_part/synth.v"
 odb = "build/vbe_part/signoff/final.odb"
 gds = "build/vbe_part/signoff/final.gds"
 

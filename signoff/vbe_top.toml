@@ -2,7 +2,7 @@ include = "signoff/vbe_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/vbe_top/signoff/synth.v"
+synth = "build/vbe_top/synth.v"
 odb = "build/vbe_top/signoff/final.odb"
 gds = "build/vbe_top/signoff/final.gds"
 

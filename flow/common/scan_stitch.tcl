@@ -63,6 +63,64 @@ foreach inst [$block getInsts] {
   dict lappend domains [pin_clock $inst] [list $row $key $inst]
 }
 
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Flops that match one SCAN_SEGMENTS pattern leave the serpentine and rejoin
+# it as one run, ordered by y. A stage of flops stacked beside a macro's pins
+# then has near neighbours on its chain, so no long scan net loads its
+# outputs. The run goes where the wire out of its last flop is shortest,
+# which counts eight times the wire that the run adds elsewhere.
+proc join_segment {flops pattern} {
+  set segment {}
+  set rest {}
+  foreach inst $flops {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend segment [list $y $x $inst]
+    } else {
+      lappend rest $inst
+    }
+  }
+  if {![llength $segment]} {
+    return $flops
+  }
+  set run {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $segment]] {
+    lappend run [lindex $item 2]
+  }
+
+  set best_cost {}
+  foreach order [list $run [lreverse $run]] {
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    for {set position 0} {$position <= [llength $rest]} {incr position} {
+      set before [lindex $rest [expr {$position - 1}]]
+      set after [lindex $rest $position]
+      set cost 0
+      if {$position > 0} {
+        incr cost [distance $before $first]
+      }
+      if {$position < [llength $rest]} {
+        incr cost [expr {8 * [distance $last $after]}]
+      }
+      if {$position > 0 && $position < [llength $rest]} {
+        incr cost [expr {-[distance $before $after]}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $position $order]
+      }
+    }
+  }
+  lassign $best position order
+  utl::info FLW 904 "Scan segment $pattern: [llength $order] flops."
+  return [concat [lrange $rest 0 [expr {$position - 1}]] $order [lrange $rest $position end]]
+}
+
 # chains per clock
 set chains [dict create]
 foreach entry $::env(SCAN_CHAINS) {
@@ -77,6 +135,11 @@ dict for {clock indices} $chains {
   set flops {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
     lappend flops [lindex $item 2]
+  }
+  if {[info exists ::env(SCAN_SEGMENTS)]} {
+    foreach pattern $::env(SCAN_SEGMENTS) {
+      set flops [join_segment $flops $pattern]
+    }
   }
   set count [llength $indices]
   set length [expr {int(ceil([llength $flops] / double($count)))}]

@@ -79,6 +79,7 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
 
 # timing repair

@@ -23,7 +23,7 @@ PART_FLOORPLAN_IN = $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_part/flow
 	flow/vbe_part/outline.tcl flow/vbe_part/macro_rows.tcl \
 	flow/vbe_part/macros.tcl flow/vbe_part/pins.tcl flow/vbe_part/pdn.tcl \
 	flow/common/scan_swap.tcl flow/common/wire_rc.tcl
-PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl
+PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl flow/common/post_place.tcl
 PART_CTS_IN = $(PART_SETTINGS) flow/common/post_cts.tcl
 
 # A stage runs again when the hash of its inputs and of the stage before it
@@ -76,3 +76,6 @@ part-check: part-place
 # placement legality and supply connections of the placed database
 part-check-legal: part-place
 	DB=$(PART_WORK)/placed.odb openroad -exit -no_init -no_splash scripts/check_legal.tcl
+
+# partition views
+include flow/vbe_part/views.mk

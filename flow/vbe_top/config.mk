@@ -79,8 +79,18 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
 export SCAN_EXCLUDE = u_cfg_sync.u_req_sync.meta* u_cfg_sync.u_ack_sync.meta*
 export POST_GLOBAL_PLACE_TCL = $(VBE_TOP_FLOW)/global_place_post.tcl
 export SCAN_CHAINS = core_clk:8 core_clk:9 hclk:10
+# Each link stage forms one run of its chain, so that its flops' scan
+# neighbours sit beside them in the channel.
+export SCAN_SEGMENTS = u_link0/* u_link3/*
 export VBE_SCAN_FREE = 1
 
 # placement
 export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(VBE_TOP_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# timing repair
+# Repair aims 20% under the slew limit. At the limit it spaces the channel
+# repeaters (BUFx16f) about 200 um apart, and the placed estimate then puts
+# their inputs up to 9% over it.
+export SLEW_MARGIN = 20

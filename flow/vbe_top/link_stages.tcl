@@ -43,6 +43,98 @@ proc companions {flop} {
   return $found
 }
 
+# Buffers that timing-driven placement put on a link net while the stage
+# still sat at its logic are bypassed before the stage moves. Left in, they
+# stay behind and the leg to the partition pin runs out and back.
+proc bypass_buffer {buffer} {
+  set in [[$buffer findITerm A] getNet]
+  set out [[$buffer findITerm Y] getNet]
+  if {[llength [$in getBTerms]] && [llength [$out getBTerms]]} {
+    return 0
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm [$out getITerms] {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  foreach bterm [$out getBTerms] {
+    $bterm disconnect
+    $bterm connect $in
+  }
+  odb::dbNet_destroy $out
+  return 1
+}
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# Buffers among the loads of a net
+proc bypass_loads {net} {
+  set count 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        incr count [bypass_buffer [$iterm getInst]]
+        set again 1
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Buffers that drive a net
+proc bypass_driver {net} {
+  set count 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver] || ![bypass_buffer $driver]} {
+      return $count
+    }
+    incr count
+  }
+}
+
+# Buffers beside a link flop and beyond its inverters
+proc bypass_link_buffers {flop} {
+  set count 0
+  set output [[$flop findITerm QN] getNet]
+  if {$output ne "NULL"} {
+    incr count [bypass_loads $output]
+    foreach iterm [$output getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          incr count [bypass_loads $next]
+        }
+      }
+    }
+  }
+  set input [[$flop findITerm D] getNet]
+  if {$input ne "NULL"} {
+    incr count [bypass_driver $input]
+    foreach iterm [$input getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+        set previous [[$inst findITerm A] getNet]
+        if {$previous ne "NULL"} {
+          incr count [bypass_driver $previous]
+        }
+      }
+    }
+  }
+  return $count
+}
+
 proc stack_up {patterns x y pitch} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,6 +149,12 @@ proc stack_up {patterns x y pitch} {
   if {![llength $flops]} {
     error "no link stage flops match $patterns"
   }
+  set bypassed 0
+  foreach inst $flops {
+    incr bypassed [bypass_link_buffers $inst]
+  }
+  utl::info FLW 912 "Bypassed $bypassed placement buffers on [llength $flops] link flops."
+
   set y [expr {$y - [llength $flops] * $pitch / 2}]
   foreach inst $flops {
     $inst setLocation $x $y

@@ -42,3 +42,37 @@ foreach p {0 1 2 3} {
     utl::info FLW 903 "Scan chain $index through u_part$p chain $k."
   }
 }
+
+# scan port buffers
+# Port buffering runs before the chains reach the scan ports, so each scan
+# port gets its buffer here, at its pin. Repair then buffers the long nets
+# behind it.
+set core [$block getCoreArea]
+set row_height [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index]} continue
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_${direction}_buffered_$index"]
+  if {$direction eq "in"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 4 * $row_height)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4 * $row_height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# supply pins of the new buffers
+global_connect

@@ -10,7 +10,7 @@ TOP_THREADS ?= 8
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Partition views, by default those that the partition flow writes
-TOP_PART_VIEWS ?= $(abspath build/vbe_part/views)
+TOP_PART_VIEWS ?= $(PART_VIEWS)
 TOP_PART_LEF ?= $(TOP_PART_VIEWS)/vbe_part.lef
 TOP_PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/vbe_part_slow.lib
 TOP_PART_LIB_FAST ?= $(TOP_PART_VIEWS)/vbe_part_fast.lib
@@ -34,7 +34,7 @@ TOP_FLOORPLAN_IN = $(TOP_SETTINGS) constraints/vbe_top.sdc $(TOP_PART_LEF) \
 	flow/vbe_top/floorplan.tcl flow/vbe_top/pins.tcl flow/vbe_top/pdn.tcl \
 	flow/vbe_top/bumps.tcl flow/vbe_top/write_bumps.tcl flow/common/wire_rc.tcl
 TOP_PLACE_IN = $(TOP_SETTINGS) flow/vbe_top/global_place_post.tcl flow/vbe_top/link_stages.tcl \
-	flow/vbe_top/scan_chains.tcl flow/common/scan_stitch.tcl
+	flow/vbe_top/scan_chains.tcl flow/common/scan_stitch.tcl flow/vbe_top/place_repair.tcl
 
 # A stage runs again when the hash of its inputs and of the stage before it
 # changes, whatever the files' dates say. ORFS's own do- targets run a stage
