@@ -745,6 +745,18 @@ the partition's ideal pin latency, so we fix hold in the partition with 6 ps
 of margin over the 8 ps uncertainty. SLVT cells are at most 32% of the
 cells at each level.
 
+The partition's own port budgets split each link leg about in half. Outside
+the partition a leg holds the top's launching flop (about 60 ps clock to Q
+at the slow corner), about 150 um of buffered M4 or M6 wire (about 200 ps)
+and the top's share of skew and setup, which we round up to 400 ps. Every
+partition input and output therefore gets an input or output delay of
+400 ps against the mean clock arrival, which leaves about 415 ps after
+uncertainty for the port buffer and the wire to the pin flop inside. Hold
+counts nothing from outside, so the minimum delays are 0. The same figures
+stand in the partition's sign-off configuration. The placed partition views
+give 97 ps of setup at ``pix_in_data`` and about 135 ps from the clock to
+``pix_out_data`` at the slow corner (run T2), well inside these budgets.
+
 
 MAX_WINDOW
 ==========
@@ -822,11 +834,11 @@ scan-less flops and clock gates, and leave out the macros.
      - 22,000
      - P2, commit a0444a9
    * - ``vbe_top``, own cells
-     - TOP_CELLS
+     - 29,022 (9,552 flops)
      - 11,000
-     - TOP_RUN
+     - T2, commit 545b246
    * - Whole block
-     - TOTAL_CELLS
+     - 224,522
      - 99,000
      - .
 

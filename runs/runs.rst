@@ -61,3 +61,13 @@ the run did not reach the stage that gives the figure.
      - .
      - 6,053
      - `T1 <t1_top_place.rst>`_
+   * - T2
+     - vbe_top
+     - detailed placement, placed partition views
+     - +8.5
+     - 0
+     - .
+     - .
+     - .
+     - 5,406
+     - `T2 <t2_top_place.rst>`_

@@ -15,26 +15,26 @@ and clock trees, routing and the sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`), at commit COMMIT
-unless the run says otherwise. "Not measured" means no run has produced the
+Each figure names the run that made it, and each run record in `runs/`
+names its commit. "Not measured" means no run has produced the
 figure yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, partition placed | 1.188 GHz, WNS >= -42 ps at placement | +11.5 ps, TNS 0 | P2 |
-| Core clock, slow corner, top placed | 1.188 GHz, WNS >= -42 ps at placement | TOP_WNS | T2 |
+| Core clock, slow corner, top placed | 1.188 GHz, WNS >= -42 ps at placement | +8.5 ps, TNS 0 | T2 |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
 | Function | every output bit equals the model | 12 of 12 bench runs pass | bench |
 | Coverage | 90% of lines and branches | passes | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | passes (one survivor, shown equivalent) | signoff `mutants` |
 | Setup uncertainty | core 25 ps, fabric 75 ps, hold 8 ps | in the SDC, `sdc` passes | signoff `--early` |
 | Port budgets | stream 340 ps in, 380 ps out, AHB 1.1 ns | in the SDC, `sdc` passes | signoff `--early` |
-| SLVT share | at most 32% of cells | partition 18.0%, top TOP_SLVT | P2, T2 |
+| SLVT share | at most 32% of cells | partition 18.0%, top 6.0% | P2, T2 |
 | Partition utilization | 52% of the placeable area | 46.6% placed, 51.9% with tree and hold allowance | P2 |
 | Top channels | at most 12 um | 10 to 12 um | T1 |
 | Core clock skew across the hierarchy | 100 ps | not measured (no top clock tree yet) | |
 | Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | not measured | |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,875 per partition, TOP_CELLS in the top | P1, T2 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,875 per partition, 29,022 in the top | P1, T2 |
 
 ## Open items
 
