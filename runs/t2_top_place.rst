@@ -65,5 +65,9 @@ flops (``gen_lane[3].u_dist.word_read_select[1]`` to ``pix_in_data[27]``,
 10 cells, +8.5 ps) and in the counters (+12.3 ps). The placed top has
 29,945 cells besides taps, 5,406 um2, 6.0% SLVT.
 
+A clean clone of 4008676 rebuilt with ``make part-place part-views
+top-synth top-place`` (8 threads) gave the same +8.5 ps and TNS 0, and the
+partition in that rebuild the same +11.50 ps as P2.
+
 Not checked: hold (not repaired or timed at placement), and the clock pin
 load in the partition view, which is 3,215 fF without a tree.
