@@ -51,6 +51,11 @@ model = ["macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the top's staging SRAMs, in the bench that tests the partition in place
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.v"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
