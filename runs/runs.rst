@@ -71,3 +71,13 @@ the run did not reach the stage that gives the figure.
      - .
      - 5,406
      - `T2 <t2_top_place.rst>`_
+   * - P4
+     - vbe_part
+     - detailed routing, trial by hand
+     - +22.4 (extracted)
+     - 0
+     - +17.4 (slow)
+     - 0
+     - 0 router violations
+     - .
+     - `P4 <p4_part_route_trial.rst>`_

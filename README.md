@@ -26,7 +26,8 @@ figure yet.
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
 | Function | every output bit equals the model | 12 of 12 bench runs pass | bench |
 | Coverage | 90% of lines and branches | passes | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes (one survivor, shown equivalent) | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | passes; its one survivor changes only a register that no output reads (argued, and seen in simulation of all four lanes; a formal proof did not finish) | signoff `mutants` |
+| Gate-level simulation | bench on the synthesized and final netlists | passes on the synthesized netlists of both levels; no final netlist yet | signoff `gatesim` |
 | Setup uncertainty | core 25 ps, fabric 75 ps, hold 8 ps | in the SDC, `sdc` passes | signoff `--early` |
 | Port budgets | stream 340 ps in, 380 ps out, AHB 1.1 ns | in the SDC, `sdc` passes | signoff `--early` |
 | SLVT share | at most 32% of cells | partition 18.0%, top 6.0% | P2, T2 |
@@ -38,6 +39,9 @@ figure yet.
 
 ## Open items
 
+- A trial route of the partition, by hand with the stock clock tree, had no
+  router violations and +22.4 ps setup, +17.4 ps hold at the slow corner on
+  extracted parasitics (run P4). The flow's own route stages are not written.
 - No clock tree at the top, no routing, GDS or hand-off views yet, so no
   sign-off run beyond lock, design, bench, coverage, mutants and the early
   constraint checks. `make signoff` is not written yet.
