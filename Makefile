@@ -22,6 +22,10 @@ model:
 bench:
 	signoff run signoff/vbe_top.toml --only lock,design,bench --out build/signoff/bench
 
+# both levels to GDS, the sign-off command and our own checks
+signoff:
+	bash scripts/signoff.sh
+
 # the README's test command
 test ci:
 	bash scripts/ci.sh

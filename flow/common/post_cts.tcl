@@ -1,4 +1,7 @@
-# Constraints and repair once the tree is built
+# SRAM clock pins onto the register tree, then constraints and repair once
+# the tree is built
+
+source $::env(COMMON_FLOW_DIR)/sram_clk_attach.tcl
 
 # Port budgets follow the mean register clock arrival, which exists only now,
 # so the constraints are read again before repair.

@@ -90,5 +90,15 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # clock tree
+# SRAM clock pins leave the clock net before the tree is built and join the
+# register tree's nearest ungated leaf after it (pre_cts.tcl, post_cts.tcl),
+# so the macros are clocked with the registers that talk to them. The tree
+# is built of BUFx12 on M5 (wire_rc.tcl), for a short insertion delay.
+export PRE_CTS_TCL = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# reports
+# The stock per-stage metrics take half a minute a stage and are not read.
+export SKIP_REPORT_METRICS = 1

@@ -24,7 +24,11 @@ PART_FLOORPLAN_IN = $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_part/flow
 	flow/vbe_part/macros.tcl flow/vbe_part/pins.tcl flow/vbe_part/pdn.tcl \
 	flow/common/scan_swap.tcl flow/common/wire_rc.tcl
 PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl flow/common/post_place.tcl
-PART_CTS_IN = $(PART_SETTINGS) flow/common/post_cts.tcl
+PART_CTS_IN = $(PART_SETTINGS) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+	flow/common/sram_clk_detach.tcl flow/common/sram_clk_attach.tcl
+PART_ROUTE_IN = $(PART_SETTINGS)
+PART_FINAL_IN = $(PART_SETTINGS)
+PART_SIGNOFF = $(PART_WORK)/signoff
 
 # A stage runs again when the hash of its inputs and of the stage before it
 # changes, whatever the files' dates say. ORFS's own do- targets run a stage
@@ -41,7 +45,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-place part-cts part-check
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_IN),,\
@@ -66,7 +70,28 @@ part-place: part-floorplan
 part-cts: part-place
 	$(call part_stage,cts,$(PART_CTS_IN),$(PART_WORK)/place.stamp,\
 	  $(PART_ORFS) clean_cts && \
-	  $(PART_ORFS) do-cts)
+	  $(PART_ORFS) do-cts && \
+	  cp $(PART_RESULTS)/4_cts.odb $(PART_WORK)/cts.odb)
+
+# global route with antenna repair, detailed route, filler cells
+part-route: part-cts
+	$(call part_stage,route,$(PART_ROUTE_IN),$(PART_WORK)/cts.stamp,\
+	  $(PART_ORFS) clean_route && \
+	  $(PART_ORFS) do-route && \
+	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/routed.odb)
+
+# final report (SPEF, netlist), GDS, and the files that sign-off reads
+part-final: part-route
+	$(call part_stage,final,$(PART_FINAL_IN),$(PART_WORK)/route.stamp,\
+	  rm -rf $(PART_SIGNOFF) $(PART_RESULTS)/6_* && \
+	  $(PART_ORFS) do-finish && \
+	  $(PART_ORFS) do-gds && \
+	  mkdir -p $(PART_SIGNOFF) && \
+	  cp $(PART_RESULTS)/6_final.odb $(PART_SIGNOFF)/final.odb && \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_SIGNOFF)/final.gds && \
+	  cp $(PART_RESULTS)/6_final.v $(PART_SIGNOFF)/final.v && \
+	  cp $(PART_RESULTS)/6_final.spef $(PART_SIGNOFF)/final.spef && \
+	  cp $(PART_RESULTS)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
 
 # floorplan and scan targets of the placed database
 part-check: part-place
