@@ -96,7 +96,7 @@ if {[info exists ::env(VBE_SCAN_FREE)] && $::env(VBE_SCAN_FREE)} {
   # shift and capture, and shift runs at 10 ns, so the flow gives them ten
   # cycles, as the partition's flow does.
   set_multicycle_path -setup 10 -from $test_controls
-  set_multicycle_path -hold 9 -from $test_controls
+  set_multicycle_path -hold -end 9 -from $test_controls
 }
 
 # asynchronous resets

@@ -53,6 +53,17 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
+      "+test=smooth",
+      "+test=steps",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=noninterleaved",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=drain",
+      "+test=model",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -1,6 +1,6 @@
 # Four-state reset check and scan shift simulation, included from the root Makefile
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift scan-shift-selftest
 
 xcheck:
 	python3 scripts/xcheck.py
@@ -16,3 +16,98 @@ scan-shift:
 	python3 scripts/scan_shift.py $(NETLIST) --level $(LEVEL) \
 	  $(if $(filter vbe_top,$(LEVEL)),--part-netlist $(PART_NETLIST)) \
 	  --work build/scan_shift/$(LEVEL)
+
+# Targets that signoff does not measure: flat timing and skew across the
+# hierarchy, Vt share, partition utilization and top channels. Each level's
+# final files are named by their stem (.odb, .v and .spef beside it).
+.PHONY: flat-timing flat-timing-estimate layout-targets own-checks own-checks-selftest
+
+OWN_CHECKS = build/own_checks
+TOP_FINAL ?= build/vbe_top/signoff/final
+PART_FINAL ?= build/vbe_part/signoff/final
+
+# Liberty
+# The platform's own lists for the flows' Vt mix, and the SRAMs' single views
+ASAP7_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_VT = $(shell sed -n 's/^export ASAP7_USE_VT = //p' flow/vbe_part/config.mk)
+platform_list = $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(ASAP7_PLATFORM)/config.mk \
+  --eval 'print: ; @echo $$($(1))' PLATFORM_DIR=$(ASAP7_PLATFORM) ASAP7_USE_VT='$(FLOW_VT)' print)
+SRAM_LIBERTY = $(addprefix $(ASAP7_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib fakeram7_256x256.lib)
+SLOW_LIBERTY = $(call platform_list,WC_NLDM_LIB_FILES) $(SRAM_LIBERTY)
+FAST_LIBERTY = $(call platform_list,BC_NLDM_LIB_FILES) $(SRAM_LIBERTY)
+FLAT_LIBERTY_ARGS = --slow-liberty '$(SLOW_LIBERTY)' --fast-liberty '$(FAST_LIBERTY)'
+
+# make flat-timing [TOP_FINAL=stem] [PART_FINAL=stem]
+flat-timing:
+	bash scripts/flat_timing.sh --top-verilog $(TOP_FINAL).v --top-spef $(TOP_FINAL).spef \
+	  --part-verilog $(PART_FINAL).v --part-spef $(PART_FINAL).spef \
+	  $(FLAT_LIBERTY_ARGS) --out $(OWN_CHECKS)/flat_timing
+
+# make flat-timing-estimate [TOP_ODB=placed top] [PART_FINAL=stem]
+# For development before the top is routed: its wires are estimated from
+# placement, and the results say NOT SIGN-OFF.
+TOP_ODB ?= build/vbe_top/placed.odb
+flat-timing-estimate:
+	bash scripts/flat_timing.sh --no-top-spef --top-odb $(TOP_ODB) \
+	  --part-verilog $(PART_FINAL).v --part-spef $(PART_FINAL).spef \
+	  $(FLAT_LIBERTY_ARGS) --out $(OWN_CHECKS)/flat_timing_estimate
+
+# make layout-targets [TOP_FINAL=stem] [PART_FINAL=stem]
+layout-targets:
+	openroad -exit -no_splash -no_init -python scripts/layout_targets.py -- \
+	  --part $(PART_FINAL).odb --top $(TOP_FINAL).odb --report $(OWN_CHECKS)/layout_targets.rpt
+
+own-checks: flat-timing layout-targets
+
+# Each check must be seen to fail on a bad input: a missing SPEF, a
+# partition netlist with a cell that no Liberty file holds, and a small
+# layout that bad_layout.py writes to miss every layout target.
+SELFTEST = $(OWN_CHECKS)/selftest
+SELFTEST_CASES = tests/cases/own_checks
+expect_failure = \
+	if $(2) > $(SELFTEST)/$(1).log 2>&1; then \
+	  echo "FAIL selftest $(1): the check passed a bad input"; exit 1; \
+	elif grep -q '$(3)' $(SELFTEST)/$(1).log; then \
+	  echo "PASS selftest $(1): failed as it should ($(3))"; \
+	else \
+	  echo "FAIL selftest $(1): no '$(3)' in $(SELFTEST)/$(1).log"; exit 1; \
+	fi
+
+own-checks-selftest:
+	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
+	@$(call expect_failure,flat_missing_spef,bash scripts/flat_timing.sh \
+	  --top-verilog $(SELFTEST_CASES)/vbe_top.v --top-spef $(SELFTEST)/missing.spef \
+	  --part-verilog $(SELFTEST_CASES)/vbe_part_unknown_cell.v --part-spef $(SELFTEST_CASES)/clock_only.spef \
+	  $(FLAT_LIBERTY_ARGS) --out $(SELFTEST)/flat_missing_spef,FAIL flat session func slow: FLAT_TOP_SPEF: cannot read)
+	@$(call expect_failure,flat_unknown_cell,bash scripts/flat_timing.sh \
+	  --top-verilog $(SELFTEST_CASES)/vbe_top.v --top-spef $(SELFTEST_CASES)/clock_only.spef \
+	  --part-verilog $(SELFTEST_CASES)/vbe_part_unknown_cell.v --part-spef $(SELFTEST_CASES)/clock_only.spef \
+	  $(FLAT_LIBERTY_ARGS) --out $(SELFTEST)/flat_unknown_cell,FAIL flat session func slow: 4 leaf cells have no Liberty view)
+	@openroad -exit -no_splash -no_init -python $(SELFTEST_CASES)/bad_layout.py -- $(ASAP7_PLATFORM) $(SELFTEST) \
+	  > $(SELFTEST)/bad_layout.log 2>&1
+	@if openroad -exit -no_splash -no_init -python scripts/layout_targets.py -- \
+	  --part $(SELFTEST)/vbe_part.odb --top $(SELFTEST)/vbe_top.odb --report $(SELFTEST)/layout_targets.rpt \
+	  > $(SELFTEST)/layout_targets.log 2>&1; then \
+	  echo "FAIL selftest layout_targets: the check passed a bad input"; exit 1; \
+	fi
+	@for target in 'slvt vbe_part' 'slvt block' 'utilization vbe_part' channels; do \
+	  grep -q "^FAIL layout $$target:" $(SELFTEST)/layout_targets.log || \
+	    { echo "FAIL selftest layout_targets: no FAIL line for $$target"; exit 1; }; \
+	done
+	@echo "PASS selftest layout_targets: failed as it should (SLVT share, utilization and channels)"
+
+# The scan shift check must fail on a broken chain: the selftest ties the
+# scan input of the partition's first scan flop low in a copy of its final
+# netlist, and expects the shift through that chain to fail.
+scan-shift-selftest:
+	@mkdir -p build/scan_shift/selftest
+	@python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
+	  broken, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'"'"'b0)", text, count=1); \
+	  assert count == 1, "no SI pin found"; open(sys.argv[2], "w").write(broken)' \
+	  $(PART_NETLIST) build/scan_shift/selftest/broken.v
+	@if python3 scripts/scan_shift.py build/scan_shift/selftest/broken.v --level vbe_part \
+	  --work build/scan_shift/selftest/work > build/scan_shift/selftest/broken.log 2>&1; then \
+	  echo "FAIL selftest scan_shift: a broken chain passed"; exit 1; \
+	else \
+	  echo "PASS selftest scan_shift: the broken chain failed"; grep -i "fail" build/scan_shift/selftest/broken.log | head -3; \
+	fi

@@ -65,3 +65,14 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [power]
 workload = "test=workload"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["pix_in_data[23]"]
+reason = "the top clamps the horizontal radius to the frame-edge limit, at most 7, before the link, so its top bit is always 0 and the partition reads three bits"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or other test bypass, so test_mode is only passed through the port list to keep the partition's test ports the same as the top's"

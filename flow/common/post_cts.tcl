@@ -10,3 +10,4 @@ read_sdc $::env(VBE_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+global_connect

@@ -69,7 +69,7 @@ export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
 # pins, grid and scan
 export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/post_floorplan.tcl
 
 # routing layers and parasitics
 export MIN_ROUTING_LAYER = M2
@@ -83,9 +83,10 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/post_place.tcl
 export SCAN_CHAINS = core_clk:0 core_clk:1
 
 # timing repair
-# The partition keeps 6 ps of hold beyond its own constraints, for flat
-# timing at the top.
-export HOLD_SLACK_MARGIN = 6
+# The partition keeps 10 ps of hold beyond its own constraints. With 6 ps,
+# one scan path missed hold by 1.2 ps at the fast corner in sign-off's own
+# extraction, and flat timing reads hold inside a partition a few ps worse.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -22,7 +22,8 @@ PART_SYNTH_IN = $(PART_RTL) $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_p
 PART_FLOORPLAN_IN = $(PART_SETTINGS) constraints/vbe_part.sdc flow/vbe_part/flow.sdc \
 	flow/vbe_part/outline.tcl flow/vbe_part/macro_rows.tcl \
 	flow/vbe_part/macros.tcl flow/vbe_part/pins.tcl flow/vbe_part/pdn.tcl \
-	flow/common/scan_swap.tcl flow/common/wire_rc.tcl
+	flow/common/scan_swap.tcl flow/common/wire_rc.tcl \
+	flow/common/post_floorplan.tcl flow/common/tie_drivers.tcl
 PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl flow/common/post_place.tcl
 PART_CTS_IN = $(PART_SETTINGS) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/common/sram_clk_detach.tcl flow/common/sram_clk_attach.tcl

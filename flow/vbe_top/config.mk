@@ -15,6 +15,7 @@ export VBE_PART_VIEWS ?= $(VBE_ROOT)/build/vbe_part/views
 export VBE_PART_LEF ?= $(VBE_PART_VIEWS)/vbe_part.lef
 export VBE_PART_LIB_SLOW ?= $(VBE_PART_VIEWS)/vbe_part_slow.lib
 export VBE_PART_LIB_FAST ?= $(VBE_PART_VIEWS)/vbe_part_fast.lib
+export VBE_PART_GDS ?= $(VBE_ROOT)/build/vbe_part/signoff/final.gds
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -69,7 +70,7 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
-export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/wire_rc.tcl
+export LAYER_PARASITICS_FILE = $(VBE_TOP_FLOW)/layer_rc.tcl
 
 # scan
 # The flops are swapped right after synthesis (top.mk). Synchronizer first
@@ -94,3 +95,27 @@ export SKIP_REPORT_METRICS = 1
 # repeaters (BUFx16f) about 200 um apart, and the placed estimate then puts
 # their inputs up to 9% over it.
 export SLEW_MARGIN = 20
+# Hold is repaired 5 ps beyond the constraints, for the step from estimated
+# to extracted parasitics.
+export HOLD_SLACK_MARGIN = 5
+
+# clock tree
+# SRAM clock pins leave the clock net before the tree is built and join the
+# register tree's nearest ungated leaf after it, as in the partition. The
+# partitions' clock pins leave it too and get a branch of their own, a chain
+# of tree buffers every 100 um (pre_cts.tcl and clock_balance.tcl here).
+# Delay buffers then bring the top's mean register arrival within 30 ps of
+# the partitions' registers, at their pin's arrival plus their view's clock
+# tree path. The tree is built of BUFx12 on M5 (wire_rc.tcl).
+export PRE_CTS_TCL = $(VBE_TOP_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VBE_TOP_FLOW)/post_cts.tcl
+export VBE_PARTITION_CLOCK_SPACING = 100
+export VBE_CLOCK_BALANCE = 30
+export VBE_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# finish
+# The SRAM models ship no layout, in the partition's GDS as in the top's.
+export ADDITIONAL_GDS = $(VBE_PART_GDS)
+export GDS_ALLOW_EMPTY = fake.*

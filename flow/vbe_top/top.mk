@@ -14,6 +14,7 @@ TOP_PART_VIEWS ?= $(PART_VIEWS)
 TOP_PART_LEF ?= $(TOP_PART_VIEWS)/vbe_part.lef
 TOP_PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/vbe_part_slow.lib
 TOP_PART_LIB_FAST ?= $(TOP_PART_VIEWS)/vbe_part_fast.lib
+TOP_PART_GDS ?= $(PART_SIGNOFF)/final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/vbe_top/config.mk) \
@@ -22,7 +23,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	VBE_PART_LEF=$(TOP_PART_LEF) \
 	VBE_PART_LIB_SLOW=$(TOP_PART_LIB_SLOW) \
-	VBE_PART_LIB_FAST=$(TOP_PART_LIB_FAST)
+	VBE_PART_LIB_FAST=$(TOP_PART_LIB_FAST) \
+	VBE_PART_GDS=$(TOP_PART_GDS)
 
 # stage inputs
 include flow/vbe_top/rtl.mk
@@ -32,9 +34,17 @@ TOP_SYNTH_IN = $(TOP_SETTINGS) $(addprefix rtl/,$(VBE_TOP_RTL)) constraints/vbe_
 TOP_FLOORPLAN_IN = $(TOP_SETTINGS) constraints/vbe_top.sdc $(TOP_PART_LEF) \
 	$(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST) \
 	flow/vbe_top/floorplan.tcl flow/vbe_top/pins.tcl flow/vbe_top/pdn.tcl \
-	flow/vbe_top/bumps.tcl flow/vbe_top/write_bumps.tcl flow/common/wire_rc.tcl
+	flow/vbe_top/bumps.tcl flow/vbe_top/write_bumps.tcl flow/vbe_top/layer_rc.tcl \
+	flow/common/wire_rc.tcl
 TOP_PLACE_IN = $(TOP_SETTINGS) flow/vbe_top/global_place_post.tcl flow/vbe_top/link_stages.tcl \
 	flow/vbe_top/scan_chains.tcl flow/common/scan_stitch.tcl flow/vbe_top/place_repair.tcl
+TOP_CTS_IN = $(TOP_SETTINGS) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+	flow/common/sram_clk_detach.tcl flow/common/sram_clk_attach.tcl \
+	flow/vbe_top/post_cts.tcl flow/vbe_top/clock_balance.tcl
+TOP_GRT_IN = $(TOP_SETTINGS)
+TOP_ROUTE_IN = $(TOP_SETTINGS)
+TOP_FINAL_IN = $(TOP_SETTINGS) $(TOP_PART_GDS)
+TOP_SIGNOFF = $(TOP_WORK)/signoff
 
 # A stage runs again when the hash of its inputs and of the stage before it
 # changes, whatever the files' dates say. ORFS's own do- targets run a stage
@@ -51,7 +61,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_IN),,\
@@ -82,3 +92,37 @@ top-place: top-floorplan
 	    VBE_TOP_ODB=$(TOP_WORK)/placed.odb VBE_TOP_BOXES=$(TOP_WORK)/placed.boxes && \
 	  $(PYTHON_EXE) flow/vbe_top/place_image.py $(TOP_WORK)/placed.boxes $(TOP_WORK)/placed.png; \
 	fi
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_IN),$(TOP_WORK)/place.stamp,\
+	  $(TOP_ORFS) clean_cts && \
+	  $(TOP_ORFS) do-cts && \
+	  cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb)
+
+# global route with antenna repair, judged before the detailed route starts
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_IN),$(TOP_WORK)/cts.stamp,\
+	  $(TOP_ORFS) clean_route && \
+	  $(TOP_ORFS) do-grt)
+
+# detailed route and filler cells
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_IN),$(TOP_WORK)/grt.stamp,\
+	  rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* && \
+	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb)
+
+# final report (SPEF, netlist), GDS merged with the partition's, and the
+# files that sign-off reads
+top-final: top-route
+	@test -s $(TOP_PART_GDS) || { echo "vbe_top final: no partition GDS $(TOP_PART_GDS)"; exit 1; }
+	$(call top_stage,final,$(TOP_FINAL_IN),$(TOP_WORK)/route.stamp,\
+	  rm -rf $(TOP_SIGNOFF) $(TOP_RESULTS)/6_* && \
+	  $(TOP_ORFS) do-finish && \
+	  $(TOP_ORFS) do-gds && \
+	  mkdir -p $(TOP_SIGNOFF) && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_SIGNOFF)/final.odb && \
+	  cp $(TOP_RESULTS)/6_final.gds $(TOP_SIGNOFF)/final.gds && \
+	  cp $(TOP_RESULTS)/6_final.v $(TOP_SIGNOFF)/final.v && \
+	  cp $(TOP_RESULTS)/6_final.spef $(TOP_SIGNOFF)/final.spef && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNOFF)/final.sdc)
