@@ -872,16 +872,20 @@ when n is odd.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At freeze the outlines join the signed-off
-limits, and coverage joins the checks made on every landing. The credit loop
-counts above are derived from the structure described here and are to be
-confirmed against the RTL:
+The RTL was frozen at commit 545b246, the last change to ``rtl/`` and
+``macros/``, once the first full pass to GDS (runs P5 and P6) had called
+for no RTL change. Every miss of that pass had its cause in the flow, the
+constraints or the sign-off settings. From here an RTL change needs a reason
+from a report, a review or a failing test, and names it in its commit.
 
-* the partition input and output pin flops, and whether ``vbe_gather``
-  registers the link before its FIFO,
-* whether the distributor takes ``pix_in_credit`` into its counter without
-  a register,
-* the five horizontal and nine vertical stage registers, and whether the
-  crop adds one,
-* that ``vbe_part_out`` reads its entries straight into the output pin
-  flops.
+Coverage (90% of lines and branches) and mutants are checked on every
+landing. The die outlines for the locked limits are those of the floorplans
+(vbe_part 191.268 by 154.170 um, vbe_top from the partition's abstract, see
+Floorplan).
+
+The credit depths in the RTL carry their loop counts in comments, as derived
+above (9 entries between horizontal stages, 16 into the first vertical
+stage). The bench's backpressure and workload runs test them from the
+outside. A credit too many would overflow a FIFO and corrupt pixels, which
+the bit-exact comparison catches, and a credit too few would throttle the
+link, while the four partitions sustain 4.000 input pixels per cycle.

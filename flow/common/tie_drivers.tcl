@@ -6,6 +6,7 @@
 # the slow corner (0.54 ns against 0.32 on 43 pins). Such drivers are made
 # four times stronger here.
 set upsized 0
+set ::vbe_upsized {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(INV|BUF)x[0-9p]+(f?)_(ASAP7_75t_[A-Z]+)$} $name -> kind fast suffix]} { continue }
@@ -26,5 +27,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$stronger eq "NULL"} { error "tie_drivers: no ${kind}x4_$suffix" }
   $inst swapMaster $stronger
   incr upsized
+  lappend ::vbe_upsized [$inst getName]
 }
 utl::info FLW 921 "tie_drivers: $upsized constant drivers upsized to x4"

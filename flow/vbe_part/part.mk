@@ -28,7 +28,9 @@ PART_PLACE_IN = $(PART_SETTINGS) flow/common/scan_stitch.tcl flow/common/post_pl
 PART_CTS_IN = $(PART_SETTINGS) flow/common/pre_cts.tcl flow/common/post_cts.tcl \
 	flow/common/sram_clk_detach.tcl flow/common/sram_clk_attach.tcl
 PART_ROUTE_IN = $(PART_SETTINGS)
+PART_ECO_IN = $(PART_SETTINGS) flow/vbe_part/eco.tcl flow/common/tie_drivers.tcl
 PART_FINAL_IN = $(PART_SETTINGS)
+PART_ECO = $(PART_WORK)/results/asap7/vbe_part/eco
 PART_SIGNOFF = $(PART_WORK)/signoff
 
 # A stage runs again when the hash of its inputs and of the stage before it
@@ -46,7 +48,7 @@ define part_stage
 	fi
 endef
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-check
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-eco part-final part-check
 
 part-synth:
 	$(call part_stage,synth,$(PART_SYNTH_IN),,\
@@ -81,18 +83,28 @@ part-route: part-cts
 	  $(PART_ORFS) do-route && \
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/routed.odb)
 
-# final report (SPEF, netlist), GDS, and the files that sign-off reads
-part-final: part-route
-	$(call part_stage,final,$(PART_FINAL_IN),$(PART_WORK)/route.stamp,\
-	  rm -rf $(PART_SIGNOFF) $(PART_RESULTS)/6_* && \
-	  $(PART_ORFS) do-finish && \
-	  $(PART_ORFS) do-gds && \
+# ECO on the routed database, as a flow variant of its own
+part-eco: part-route
+	$(call part_stage,eco,$(PART_ECO_IN),$(PART_WORK)/route.stamp,\
+	  rm -rf $(PART_ECO) && mkdir -p $(PART_ECO) && \
+	  $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/vbe_part/eco.tcl) \
+	    VBE_ECO_ODB=$(PART_RESULTS)/5_route.odb VBE_ECO_SDC=$(PART_RESULTS)/5_route.sdc && \
+	  test -s $(PART_ECO)/6_1_fill.odb)
+
+# final report (SPEF, netlist) and GDS of the ECO variant, and the files
+# that sign-off reads
+part-final: part-eco
+	$(call part_stage,final,$(PART_FINAL_IN),$(PART_WORK)/eco.stamp,\
+	  rm -rf $(PART_SIGNOFF) $(PART_ECO)/6_final* && \
+	  cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc && \
+	  $(PART_ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(PART_ORFS) FLOW_VARIANT=eco do-gds && \
 	  mkdir -p $(PART_SIGNOFF) && \
-	  cp $(PART_RESULTS)/6_final.odb $(PART_SIGNOFF)/final.odb && \
-	  cp $(PART_RESULTS)/6_final.gds $(PART_SIGNOFF)/final.gds && \
-	  cp $(PART_RESULTS)/6_final.v $(PART_SIGNOFF)/final.v && \
-	  cp $(PART_RESULTS)/6_final.spef $(PART_SIGNOFF)/final.spef && \
-	  cp $(PART_RESULTS)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
+	  cp $(PART_ECO)/6_final.odb $(PART_SIGNOFF)/final.odb && \
+	  cp $(PART_ECO)/6_final.gds $(PART_SIGNOFF)/final.gds && \
+	  cp $(PART_ECO)/6_final.v $(PART_SIGNOFF)/final.v && \
+	  cp $(PART_ECO)/6_final.spef $(PART_SIGNOFF)/final.spef && \
+	  cp $(PART_ECO)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
 
 # floorplan and scan targets of the placed database
 part-check: part-place
