@@ -22,8 +22,9 @@ nets is unchanged (131 pins at the slow corner, 0.53 ns against 0.32): the
 floorplan hook ran before the flow inserts its tie cells, so it upsized
 three other drivers and missed these. And one port register, the end of a
 scan chain beside an SRAM, is clocked 43.1 ps before the mean of the port
-registers, 1 ps over the 5% of the period that sign-off allows. Both are
-fixed by the ECO stage on this routed database (run P7).
+registers, 1 ps over the 5% of the period that sign-off allows. An ECO
+stage on this routed database was written for both and stopped in detailed
+routing (run P7), so both stay in signoff/pending.
 
 The drop halved with the M5 straps at 2.7 um, and its worst point moved to
 an SRAM clock buffer (``ir/vbe_part_vdd_after.png``). The router spent 4

@@ -81,3 +81,33 @@ the run did not reach the stage that gives the figure.
      - 0 router violations
      - .
      - `P4 <p4_part_route_trial.rst>`_
+   * - P5
+     - vbe_part
+     - GDS, whole sign-off run
+     - +22.6 (sign-off)
+     - 0
+     - -1.2 (fast)
+     - 0
+     - 0 router violations, deck passes
+     - 8,061
+     - `P5 <p5_part_first_pass.rst>`_
+   * - P6
+     - vbe_part
+     - GDS, whole sign-off run
+     - +27.5 (sign-off)
+     - 0
+     - +5.5 (fast)
+     - 0
+     - 0 router violations, deck passes
+     - 8,205
+     - `P6 <p6_part_second_pass.rst>`_
+   * - P7
+     - vbe_part
+     - ECO, detailed route stopped (DRT-1231)
+     - .
+     - .
+     - .
+     - .
+     - 822 in the third pass
+     - .
+     - `P7 <p7_part_eco.rst>`_

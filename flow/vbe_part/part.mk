@@ -83,28 +83,31 @@ part-route: part-cts
 	  $(PART_ORFS) do-route && \
 	  cp $(PART_RESULTS)/5_route.odb $(PART_WORK)/routed.odb)
 
-# ECO on the routed database, as a flow variant of its own
+# final report (SPEF, netlist), GDS, and the files that sign-off reads
+part-final: part-route
+	$(call part_stage,final,$(PART_FINAL_IN),$(PART_WORK)/route.stamp,\
+	  rm -rf $(PART_SIGNOFF) $(PART_RESULTS)/6_* && \
+	  $(PART_ORFS) do-finish && \
+	  $(PART_ORFS) do-gds && \
+	  mkdir -p $(PART_SIGNOFF) && \
+	  cp $(PART_RESULTS)/6_final.odb $(PART_SIGNOFF)/final.odb && \
+	  cp $(PART_RESULTS)/6_final.gds $(PART_SIGNOFF)/final.gds && \
+	  cp $(PART_RESULTS)/6_final.v $(PART_SIGNOFF)/final.v && \
+	  cp $(PART_RESULTS)/6_final.spef $(PART_SIGNOFF)/final.spef && \
+	  cp $(PART_RESULTS)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
+
+# ECO on the routed database, as a flow variant of its own. It is not part
+# of part-final yet: its detailed route stopped on a pin without an access
+# point (DRT-1231, run P7).
 part-eco: part-route
 	$(call part_stage,eco,$(PART_ECO_IN),$(PART_WORK)/route.stamp,\
 	  rm -rf $(PART_ECO) && mkdir -p $(PART_ECO) && \
 	  $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/vbe_part/eco.tcl) \
 	    VBE_ECO_ODB=$(PART_RESULTS)/5_route.odb VBE_ECO_SDC=$(PART_RESULTS)/5_route.sdc && \
-	  test -s $(PART_ECO)/6_1_fill.odb)
-
-# final report (SPEF, netlist) and GDS of the ECO variant, and the files
-# that sign-off reads
-part-final: part-eco
-	$(call part_stage,final,$(PART_FINAL_IN),$(PART_WORK)/eco.stamp,\
-	  rm -rf $(PART_SIGNOFF) $(PART_ECO)/6_final* && \
+	  test -s $(PART_ECO)/6_1_fill.odb && \
 	  cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc && \
 	  $(PART_ORFS) FLOW_VARIANT=eco do-6_report && \
-	  $(PART_ORFS) FLOW_VARIANT=eco do-gds && \
-	  mkdir -p $(PART_SIGNOFF) && \
-	  cp $(PART_ECO)/6_final.odb $(PART_SIGNOFF)/final.odb && \
-	  cp $(PART_ECO)/6_final.gds $(PART_SIGNOFF)/final.gds && \
-	  cp $(PART_ECO)/6_final.v $(PART_SIGNOFF)/final.v && \
-	  cp $(PART_ECO)/6_final.spef $(PART_SIGNOFF)/final.spef && \
-	  cp $(PART_ECO)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
+	  $(PART_ORFS) FLOW_VARIANT=eco do-gds)
 
 # floorplan and scan targets of the placed database
 part-check: part-place

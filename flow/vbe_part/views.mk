@@ -11,7 +11,7 @@ PART_VIEWS_ODB_final = 6_final.odb
 PART_VIEWS_RESULTS_place = $(PART_RESULTS)
 PART_VIEWS_RESULTS_cts = $(PART_RESULTS)
 PART_VIEWS_RESULTS_route = $(PART_RESULTS)
-PART_VIEWS_RESULTS_final = $(PART_ECO)
+PART_VIEWS_RESULTS_final = $(PART_RESULTS)
 PART_VIEWS = $(PART_WORK)/views
 PART_VIEWS_IN = $(PART_SETTINGS) flow/vbe_part/views.mk constraints/vbe_part.sdc \
 	flow/vbe_part/views.sdc flow/vbe_part/views.tcl flow/common/wire_rc.tcl
