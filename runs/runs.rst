@@ -111,3 +111,13 @@ the run did not reach the stage that gives the figure.
      - 822 in the third pass
      - .
      - `P7 <p7_part_eco.rst>`_
+   * - T3
+     - vbe_top
+     - GDS, whole sign-off run
+     - -7.6 (sign-off)
+     - -7.6
+     - -10.5 (slow), -18.8 (fast)
+     - 0
+     - 0 router violations
+     - .
+     - `T3 <t3_top_first_pass.rst>`_

@@ -8,49 +8,72 @@ with a radius that can change from pixel to pixel, and returns the result as a
 clock. Four identical partitions (`vbe_part`, 15 SRAMs each) do the filtering
 at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
-target is ASAP7, and the design is not signed off yet: both levels are placed,
-and clock trees, routing and the sign-off run are the next work.
+target is ASAP7. Both levels have been taken through the flow to GDS and
+through a whole sign-off run once. The design is not signed off: the
+partition is SIGNOFF OPEN with two small misses, and the top has the misses
+listed below and in `signoff/pending`.
 
-![vbe_top placed, partitions and staging SRAMs grey](runs/vbe_top_place.png)
+![vbe_top routed, four partitions and the centre region](runs/vbe_top_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it, and each run record in `runs/`
-names its commit. "Not measured" means no run has produced the
-figure yet.
+names its commit. Sign-off figures are at the slow corner (setup) or the
+corner named, on extracted parasitics. Paths through the SRAMs rest on
+their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, partition placed | 1.188 GHz, WNS >= -42 ps at placement | +11.5 ps, TNS 0 | P2 |
-| Core clock, slow corner, top placed | 1.188 GHz, WNS >= -42 ps at placement | +8.5 ps, TNS 0 | T2 |
+| Core clock, partition | 1.188 GHz at SS and FF | setup +27.5 ps, hold +5.5 ps (FF) | P6, sign-off |
+| Core clock, top | 1.188 GHz at SS and FF | setup -7.6 ps (1 endpoint), hold -10.5 ps (SS), -18.8 ps (FF, 251 SRAM write inputs) | T3, sign-off |
+| Flat timing across the hierarchy | no negative slack | setup -7.6 ps, hold -10.5 ps (SS), -18.8 ps (FF) in func; hold -16.3 ps in shift | T3, `make flat-timing` |
+| Core clock skew across the hierarchy | 100 ps | 194 ps (SS), 158 ps (FF) | T3, `make flat-timing` |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
-| Function | every output bit equals the model | 12 of 12 bench runs pass | bench |
-| Coverage | 90% of lines and branches | passes | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes; its one survivor changes only a register that no output reads (argued, and seen in simulation of all four lanes; a formal proof did not finish) | signoff `mutants` |
-| Gate-level simulation | bench on the synthesized and final netlists | passes on the synthesized netlists of both levels; no final netlist yet | signoff `gatesim` |
-| Setup uncertainty | core 25 ps, fabric 75 ps, hold 8 ps | in the SDC, `sdc` passes | signoff `--early` |
-| Port budgets | stream 340 ps in, 380 ps out, AHB 1.1 ns | in the SDC, `sdc` passes | signoff `--early` |
-| SLVT share | at most 32% of cells | partition 18.0%, top 6.0% | P2, T2 |
-| Partition utilization | 52% of the placeable area | 46.6% placed, 51.9% with tree and hold allowance | P2 |
-| Top channels | at most 12 um | 10 to 12 um | T1 |
-| Core clock skew across the hierarchy | 100 ps | not measured (no top clock tree yet) | |
-| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | not measured | |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,875 per partition, 29,022 in the top | P1, T2 |
+| Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P6, T3, sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | passes, in CI | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 100% and 90%, top passes | P6, T3 |
+| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.373% VDD, 0.322% VSS; top 5.34% VDD, 5.79% VSS | P6, T3, sign-off `ir` |
+| SLVT share | at most 32% of cells | partition 15.7%, top 5.0%, whole block 14.0% | P6, T3, `make layout-targets` |
+| Partition utilization | 52% of the placeable area | 52.1% | P6, `make layout-targets` |
+| Top channels | at most 12 um | widest 12.0 um | T3, `make layout-targets` |
+| Scan | every chain shifts a pattern through | 2 partition and 11 top chains pass on the final netlists | P6, T3, `make scan-shift` |
+| DRC, LVS, routing | deck and router clean | partition: 0 router violations, DRC and LVS pass; top: 0 router violations | P6, T3 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,875 per partition, 29,022 in the top at synthesis | P1, T2 |
+
+The SRAMs' Liberty power is 3.34 mW for each 256x64 and 6.53 mW for each
+128x64, above the 1.5 and 1.0 mW that the requirements give for IR
+analysis, so the partition's drop is read at a higher power than asked
+(macros 59.7 of 95.4 mW), and no macro power is added.
 
 ## Open items
 
-- A trial route of the partition, by hand with the stock clock tree, had no
-  router violations and +22.4 ps setup, +17.4 ps hold at the slow corner on
-  extracted parasitics (run P4). The flow's own route stages are not written.
-- No clock tree at the top, no routing, GDS or hand-off views yet, so no
-  sign-off run beyond lock, design, bench, coverage, mutants and the early
-  constraint checks. `make signoff` is not written yet.
+- Partition: one scan chain end is clocked 43.1 ps before the mean of the
+  port registers (42.1 ps allowed), and three constant nets break the slew
+  limit (131 pins, 0.53 ns). An ECO stage for both (`make part-eco`)
+  stopped in detailed routing (run P7).
+- Top: hold and setup misses of 5 to 19 ps, the top's own tree spreading
+  194 ps along the strip, port skew, clock slew on 15 hclk registers, IR
+  drop of 5.3 to 5.8%, crossings and unread inputs not yet listed, and the
+  partition's scan inputs, which are stitched in layout, not yet declared.
+  The top was built against the P5 partition views, so sign-off finds the
+  P6 LEF different.
+- Partition utilization is 0.1 point over its target.
 - The cell counts are about twice the plan (see the specification, section
   Cell counts at first synthesis). Both stay under sign-off's size limit.
-- The partition views that the top uses come from the placed partition
-  without a clock tree, so the top's timing is an estimate.
-- Figures that rest on the SRAMs' typical-only views are estimates.
+- The RTL is frozen at commit 545b246 (see the specification, section RTL
+  freeze).
 - `signoff/pending` lists each known miss with its figure.
+
+## Build and sign-off
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (about
+four hours on 8 threads), runs `signoff run` on `vbe_part` and then
+`vbe_top`, and then our own checks: the four-state reset check, the scan
+shift through every chain of both final netlists, flat timing and skew
+(`make flat-timing`), and the layout targets (`make layout-targets`). The
+self-tests of our own checks, each on a bad input, are `make
+own-checks-selftest` and `make scan-shift-selftest`. The reports in
+`runs/reports/` are excerpts of these runs, as written by the commands.
 
 ## Layout of the repository
 
@@ -64,9 +87,9 @@ figure yet.
 | `tests/` | vectors written by the model, four-state check bench |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS settings and hooks per level, common hooks |
-| `scripts/` | CI driver, floorplan and legality checks, four-state and scan shift checks |
+| `scripts/` | CI and sign-off drivers, floorplan and legality checks, four-state, scan shift, flat timing, layout-target and IR map scripts |
 | `signoff/` | sign-off configuration per level, locked limits, pending list |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout pictures, IR maps (`runs/ir/`, before and after), report excerpts |
 
 ## Tools
 
