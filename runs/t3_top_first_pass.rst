@@ -67,9 +67,12 @@ Sign-off and own checks
     chain 0 to 10: 192 pattern bits seen after each chain (11 passed, 0 failed)
 
 Every miss is in signoff/pending with its figure. The causes are read but
-not yet fixed. The IR drop sits in the centre region, where the top's own
-logic is densest and its M5 straps stand 5.4 um apart, as the partition's
-did before run P6. The skew and the port skew come from the long leaves at
+not yet fixed. The IR drop is local (``ir/vbe_top_vdd_before.png``): the
+median pin drops 2.7 mV (0.39%), and the 405 VDD pins over 1.8% sit in
+short row stubs that start at x = 561.4 um beside the staggered staging
+SRAMs, whose rails meet no M5 strap within reach (the worst pin, at 562.2,
+95.9 um, is the first cell after the row's end cap). The next pass must
+strap those stubs or cut the rows there. The skew and the port skew come from the long leaves at
 the strip's ends. The fast-corner hold misses at the SRAM inputs come from
 the step from estimated to extracted wires (the flow kept 5 ps of margin).
 The top was built against the P5 views to start its tree before the P6
