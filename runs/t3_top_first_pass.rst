@@ -66,7 +66,15 @@ Sign-off and own checks
     flat skew func slow: core_clk skew 193.8 ps over 50358 registers (limit 100)
     chain 0 to 10: 192 pattern bits seen after each chain (11 passed, 0 failed)
 
-Every miss is in signoff/pending with its figure. The causes are read but
+After the whole run, the crossings got their entries (the configuration
+handshake as a synchroniser with qualified data both ways, the two resets,
+and the scan inputs), and the 19 unread AHB inputs got ``[[allow]]``
+entries with their reasons. ``signoff run --only crossings,structure`` then
+passed both: 918 crossings listed, 0 unlisted. An ``[[inserted]]`` entry for
+the partitions' scan inputs was tried and refused, since it can name only
+ports of the final netlist.
+
+Every other miss is in signoff/pending with its figure. The causes are read but
 not yet fixed. The IR drop is local (``ir/vbe_top_vdd_before.png``): the
 median pin drops 2.7 mV (0.39%), and the 405 VDD pins over 1.8% sit in
 short row stubs that start at x = 561.4 um beside the staggered staging
