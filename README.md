@@ -53,8 +53,10 @@ analysis, so the partition's drop is read at a higher power than asked
   stopped in detailed routing (run P7).
 - Top: hold and setup misses of 5 to 19 ps, the top's own tree spreading
   194 ps along the strip, port skew, clock slew on 15 hclk registers, IR
-  drop of 5.3 to 5.8%, crossings and unread inputs not yet listed, and the
-  partition's scan inputs, which are stitched in layout, not yet declared.
+  drop of 5.3 to 5.8% in row stubs beside the staging SRAMs (median 0.39%),
+  and the partition's scan inputs, which the RTL ties low and layout
+  stitches. The crossings and unread inputs were listed after the whole
+  run and pass in runs of their own.
   The top was built against the P5 partition views, so sign-off finds the
   P6 LEF different.
 - Partition utilization is 0.1 point over its target.
