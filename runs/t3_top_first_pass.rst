@@ -55,6 +55,7 @@ Sign-off and own checks
     clocks      port_skew 59.4 ps (at most 42.1), 160 of 381 port registers over
                 slew/func/TT 189.8 ps (at most 60) on 15 hclk register pins
     ir          drop/VDD 5.34 % (at most 1.8), 37.4 mV at gen_lane[3].u_dist (562.2, 95.9)
+                (whole run, with the partitions' 95.4 mW each: 6.32 %, 44.3 mV at u_part2)
     electrical  slew/func/SS 6 pins over, worst wire882/A 0.362 ns
     structure   19 unread inputs not listed
     crossings   918 crossings with no [[crossing]] entry
@@ -73,6 +74,12 @@ entries with their reasons. ``signoff run --only crossings,structure`` then
 passed both: 918 crossings listed, 0 unlisted. An ``[[inserted]]`` entry for
 the partitions' scan inputs was tried and refused, since it can name only
 ports of the final netlist.
+
+The whole run was then made again from the start, with the partition's own
+run in place, and ended ``SIGNOFF OPEN vbe_top``: 19 checks passed,
+DRC and LVS among them, and the figures went into runs/signoff.csv. With
+the partitions' own power (411 mW in all) its IR drop is 6.32%, worst where
+a partition's current enters the top's grid.
 
 Every other miss is in signoff/pending with its figure. The causes are read but
 not yet fixed. The IR drop is local (``ir/vbe_top_vdd_before.png``): the

@@ -10,8 +10,8 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7. Both levels have been taken through the flow to GDS and
 through a whole sign-off run once. The design is not signed off: the
-partition is SIGNOFF OPEN with two small misses, and the top has the misses
-listed below and in `signoff/pending`.
+partition is SIGNOFF OPEN with two small misses, and the top is SIGNOFF
+OPEN with the misses listed below and in `signoff/pending`.
 
 ![vbe_top routed, four partitions and the centre region](runs/vbe_top_routed.png)
 
@@ -32,12 +32,12 @@ their typical-only views and are estimates.
 | Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P6, T3, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | passes, in CI | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 100% and 90%, top passes | P6, T3 |
-| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.373% VDD, 0.322% VSS; top 5.34% VDD, 5.79% VSS | P6, T3, sign-off `ir` |
+| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.373% VDD, 0.322% VSS; top 6.32% VDD, 6.01% VSS with the partitions' power | P6, T3, sign-off `ir` |
 | SLVT share | at most 32% of cells | partition 15.7%, top 5.0%, whole block 14.0% | P6, T3, `make layout-targets` |
 | Partition utilization | 52% of the placeable area | 52.1% | P6, `make layout-targets` |
 | Top channels | at most 12 um | widest 12.0 um | T3, `make layout-targets` |
 | Scan | every chain shifts a pattern through | 2 partition and 11 top chains pass on the final netlists | P6, T3, `make scan-shift` |
-| DRC, LVS, routing | deck and router clean | partition: 0 router violations, DRC and LVS pass; top: 0 router violations | P6, T3 |
+| DRC, LVS, routing | deck and router clean | 0 router violations, DRC and LVS pass at both levels | P6, T3 |
 | Cells | about 22,000 per partition, 11,000 in the top | 48,875 per partition, 29,022 in the top at synthesis | P1, T2 |
 
 The SRAMs' Liberty power is 3.34 mW for each 256x64 and 6.53 mW for each
@@ -53,7 +53,8 @@ analysis, so the partition's drop is read at a higher power than asked
   stopped in detailed routing (run P7).
 - Top: hold and setup misses of 5 to 19 ps, the top's own tree spreading
   194 ps along the strip, port skew, clock slew on 15 hclk registers, IR
-  drop of 5.3 to 5.8% in row stubs beside the staging SRAMs (median 0.39%),
+  drop of 6.3% where the partitions' current enters the top's grid and in
+  row stubs beside the staging SRAMs,
   and the partition's scan inputs, which the RTL ties low and layout
   stitches. The crossings and unread inputs were listed after the whole
   run and pass in runs of their own.
