@@ -172,6 +172,7 @@ foreach corner $corners index {0 1} {
   dict set lead sram $corner [lindex $::env(VBE_SRAM_CLOCK_EARLY) $index]
   dict set lead early $corner [lindex $::env(VBE_CLOCK_EARLY) $index]
 }
+set measured [dict create]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -248,6 +249,17 @@ for {set round 0} {$round < 8} {incr round} {
     # neighbours can trade places forever.
     set gain [expr {sqrt($current_error / 2) - sqrt($best_error / 2)}]
     if {$round > 0 && $gain < $round * $::env(VBE_CLOCK_HYSTERESIS)} { set best $current }
+    # The error at the current stage is measured, not predicted. A tap goes
+    # back to a stage it has sat on only if that stage measured better than
+    # the current one: the prediction moves the wire from stage to tap with
+    # the stage, and the load that the tap adds to its stage, neither of
+    # which it sees. Run T5 stopped on an SRAM tap that the prediction sent
+    # between stages 5 and 7 (-45.8 and +50.6 ps) past stage 6 (-23.2 ps).
+    dict set measured $name $current $current_error
+    if {$best ne $current && [dict exists $measured $name $best] &&
+        [dict get $measured $name $best] >= $current_error} {
+      set best $current
+    }
     lappend report [format "  %-34s %5d  stage %2d  slow %6.1f (%+5.1f, spread %4.1f)  fast %6.1f (%+5.1f, spread %4.1f)" \
       $label [llength [dict get $tap_registers $name]] [expr {[lsearch $stage_nets $current] + 1}] \
       [dict get $now $name slow] [expr {[dict get $now $name slow] - [dict get $target $kind slow]}] [dict get $spread $name slow] \
@@ -259,12 +271,56 @@ for {set round 0} {$round < 8} {incr round} {
       incr moved
     }
   }
+  foreach spine $vbe_clock_spines {
+    lassign $spine spine_name stage_nets clock
+    puts "  $spine_name slow: [lmap net $stage_nets {format %.0f [dict get $stage_arrival $net slow]}]"
+  }
   puts [format "clock_balance round %d: target slow %.1f ps, fast %.1f ps, hclk slow %.1f ps, fast %.1f ps, %d taps moved" \
     $round [dict get $target register slow] [dict get $target register fast] \
     [dict get $target fabric slow] [dict get $target fabric fast] $moved]
   puts [join $report "\n"]
   if {!$moved} { break }
 }
+
+# pads
+# A spine stage's delay follows the wires to the taps that hang on it, so
+# neighbouring stages can lie 50 to 70 ps apart, and a tap whose registers
+# fall between two stages stays early on the earlier one (run T6: u_tx's
+# third gate group -49.5 ps on stage 11, +62.0 ps on stage 13). A tap that
+# is early by more than VBE_CLOCK_PAD ps at the slow corner, and early at
+# the fast one too, gets one buffer of the spine's kind ahead of it, and the
+# taps are measured again, up to four times.
+set pad_min [expr {[info exists ::env(VBE_CLOCK_PAD)] ? $::env(VBE_CLOCK_PAD) : 12.0}]
+set pads 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set padded 0
+  foreach tap $vbe_clock_taps {
+    lassign $tap label name spine count kind
+    set miss {}
+    foreach corner $corners {
+      set times [lmap pin [dict get $tap_registers $name] {arrival $pin $corner [tap_clock $kind]}]
+      set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+      dict set miss $corner [expr {$middle - [dict get $target $kind $corner]}]
+    }
+    if {[dict get $miss slow] >= -$pad_min || [dict get $miss fast] >= 0} { continue }
+    lassign [pin_xy [[$block findInst $name] findITerm A]] x y
+    insert_buffer -buffer_cell $::env(VBE_SPINE_BUFFER) -load_pins [get_pins $name/A] \
+      -location [list $x $y] -buffer_name clock_pad_ -net_name clock_pad_net_
+    puts [format "clock_balance pass %d: %s padded, slow %+.1f ps, fast %+.1f ps" \
+      $pass $label [dict get $miss slow] [dict get $miss fast]]
+    incr padded
+  }
+  if {!$padded} { break }
+  incr pads $padded
+  foreach net [$block getNets] {
+    if {[string match clock_pad_net_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  detailed_placement
+}
+utl::info FLW 935 "Clock balance: $pads pad buffers ahead of early taps."
+
 set vbe_clock_target $target
 
 # spine tails
