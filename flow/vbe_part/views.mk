@@ -2,19 +2,21 @@
 
 # Partition views for the top: the abstract and one Liberty file a corner,
 # each corner in an openroad session of its own. PART_VIEWS_STAGE names the
-# stage that they are written from (place, cts, route or final).
-PART_VIEWS_STAGE ?= final
+# stage that they are written from (place, cts, route, final or eco).
+PART_VIEWS_STAGE ?= eco
 PART_VIEWS_ODB_place = 3_place.odb
 PART_VIEWS_ODB_cts = 4_cts.odb
 PART_VIEWS_ODB_route = 5_route.odb
 PART_VIEWS_ODB_final = 6_final.odb
+PART_VIEWS_ODB_eco = 6_final.odb
 PART_VIEWS_RESULTS_place = $(PART_RESULTS)
 PART_VIEWS_RESULTS_cts = $(PART_RESULTS)
 PART_VIEWS_RESULTS_route = $(PART_RESULTS)
 PART_VIEWS_RESULTS_final = $(PART_RESULTS)
+PART_VIEWS_RESULTS_eco = $(PART_ECO)
 PART_VIEWS = $(PART_WORK)/views
 PART_VIEWS_IN = $(PART_SETTINGS) flow/vbe_part/views.mk constraints/vbe_part.sdc \
-	flow/vbe_part/views.sdc flow/vbe_part/views.tcl flow/common/wire_rc.tcl flow/common/clock_leaves.tcl
+	flow/vbe_part/views.sdc flow/vbe_part/views.tcl flow/common/wire_rc.tcl
 PART_VIEWS_RUN = $(PART_ORFS) run RUN_SCRIPT=$(abspath flow/vbe_part/views.tcl) \
 	VBE_VIEWS_ODB=$(PART_VIEWS_RESULTS_$(PART_VIEWS_STAGE))/$(PART_VIEWS_ODB_$(PART_VIEWS_STAGE)) \
 	VBE_VIEWS_SDC=$(abspath flow/vbe_part/views.sdc)

@@ -33,11 +33,35 @@ write_timing_model -library_name $::env(VBE_VIEWS_LIBRARY) -cell_name vbe_part $
 # mean register insertion
 # The view's clock tree path spans the SRAM clocks too, which run ahead of
 # the registers by design, so the top balances against this mean instead.
-source $::env(COMMON_FLOW_DIR)/clock_leaves.tcl
+# The top measures its own registers midway between the early and the late
+# arrival, as flat timing does, so the insertion is taken midway too. The
+# late arrival alone carries the 5% late derate: in run T6 it put the
+# partitions' registers 13.7 ps (slow) and 12.9 ps (fast) before the
+# target that the top was balanced to.
 report_wns
+# Registers as flat timing counts them: clock pins of edge-triggered
+# registers on core_clk, clock gates and SRAMs left out.
+set sum 0.0
+set registers 0
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  set cell [[$pin instance] liberty_cell]
+  if {[string match ICG* [$cell name]] || [get_property $cell is_memory]} { continue }
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {max min} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || ![string match "*core_clk ^ (clock *" [$path tag]]} { break }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  if {[llength $times] != 2} { error "views: no core_clk arrival at [get_full_name $pin]" }
+  set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  incr registers
+}
+if {$registers == 0} { error "views: no register clock arrival" }
 set out [open $::env(VBE_VIEWS_INSERTION) w]
-puts $out [format %.2f [vbe_register_mean]]
+puts $out [format %.2f [expr {$sum / $registers}]]
 close $out
+utl::info FLW 921 "vbe_part views: mean register insertion [format %.2f [expr {$sum / $registers}]] ps midway over $registers registers at $corner"
 
 if {[info exists ::env(VBE_VIEWS_LEF)] && $::env(VBE_VIEWS_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VBE_VIEWS_LEF)
