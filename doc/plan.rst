@@ -822,12 +822,22 @@ each channel takes one repeater more than that pitch asks, because a last
 segment of 83 um left 86 ps of slew at the partition pin at the typical
 corner. That makes five repeaters on every path, at the same distances,
 so the partitions are balanced by construction. Trunk and spine nets are
-routed at twice the width and spacing.
+routed at twice the spacing (at twice the width as well, run T4's
+detailed route did not converge).
 
 Every register must be clocked when a partition's registers are, that is,
 at a partition pin's arrival plus the partition's insertion delay. The
 partition's timing view gives the insertion as its minimum and maximum
-clock tree path, and we take their midpoint.
+clock tree path, and we took their midpoint at first (table below). Since
+the partition clocks its SRAMs ahead of its registers, that midpoint lies
+before the registers, so the partition flow now writes the mean register
+insertion beside each view, taken as flat timing takes each register:
+midway between the early and the late arrival, clock gates and SRAMs left
+out. Run T6 balanced to the late arrival alone, which carries the 5% late
+derate, and its flat estimate put the partitions' registers 13.7 ps (SS)
+and 12.9 ps (FF) before the top's, with 106 ps of flat skew; the midway
+mean of P8 is 278.66 ps at SS and 171.70 ps at FF (297.34 and 182.70 ps
+late).
 
 .. list-table:: Target arrival (ps, clock development run on the P6 views)
    :header-rows: 1
@@ -860,7 +870,13 @@ the spine stage that brings the middle of its registers' arrivals
 corners. We use the middle rather than the mean because the widest
 ``u_rx`` cluster spreads 32 ps, and on its mean its first stream input
 register came 51 ps before the mean of all registers. A stage is about
-20 ps at SS, so no delay buffers are needed. The spines use SLVT buffers
+20 ps at SS where its taps are near, but a stage whose taps hang on long
+wires is slower, and neighbouring stages lay 50 to 70 ps apart in runs T5
+and T6. The loop measures every tap again after each round of moves, a
+tap goes back only to a stage that measured better than its current one
+(T5's SRAM tap alternated between two stages), and a tap still early by
+more than 12 ps at SS, and early at FF, gets a pad buffer of the spine's
+kind ahead of it, up to four in all (T6: 13 pads, T7: 12). The spines use SLVT buffers
 because their delay grows from FF to SS about as much as the partition's
 own tree does. With LVT spines the top's registers came about 10 ps late
 at SS and 25 ps early at FF.

@@ -161,3 +161,13 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T5 <t5_top_tree_check.rst>`_
+   * - T6
+     - vbe_top
+     - global route (not routed: balance target found off)
+     - +0.2 (global route)
+     - .
+     - +10 margin (global route)
+     - 0
+     - .
+     - .
+     - `T6 <t6_top_tree_balance.rst>`_

@@ -8,7 +8,7 @@ xcheck:
 # make scan-shift NETLIST=<stitched netlist> LEVEL=vbe_part|vbe_top
 # A vbe_top netlist holds the partitions as instances, so their own stitched
 # netlist is read as well (PART_NETLIST).
-PART_NETLIST ?= build/vbe_part/results/asap7/vbe_part/base/6_final.v
+PART_NETLIST ?= build/vbe_part/signoff/final.v
 
 scan-shift:
 	@test -n "$(NETLIST)" || { echo "scan-shift: set NETLIST=<stitched netlist>"; exit 1; }

@@ -1,10 +1,13 @@
 # ECO on the routed partition
 #
 # Repairs what the routed database still misses, with the final report's
-# extracted parasitics at both corners: slew and capacitance, setup and hold,
-# port registers far from the mean clock arrival, and constants left on
-# inverters. Unchanged cells stay where they are, and only the nets of new,
-# resized or moved cells lose their wires and are routed again.
+# extracted parasitics at the slow, typical and fast corners: data slew and
+# capacitance, setup and hold, register clock pins over the slew limit, SRAM
+# clock buffers in the outer rows of the channels, and constants left on
+# inverters. Every edit is chosen on the extracted parasitics. Unchanged
+# cells stay where they are, and only the nets of new, resized or moved
+# cells lose their wires and are routed again, in a session of its own
+# (eco_route.tcl) from the database that this one writes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VBE_ECO_ODB)
@@ -13,11 +16,18 @@ read_sdc $::env(VBE_ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # parasitics
-# ASAP7 has one extraction corner, so both timing corners read the same SPEF.
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(VBE_ECO_SPEF)
+# ASAP7 has one extraction corner, so every timing corner reads the same
+# SPEF. With one read_spef for all, the fast corner's hold was 6 ps off.
+# A net that an edit changes loses its parasitics (EST-0027), and an
+# estimate from placement cannot be mixed with them (EST-0104), so clock
+# nets are chosen on the extracted values before any edit.
+set scenes [sta::scenes]
+if {[llength $scenes] != 3} { error "eco: corners $scenes, want slow, typical and fast" }
+foreach scene $scenes {
+  read_spef -corner $scene $::env(VBE_ECO_SPEF)
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -29,18 +39,136 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# the flow's routing layers and adjustments, which the database does not keep
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
 global_route -start_incremental
 
 # edits
-source $::env(COMMON_FLOW_DIR)/tie_drivers.tcl
-if {[info exists ::env(VBE_PORT_CLOCK_WINDOW)]} {
-  source $::env(COMMON_FLOW_DIR)/clock_leaves.tcl
-  set leaves [vbe_leaf_nets core_clk]
-  set register_mean [vbe_register_mean]
-  source $::env(COMMON_FLOW_DIR)/port_clock.tcl
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "eco: no shape on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return [list $x $y]
 }
-repair_design_helper
-repair_timing_helper
+
+# clock pins over the slew limit
+# Sign-off allows 60 ps at the typical corner on every register clock pin.
+# A clock net with a register clock pin over VBE_ECO_CLOCK_SLEW at the slow
+# corner, which is slower than typical, gets a buffer of the tree's kind at its loads'
+# centroid that takes all its loads but the tree builder's dummy loads. In
+# run P8 one gated fetch clock's last BUFx12 drove nine registers 40 um
+# away, 69.5 ps at typical. The nets are chosen on the extracted parasitics,
+# before any cell moves.
+set clock_buffers 0
+set slow_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} { continue }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend loads [list $pin $iterm]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { continue }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || $worst <= $::env(VBE_ECO_CLOCK_SLEW)} { continue }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_xy [lindex $load 1]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  lappend slow_clock_nets [list [$net getName] [lmap load $loads {lindex $load 0}] $x $y $worst]
+}
+
+# data slew, capacitance, setup and hold
+# Data slew and capacitance with a margin: sign-off's extraction read one
+# buffer's 86 loads 0.331 ns against 0.32 (run P8). Then setup, and hold at
+# every corner with a margin of its own, since flat timing reads hold inside
+# the partition a few ps worse than the partition alone. These run before
+# any clock edit, while every clock arrival rests on extracted parasitics.
+repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
+
+# the clock buffers chosen above
+foreach entry $slow_clock_nets {
+  lassign $entry name load_pins x y worst
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $load_pins \
+    -location [list $x $y] -buffer_name eco_clkbuf_ -net_name eco_clknet_
+  puts [format "eco: clock net %s, %d loads, %.1f ps at the slow corner, buffered at (%.1f, %.1f)" \
+    $name [llength $load_pins] $worst $x $y]
+  incr clock_buffers
+}
+utl::info FLW 934 "eco: $clock_buffers clock nets buffered for slew"
+foreach inst [$block getInsts] {
+  if {[string match eco_clkbuf_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+  }
+}
+
+# SRAM clock buffers off the outer rows
+# sram_clk_attach.tcl puts each SRAM's clock buffer beside the macro's clock
+# pin. The north SRAMs have theirs at the die's edge, so their buffers sat
+# in the last rows of the channels between the macros, pairs of them side by
+# side, and the static drop there was the partition's worst, 0.851% at
+# clkbuf_sram_11 (run P8; 0.373% in run P6 with the buffers in the core).
+# A buffer within VBE_ECO_EDGE_KEEPOUT um of the core's north or south edge
+# moves that far inside it, in its own column, and each further buffer at
+# the same spot two rows further, so that no two share a rail segment.
+set core [$block getCoreArea]
+set keepout [expr {round($::env(VBE_ECO_EDGE_KEEPOUT) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {[$box yMax] > [$core yMax] - $keepout} {
+    set target [expr {[$core yMax] - $keepout}]
+    set step [expr {-2 * $row_height}]
+  } elseif {$y < [$core yMin] + $keepout} {
+    set target [expr {[$core yMin] + $keepout}]
+    set step [expr {2 * $row_height}]
+  } else {
+    continue
+  }
+  set x [$box xMin]
+  while {[lsearch -exact $taken [list [expr {$x / ($dbu * 5)}] $target]] >= 0} {
+    set target [expr {$target + $step}]
+  }
+  lappend taken [list [expr {$x / ($dbu * 5)}] $target]
+  $inst setLocation $x $target
+  $inst setPlacementStatus PLACED
+  puts [format "eco: %s moved from y %.2f to %.2f um" [$inst getName] \
+    [expr {$y / double($dbu)}] [expr {$target / double($dbu)}]]
+  incr moved_buffers
+}
+utl::info FLW 933 "eco: $moved_buffers SRAM clock buffers moved off the outer rows"
+
+# constants left on inverters and buffers
+source $::env(COMMON_FLOW_DIR)/tie_drivers.tcl
+# Timing after the clock edits rests on nets without parasitics (EST-0027):
+# the final report's extraction and sign-off judge it.
 
 # Unchanged cells are locked, so that legalizing moves only the new ones.
 set locked {}
@@ -57,12 +185,14 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # nets to route again
 set touched [dict create]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed_insts $name
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net isSpecial]} { continue }
@@ -80,36 +210,11 @@ if {[dict size $touched] == 0} {
 
 global_route -end_incremental
 
-# detailed route
-# A new cell can take the last access point of an untouched neighbour's pin,
-# and the router then stops with DRT-1231 (run P7). The wires of every net
-# on that neighbour go too, and the router runs again.
-set attempts 0
-while {1} {
-  if {![catch {detailed_route -droute_end_iter 64 -verbose 1 \
-          -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt} message]} {
-    break
-  }
-  incr attempts
-  if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "eco: detailed route failed: $message"
-  }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "eco: no instance for pin $pin_name" }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::warn FLW 932 "eco: $pin_name had no access point, its instance's nets are routed again"
-  global_route -start_incremental
-  global_route -end_incremental
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The edited database, with its global routes, and what changed, for the
+# route step (eco_route.tcl).
+set channel [open $::env(RESULTS_DIR)/6_0_eco_changes.txt w]
+foreach name [dict keys $touched] { puts $channel "net $name" }
+foreach name $changed_insts { puts $channel "inst $name" }
+close $channel
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -3,7 +3,7 @@
 # Partition views for the top: the abstract and one Liberty file a corner,
 # each corner in an openroad session of its own. PART_VIEWS_STAGE names the
 # stage that they are written from (place, cts, route, final or eco).
-PART_VIEWS_STAGE ?= eco
+PART_VIEWS_STAGE ?= final
 PART_VIEWS_ODB_place = 3_place.odb
 PART_VIEWS_ODB_cts = 4_cts.odb
 PART_VIEWS_ODB_route = 5_route.odb

@@ -96,10 +96,17 @@ bump-sources-selftest`, `make sram-views-selftest` and `make
 handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
-The partition's ECO stage (`make part-eco`) repairs a routed database with
-the final parasitics and retries detailed routing when a pin loses its
-access point (DRT-1231, run P7). It is not yet part of `make signoff` and
-was not run in this pass.
+The partition's ECO stage (`make part-eco`, then `make part-views
+PART_VIEWS_STAGE=eco`) takes the final database with its extracted
+parasitics at the slow, typical and fast corners, repairs data slew, setup
+and hold, buffers register clock pins over the slew limit, moves SRAM clock
+buffers off the outer rows, and routes the changed nets again in a session
+of its own (`flow/vbe_part/eco.tcl`, `flow/vbe_part/eco_route.tcl`). It
+fails if a router marker is left on a net or cell that it changed. It is
+not yet in the default path: in run P9 its two route passes over the whole
+partition left 5 markers on its own nets, beside about 800 M1 and M2
+spacing markers that the router reports on the unchanged routed database
+with no edit at all.
 
 ## Layout of the repository
 
