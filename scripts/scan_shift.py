@@ -655,6 +655,18 @@ def cell_library(work, flow_home, suffixes):
             raise NetlistError(f"no ASAP7 cell model {path}")
         files.append(path)
     text = "".join(path.read_text() for path in files)
+    # The kit's models have no delays, so a flop behind more clock buffers
+    # than its neighbour in the chain sampled the neighbour's new value in
+    # the same time step (run T7: two top chains of 4,440 and 4,439 flops
+    # shifted as 4,433 and 4,343). Each flip-flop's output therefore changes
+    # 10 ps after its clock edge; clock gates and latches keep the models'
+    # zero delay.
+    text = re.sub(
+        r"(module (?:DFF|SDF)\w*.*?endmodule)",
+        lambda module: re.sub(r"\bbuf \((QN?),", r"buf #0.01 (\1,", module.group(1)),
+        text, flags=re.S)
+    files = [work / "cells_R.v"]
+    files[0].write_text(text)
     renamed = []
     for suffix in sorted(suffixes - {"R"}):
         path = work / f"cells_{suffix}.v"
