@@ -288,6 +288,17 @@ the partition views now carry the mean register insertion, which the top
 balances to. For C6, the top repairs hold 10 ps beyond its constraints
 after the tree and after global route. For P1, the IR sources in the top's
 sign-off configuration follow the new straps, and ``make bump-sources``
-fails when they differ from the floorplan's. T4 stopped in detailed
-routing, so none of them has been seen by a sign-off run yet, and the other
-rows stay open.
+fails when they differ from the floorplan's. Run T7 is the first sign-off
+run to see them: the SRAM inputs need no hold cell, IR passes at 0.884%
+(VDD) and 0.694% (VSS) on the bump sources, and the flat IR check passes
+at 1.93% (VDD) at 1.25 times the virus power.
+
+The first fix of C1 was itself wrong, and run T6 found it. The insertion
+written beside the views was the late arrival alone, which carries the 5%
+late derate, and it counted the clock gates as registers, while the
+balance loop and flat timing take each register midway between early and
+late. T6's flat estimate put the partitions' registers 13.7 ps (SS) and
+12.9 ps (FF) before the top's target, with 106 ps of flat skew. The views
+now write the midway mean over the registers that flat timing counts
+(278.66 ps against 297.34 ps at SS on P8), and T7's flat skew is 93.5 ps
+at SS and 67.6 ps at FF. The other rows stay open.

@@ -12,21 +12,23 @@ from a bump array over the whole strip. The ports and registers are given
 in the interface specification, and the floorplan and budgets are derived
 in the specification.
 
-The block is not signed off. The partition's latest complete run is P8,
-which ends SIGNOFF OPEN with the misses listed under Open items below. The
-top was rebuilt as run T4 against the P8 partition views, with the new
-clock distribution and power grid, but its detailed routing did not
-converge and was stopped, so T4 has no routed database, no GDS and no
-sign-off run. The top's outline, placement, pins and grid below are those
-of T4's placed database, and its clock figures for T4 are estimates on
-T4's clock tree database. The top's sign-off figures (timing, port skew,
-power, IR and DRC) are still those of run T3, the last routed top, which
-was built against the older partition views of run P5 and with the old
-clock tree and grid. The figures of the next top run that completes
-sign-off on the P8 views will replace them. Each figure in these notes
-names the run that made it. A figure that rests on the typical-only SRAM
-timing models, on the SRAM power that the specification assumes or on
-estimated wires is marked as an estimate.
+The block is not signed off. The partition's latest complete run is P8
+and the top's is T7, which was built against P8's own views, routed
+without a violation and merged with P8's layout. Both runs end SIGNOFF
+OPEN. T7's sign-off run passes the electrical, equivalence, RTL, macro,
+LVS, IR, power, gate-level simulation, bench, coverage, structure,
+crossing, grid, placement, parasitics, corner, SDC, constraint and
+exception checks, and the flat analyses of T7 with P8 inside meet the core
+clock skew and flat IR limits. What is open is listed under Open items.
+At the partition these are a hold, a signal slew, a clock slew and an IR
+miss (P8). At the top they are a setup miss on the write inputs of the
+staging SRAM ``u_out1``, a hold miss on one scan link and clock slew on 7
+register clock pins (T7), and flat timing shows the same setup and hold
+misses. The partition's ECO run, P9, stopped in its own route check and
+wrote no database, so the partition is still P8. Each figure in these
+notes names the run that made it. A figure that rests on the typical-only
+SRAM timing models, on the SRAM power that the specification assumes or
+on estimated wires is marked as an estimate.
 
 
 Outline and placement
@@ -43,10 +45,10 @@ frame store. Its origin is the lower left corner of the die.
      - Run
    * - Die
      - 1007.1 x 173.88 um, 175,115 um2 (at most 177,000 um2)
-     - T4, placed database
+     - T7, floorplan
    * - Core
      - 1.08 um inside the die on each side
-     - T4, placed database
+     - T7, floorplan
    * - Partition outline
      - 190.512 x 153.630 um, 29,268 um2
      - P8
@@ -56,7 +58,7 @@ partitions, the centre region with the staging SRAMs and the stream logic,
 and two more partitions. Partitions 2 and 3 are mirrored, so that all
 partition pins face the centre.
 
-.. list-table:: Regions, west to east (um, run T4, placed database)
+.. list-table:: Regions, west to east (um, run T7, floorplan)
    :header-rows: 1
 
    * - Region
@@ -87,8 +89,8 @@ partition pins face the centre.
 
 The partitions stand from y = 10.128 to 163.758 um, with the 10 um north and
 south channels that carry the partition links. The top's outline follows
-the partition's. The last routed top, run T3, holds partitions of 191.268
-by 154.170 um (runs P5 and P6) and measures 1010.124 by 174.420 um.
+the partition's (run T3, on the larger partitions of runs P5 and P6,
+measured 1010.124 by 174.420 um).
 
 Routing layers
 --------------
@@ -109,10 +111,10 @@ The signal pins sit on the die edge. The flow places the pins inside
 fixed regions (the middle 64 um of the north edge, the middle 56 um of the
 south edge, and the west edge 15 um clear of either corner), so a pin can
 move within its region between runs. The chip should take the positions
-from the final database of the run it integrates. T4 has none, so the
-positions below are read from its placed database.
+from the final database of the run it integrates. Those below are read
+from T7's final database.
 
-.. list-table:: Pin groups (run T4, placed database)
+.. list-table:: Pin groups (run T7, final database)
    :header-rows: 1
 
    * - Group
@@ -229,10 +231,28 @@ against the LEF, and the netlist with the SPEF and each mode's SDC.
 
 The partition's views are the same set under ``vbe_part``. The kit's
 extraction rules have a single corner, so the three SPEF files of a level
-hold one extraction. The hand-off was last built on runs P6 and T3, where
-all 43 read-back checks passed. It must be built again once a top run on
-the P8 views is routed, since ``build/vbe_top/signoff/`` still holds the
-final files of T3.
+hold one extraction. The hand-off was last built on runs P8 and T7, and
+all 43 read-back checks passed. The timing models give these worst
+clock-to-output delays at the lightest load.
+
+.. list-table:: Worst clock to output in the hand-off timing models (ps)
+   :header-rows: 1
+
+   * - Model
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``vbe_part``
+     - 490.8
+     - 366.3
+     - 294.8
+     - P8
+   * - ``vbe_top``
+     - 974.0
+     - 747.5
+     - 626.4
+     - T7
 
 Sign-off times each mode from its constraints, ``constraints/vbe_top.sdc``
 and ``constraints/vbe_top_shift.sdc``, and chip-level timing should do the
@@ -271,15 +291,21 @@ The ``core_clk`` pin drives a root buffer and from it a balanced H-tree
 trunk of BUFx16f repeaters along the north channel to the four partition
 clock pins, with five repeaters at the same distances on every path. The
 top's own registers hang on spines of up to 24 BUFx12 stages, about 10 um
-apart, that start at the trunk's buffers. Each cluster of registers takes the stage at which it is
-clocked together with the partitions' registers, that is, at a partition
-pin's arrival plus the partition's mean register insertion below. The
-staging SRAMs are clocked 90 ps (slow corner) and 60 ps (fast corner) ahead
-of that target, for hold on their inputs. ``hclk`` has a repeater chain of
-its own from the west edge along the north channel and a spine down to its
+apart, that start at the trunk's buffers. Each cluster of registers takes
+the stage at which it is clocked together with the partitions' registers,
+that is, at a partition pin's arrival plus the partition's mean register
+insertion below. A cluster that is still more than 12 ps early at the
+slow corner on its best stage gets a pad buffer ahead of its tap. In run
+T7 the target was 532.0 ps at the slow corner and 348.9 ps at the fast
+corner, met with 12 pad buffers. The staging SRAMs are planned to be
+clocked 90 ps (slow corner) and 60 ps (fast corner) ahead of the
+registers, for hold on their inputs. ``hclk`` has a repeater chain of its
+own from the west edge along the north channel and a spine down to its
 registers. The whole block therefore looks to the chip like one sink per
 clock, with the insertion delay below. Chip-level CTS should balance the
-``core_clk`` pin against the mean figure, and the ``hclk`` pin likewise.
+``core_clk`` pin against the mean over all registers (500.4 ps at the
+slow corner and 323.3 ps at the fast corner in run T7), and the ``hclk``
+pin likewise.
 
 .. list-table:: Partition insertion delay from its clock pin (ps, run P8)
    :header-rows: 1
@@ -288,84 +314,92 @@ clock, with the insertion delay below. Chip-level CTS should balance the
      - Slow
      - Typical
      - Fast
-   * - all registers, mean, SRAM clock pins left out
-     - 297.34
-     - 224.62
-     - 182.70
+   * - 10,336 registers, mean midway between early and late arrival,
+       clock gates and SRAMs left out
+     - 278.66
+     - 210.76
+     - 171.70
 
-The partition clocks its SRAMs ahead of its registers, so the midpoint of
-the minimum and maximum clock path in its timing view (267.9 ps at the slow
-corner in P8) lies well before the registers. The mean above is therefore
-written beside each view (``build/vbe_part/views/vbe_part_*.insertion``),
-and the top's clock balance aims at it.
+Any clock tree that drives a partition's clock pin, the top's among them,
+must balance it against this figure. It is written beside each view
+(``build/vbe_part/views/vbe_part_*.insertion``). Each register counts at
+the midpoint of its early and late arrival, which is how the top's
+balance and flat timing measure a register, and only the registers that
+flat timing counts are taken. The partition clocks its SRAMs ahead of its
+registers, so the midpoint of the minimum and maximum clock path in its
+timing view (267.9 ps at the slow corner in P8) lies well before the
+registers and must not be used. The views used to give the late arrival
+alone, 297.34, 224.62 and 182.70 ps, which carries the 5% late derate and
+counted the clock gates as registers. Run T6 showed that this figure is
+wrong for balancing, because with it the partitions' registers arrived
+13.7 ps (slow) and 12.9 ps (fast) before the target that the top was
+balanced to.
 
-.. list-table:: Insertion delay from the clock pin (ps)
+.. list-table:: Insertion delay from the clock pin (ps, midway between early and late arrival)
    :header-rows: 1
 
    * - Clock
      - Measured at
      - Slow
-     - Typical
      - Fast
      - Run
    * - ``core_clk``
      - all 50,226 registers flat, mean (range)
-     - 500.7 (452.5 to 545.6)
-     -
-     - 311.1 (283.1 to 337.2)
-     - T4, tree database, ``make flat-timing-estimate`` (estimate)
+     - 500.4 (442.8 to 536.3)
+     - 323.3 (282.8 to 350.4)
+     - T7, ``make flat-timing``
    * - ``core_clk``
-     - the top's registers, mean
-     - 512.5
-     - 386.1
-     - 315.4
-     - T4, tree database (estimate)
+     - the top's 8,882 registers, mean
+     - 488.7
+     - 311.5
+     - T7, ``make flat-timing``
    * - ``core_clk``
-     - partition clock pins
-     - 208.4 to 211.3
-     - 159.7 to 162.1
-     - 132.4 to 134.5
-     - T4, tree database (estimate)
+     - each partition's registers, mean
+     - 492.6 to 509.2
+     - 318.3 to 329.5
+     - T7, ``make flat-timing``
    * - ``hclk``
-     - the top's registers, mean (latest)
-     - 416.3 (435.6)
-     - 319.1 (334.1)
-     - 263.3 (280.5)
-     - T4, tree database (estimate)
-   * - ``core_clk``
-     - the top's registers, mean
-     - 518.4
-     - 388.1
-     - 314.3
-     - T3, sign-off ``clocks``
-   * - ``core_clk``
-     - all 50,358 registers flat, mean (range)
-     - 514.0 (427.3 to 621.1)
-     -
-     - 316.9 (259.2 to 417.5)
-     - T3, ``make flat-timing``
-   * - ``hclk``
-     - the top's registers, mean
-     - 395.6
-     - 304.4
-     - 254.3
-     - T3, sign-off ``clocks``
-   * - ``hclk``
-     - port registers, latest
-     - 449.5
-     - 358.7
-     - 309.2
-     - T3, sign-off ``clocks``
+     - the top's registers, balance target
+     - 465.1
+     - 305.3
+     - T7, clock tree stage
 
-The T4 figures were taken on its clock tree database before routing, with
-the top's wires estimated from placement and the partitions read through
-their P8 views (the flat rows read the P8 netlist and parasitics instead).
-They show what the new distribution does. The core clock spreads over
-93.1 ps at the slow corner and 54.2 ps at the fast corner across all
-registers, against 194 ps and 158 ps in run T3, whose tree had long leaves
-at the strip's two ends. The T3 figures are the last ones from a routed
-and extracted top, and the figures of a routed top on the P8 views will
-replace both sets.
+The ``core_clk`` rows come from the routed and extracted T7 with P8's
+netlist and parasitics inside. Across all registers the core clock spreads
+over 93.5 ps at the slow corner and 67.6 ps at the fast corner, within the
+100 ps limit (run T3, on the old tree, spread 194 ps and 158 ps). The
+spread inside one partition (72 ps at the slow corner) takes most of it,
+and the partitions' means differ by up to 16.6 ps. Flat timing measures
+``core_clk`` only, so the ``hclk`` row gives the target to which the
+tree stage balanced.
+
+.. list-table:: Staging SRAM clock arrival before the mean register arrival (ps, run T7, ``make flat-timing``)
+   :header-rows: 1
+
+   * - SRAM
+     - Slow
+     - Fast
+   * - ``u_out0``
+     - 125.6
+     - 79.5
+   * - ``u_out1``
+     - 127.1
+     - 79.0
+   * - ``u_in0``
+     - 77.2
+     - 54.1
+   * - ``u_in1``
+     - 77.1
+     - 54.0
+   * - planned
+     - 90
+     - 60
+
+At the slow corner the output SRAMs are clocked 36 to 37 ps earlier than
+planned, and the write inputs of ``u_out1`` lose that from their setup
+room (see Open items). The tree stage of T7 inserted 5,806 hold buffers,
+5,445 of them on scan inputs and none at an SRAM input, and global route
+added 377 more.
 
 
 Resets
@@ -411,7 +445,8 @@ clocks like the other shift inputs. The synchronizers' own stages have no
 removal check in shift mode, because with ``test_mode`` at 1 their outputs
 reach no register. ``make reset-bypass`` shows this on T3's final netlist
 (no endpoint behind the last stage of either synchronizer). Run T3, timed
-before this exception, missed removal at those stages by up to 24.6 ps.
+before this exception, missed removal at those stages by up to 24.6 ps,
+and T7's sign-off run has no removal miss.
 
 
 Port timing
@@ -475,21 +510,21 @@ has 3000 ps of input and output delay in the 10 ns cycle, against the mean
 arrival of its clock.
 
 As an example, take the core clock edge at the ``core_clk`` pin at time 0
-at the slow corner. The top's registers see it at 518.4 ps on average
-(run T3). A stream input launched by that edge may reach its pin
-as late as 518.4 + 340 = 858.4 ps, and a stream output reaches its pin by
-518.4 + 841.7 - 380 = 980.1 ps, which leaves the chip 380 ps to its
+at the slow corner. The top's registers see it at 488.7 ps on average
+(run T7, flat timing). A stream input launched by that edge may reach its
+pin as late as 488.7 + 340 = 828.7 ps, and a stream output reaches its pin
+by 488.7 + 841.7 - 380 = 950.4 ps, which leaves the chip 380 ps to its
 capturing register. Inside the block the budgets leave 476.7 ps from an
 input pin to its first register and 436.7 ps from the last register to an
 output pin, before OCV, so the receiver and the sender sit right at their
 pins. Because the minimum delays are 0, the chip must also hold each input
 until the edge has reached the block's registers on average. The mean moves
-with each top run (512.5 ps in T4's estimate on its tree database), so the
-chip should take it from the run it integrates.
+with each top run (518.4 ps in run T3), so the chip should take it from
+the run it integrates.
 
 The budgets hold only as far as the port registers are clocked at that
-mean. At the slow corner the latest of them is clocked 59.4 ps after it,
-against the 42.1 ps that sign-off allows (run T3, see Open items).
+mean. In run T7 every port register is clocked within the 42.1 ps of it
+that sign-off allows (run T3 missed, at 59.4 ps).
 
 
 Scan and test
@@ -531,7 +566,7 @@ chains 8 to 10 in layout. The ASAP7 scan flop has only a QN output, so each
 flop in a chain inverts and a chain with an odd number of flops returns its
 pattern inverted.
 
-.. list-table:: Scan chains (final netlists of runs T3 and P8)
+.. list-table:: Scan chains (final netlists of runs T7 and P8)
    :header-rows: 1
 
    * - Bit
@@ -551,25 +586,28 @@ pattern inverted.
      - ``core_clk``
      - 4,440
      - true
-     - T3
+     - T7
    * - 9
      - top chain
      - ``core_clk``
      - 4,439
      - inverted
-     - T3
+     - T7
    * - 10
      - top chain
      - ``hclk``
      - 670
      - true
-     - T3
+     - T7
 
 A full load is 5,168 shift cycles, 51.7 us at 100 MHz. The shift check
 (``make scan-shift``) passes a pattern through both chains of the P8
-partition netlist, and through all 11 chains of the T3 netlist, in which
-layout still stitched the partition chains. The top's chains leave out the synchronizers'
-first stages, so that no chain ends on a flop that can go metastable in
+partition netlist and through all 11 chains of the T7 netlist. Its
+simulation gives every flip-flop model a 10 ps clock-to-output, because
+with the kit's zero-delay models a flop behind more clock buffers than
+its neighbour took the neighbour's new value, and two of T7's top chains
+shifted short. The top's chains leave out the synchronizers' first
+stages, so that no chain ends on a flop that can go metastable in
 functional mode.
 
 
@@ -590,7 +628,7 @@ is odd, so the corner site at (3.550, 11.940) is VDD. Each 16 um pad covers
 three M9 straps of its net, except in the end columns, where a pad covers
 one strap (west) or two (east).
 
-.. list-table:: Bump array (run T4, floorplan)
+.. list-table:: Bump array (run T7, floorplan)
    :header-rows: 1
 
    * - Figure
@@ -628,7 +666,7 @@ partition supply pin on M6 below. In the channels and the centre M7 stays
 sparse for the top's signals, and M5 and M6 straps feed the rails and the
 staging SRAMs' M4 supply pins.
 
-.. list-table:: Top grid (run T4, placed database)
+.. list-table:: Top grid (run T7, floorplan)
    :header-rows: 1
 
    * - Layer
@@ -674,7 +712,7 @@ staging SRAMs' M4 supply pins.
 
 The top's sign-off configuration takes ideal supplies at four points, 4 um
 apart, on each M9 strap of the net under each pad, 480 points per net on
-T4's grid (168 on T3's). The chip's bump stack must make the same
+T7's grid (168 on T3's). The chip's bump stack must make the same
 connection, to every strap under the pad.
 
 Current at virus power
@@ -702,36 +740,63 @@ comes from a simulation without cell delays, which leaves glitch power out.
      - 0.851% and 0.382%, limit 0.6%
      - P8, sign-off ``ir``
    * - Block power at the workload
-     - 411.3 mW, with the partitions at 95.4 mW each
-     - T3, sign-off ``power``
+     - 268.54 mW, with the partitions at 59.53 mW each
+     - T7, sign-off ``power``
    * - Current per rail at 0.7 V
-     - 587 mA
-     - T3, from the block power
+     - 384 mA
+     - T7, from the block power
    * - Current per rail at 1.25 x virus power
-     - 734 mA
-     - T3, from the block power
+     - 480 mA
+     - T7, from the block power
    * - Mean current per bump, at virus power and at 1.25 x
-     - 14.0 mA and 17.5 mA
-     - T3, over 42 bumps per net
+     - 9.1 mA and 11.4 mA
+     - T7, over 42 bumps per net
    * - Static IR drop of the top, VDD and VSS
-     - 6.32% and 6.01% (44.3 and 42.1 mV), limit 1.8%
-     - T3, sign-off ``ir``
+     - 0.884% and 0.694% (6.19 and 4.86 mV), limit 1.8%
+     - T7, sign-off ``ir``
 
-The top's figures are those of run T3, because T4 has no sign-off run.
-They rest on the partition power of run P6 (95.4 mW a partition) and on
-the staging SRAMs, both with the SRAMs at their Liberty power, and on T3's
-grid of 1.6 um M8 and M9
-straps every 12.5 um, not on the grid above. The figures of a top sign-off
-on the P8 views will replace them, and the specification, section Power
-grid, gives the drop that we estimated for the new grid before routing.
-The IR analysis does not report the current of each bump, so only the
-mean is given.
+The top's figures rest on the partition power of run P8 and on the grid
+above. Run T3, with the partitions' SRAMs at their Liberty power
+(95.4 mW a partition) and an older grid of 1.6 um M8 and M9 straps every
+12.5 um, gave 411.3 mW and a drop of 6.32% and 6.01%. The IR analysis
+does not report the current of each bump, so only the mean is given.
 
 Sign-off measures the drop of each level alone. ``make ir-flat`` adds the
 top's drop at each partition's supply pins to the partition's own map,
 placed into every instance, and holds the sum at 1.25 times virus power to
-3% of the supply. On the maps of runs P6 and T3 every rail missed, with the
-worst partition pin at 8.37% on VDD.
+3% of the supply. On the maps of runs P8 and T7 every rail passes.
+
+.. list-table:: Flat static IR drop at 1.25 x virus power (runs P8 and T7, ``make ir-flat``, estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Worst pin
+     - In the top
+     - In the partition
+     - Total
+   * - VDD
+     - ``u_part1``, ``clkbuf_sram_11``
+     - 0.867%
+     - 1.063%
+     - 1.930%
+   * - VSS
+     - ``u_part0``, ``clkbuf_sram_1``
+     - 0.642%
+     - 0.477%
+     - 1.119%
+   * - VDD, the top's own cells
+     - ``clock_spine4_6``
+     - 1.105%
+     -
+     - 1.105%
+   * - VSS, the top's own cells
+     - ``clock_spine4_6``
+     - 0.867%
+     -
+     - 0.867%
+
+The limit is 3%. On the maps of runs P6 and T3 the worst pins were at
+8.37% (VDD) and 7.92% (VSS).
 
 
 SRAM models and estimates
@@ -771,8 +836,8 @@ figure. In P8 the 15 SRAMs of a partition come to 21.20 mW, which is the
 These figures therefore rest on the models and are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, at both
-  levels and in the flat analysis, the -18.8 ps fast-corner hold on the
-  staging SRAM write inputs (run T3) among them,
+  levels and in the flat analysis, the -31.6 ps slow-corner setup on the
+  write inputs of ``u_out1`` (run T7) among them,
 * the block, partition and SRAM power, and so the supply current above,
 * the static IR drop at both levels,
 * DRC and LVS, which take each SRAM as its LEF pins and check nothing inside
@@ -783,17 +848,17 @@ must put the real macros in these places, and the real macros' views will
 move the figures above.
 
 DRC ran on a sample of the die, 64 of 320 windows for the partition (run
-P8) and 368 of 1,836 for the top (run T3). Its markers in the rules that
-stock blocks also break were not judged (34,797 in 14 rules for the
-partition, 233,845 in 18 rules for the top).
+P8) and 364 of 1,818 for the top (run T7), and passed at both levels. Its
+markers in the rules that stock blocks also break were not judged (34,797
+in 14 rules for the partition in P8, 979,970 in 18 rules for the top in
+T7).
 
 
 Open items
 ==========
 
 Each miss below is listed with its figure in ``signoff/pending`` and stays
-open until a run clears it. The top's items are those of run T3, the last
-top with a sign-off run, until a routed top on the P8 views is signed off.
+open until a run clears it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -803,114 +868,59 @@ top with a sign-off run, until a routed top on the P8 views is signed off.
      - Limit
      - Run
    * - Partition hold
-     - -1.0 ps at the fast corner in both modes, on one scan link in the
-       third vertical stage (1 of 21,585 endpoints)
+     - Hold misses by 1.0 ps at the fast corner in both modes on one scan
+       link into the third vertical stage, 1 of 21,585 endpoints.
      - 0
      - P8
    * - Partition signal slew
-     - 20 pins over at the slow corner (18 typical, 24 fast), worst
-       0.331 ns (0.344 ns fast), all loads of one placement buffer in the
-       third vertical stage
+     - Slew is over on 20 pins at the slow corner (18 typical, 24 fast),
+       worst 0.331 ns (0.344 ns fast), all loads of one placement buffer in
+       the third vertical stage.
      - 0.32 ns
      - P8
    * - Partition clock slew
-     - 69.5 ps at the typical corner on 7 of 10,336 register clock pins, on
-       a gated fetch clock of the third vertical stage
+     - Clock slew reaches 69.5 ps at the typical corner on 7 of 10,336
+       register clock pins, on a gated fetch clock of the third vertical
+       stage.
      - 60 ps
      - P8
    * - Partition static IR drop
-     - 0.851% on VDD at an SRAM clock buffer on the north edge of the core,
-       where the rails reach few straps (VSS passes at 0.382%)
+     - VDD drops 0.851% at an SRAM clock buffer on the north edge of the
+       core, where the rails reach few straps, and VSS passes at 0.382%.
      - 0.6%
      - P8
-   * - Top setup
-     - -7.6 ps at the slow corner, 1 endpoint in ``gen_lane[0].u_dist``
+   * - Top timing
+     - Setup misses by 31.6 ps at the slow corner on 71 write inputs of
+       ``u_out1`` (TNS -1.09 ns, estimate), and hold by 15.6 ps (slow),
+       11.5 ps (typical) and 11.3 ps (fast) on one scan link into
+       ``gen_lane[3].u_dist``, in both modes.
      - 0
-     - T3
-   * - Top hold, functional
-     - -10.5 ps slow (4 endpoints), -5.1 ps typical (9), on scan paths into
-       ``gen_lane[0].u_dist``, and -18.8 ps fast on 251 write inputs of
-       ``u_out1`` (estimate)
-     - 0
-     - T3
-   * - Top removal, shift
-     - -12.3 to -24.6 ps on ``core_rst_n`` into the first stages of
-       ``u_core_reset``, a check that the shift constraints no longer make
-       (see Resets)
-     - 0
-     - T3
-   * - Flat timing across the hierarchy
-     - setup -7.6 ps slow, hold -10.5 ps slow and -18.8 ps fast in func,
-       hold -9.8 ps slow and -16.3 ps fast in shift
-     - 0
-     - T3
-   * - Core clock skew, flat
-     - 194 ps slow and 158 ps fast over 50,358 registers, ends of the strip
-       up to 107 ps after the mean
-     - 100 ps
-     - T3
-   * - Top port register skew
-     - 59.4 ps at the slow corner, 160 of 381 port registers over
-     - 42.1 ps (5% of the period)
-     - T3
+     - T7
    * - Top clock slew
-     - 190 ps at the typical corner on 15 hclk register pins
-       (``u_regs.hrdata``)
+     - Clock slew reaches 70.1 ps at the typical corner on 7 of 9,555
+       register clock pins, one leaf of the gated ``gen_lane[2].u_gather``
+       clock.
      - 60 ps
-     - T3
-   * - Top signal slew
-     - 6 pins over at the slow corner, worst 0.362 ns, on long-wire
-       repeaters
-     - 0.32 ns
-     - T3
-   * - Top static IR drop
-     - 6.32% VDD and 6.01% VSS with the partitions' power, 5.34% and 5.79%
-       without it (estimate)
-     - 1.8%
-     - T3
-   * - Flat static IR drop at 1.25 x virus power
-     - 8.37% on VDD (``u_part2``, 7.91% of it in the top) and 7.92% on VSS
-       (``u_part0``), on the maps of both levels (estimate)
-     - 3%
-     - P6, T3
-   * - Partition scan inputs at the top
-     - 8 partition ``scan_in`` pins differ from the RTL and the synthesized
-       netlist, because the RTL tied them low and layout stitched them
-     - equivalence
-     - T3
-   * - Partition views
-     - the top was built against the partition views of run P5, and its
-       LEF differs from that of P6 in 12 obstruction layers
-     - identical
-     - T3
-   * - Cell counts
-     - 48,875 per partition and 29,022 in the top at synthesis, about twice
-       the plan, within sign-off's size limit
-     - 22,000 and 11,000 planned
-     - P1, T2
+     - T7
+   * - Flat timing across the hierarchy
+     - With P8 inside, setup misses by 32.2 ps at the slow corner on the
+       write inputs of ``u_out1`` (TNS -1.14 ns), and hold by 16.3 ps
+       (slow) and 11.3 ps (fast) on the top's scan link and on P8's, while
+       shift mode passes (estimate for the setup).
+     - 0
+     - T7
 
-The partition's hold and slew misses would be repaired by the ECO stage on
-the routed database, and its clock slew and IR misses need the clock tree
-stage again, with the SRAM clock buffers placed where the rails reach more
-straps. P8 meets the utilization target that P6 missed (51.71% of the
-placeable area in ``make layout-targets``). The top's T3 items for the scan inputs and the partition views rest
-on causes that are now removed (the RTL wires the partition chains, and T4
-was built against the views that sign-off reads), and the next top
-sign-off will show whether they clear.
+The partition's ECO run, P9, put a hold buffer on the scan link, split the
+slow net, buffered the gated fetch clock at its loads and moved the north
+SRAM clock buffers 15 um into the core, but its router left 5 markers on
+the nets it had changed, so it wrote no database. No ECO was run on the
+top. Its planned fixes are a later spine stage for the taps of ``u_out1``
+and ``u_out0``, a delay cell on the scan link and a leaf buffer for the
+7 clock pins. On a routed database the router sweeps the whole die on
+each pass (run P9), which would take about 25 minutes a pass at the top.
 
-Run T4 adds one item that is not a sign-off figure. Its detailed routing
-was stopped after 99 minutes with 199 violations, falling by about a tenth
-an iteration. After the fifth iteration 257 of the 263 violations were on
-clock nets, 235 of them on the trunk and spine nets, whose rule of twice
-the width and spacing leaves jogs on M4 and M5 that the kit's rules forbid
-there. The flow now gives those nets twice the spacing at the normal
-width, which no run has tried yet. On its tree database, with estimated wires, T4 gave a flat core clock
-skew of 93.1 ps (slow) and 54.2 ps (fast), a flat setup miss of 0.3 ps at
-the slow corner and a flat hold miss of 0.6 ps at the fast corner
-(estimates).
-
-For chip integration, the open items that matter most are the insertion
-delay and skew of the core clock, which the new distribution changes, the
-IR drop, which was analysed with ideal supplies at the bumps and so leaves
-out the bumps and the package, and the hold at the staging SRAMs, which
-depends on the real SRAM views.
+For chip integration, the items that matter most are the insertion delay
+of the core clock, which chip-level CTS must balance against the
+partition's mean above, the IR drop, which was analysed with ideal
+supplies at the bumps and so leaves out the bumps and the package, and
+the timing at the staging SRAMs, which depends on the real SRAM views.

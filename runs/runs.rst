@@ -171,3 +171,23 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T6 <t6_top_tree_balance.rst>`_
+   * - P9
+     - vbe_part
+     - ECO on P8, stopped in its own route check (5 markers on its nets)
+     - +22.0 (P8's extraction, before)
+     - 0
+     - -1.0 (fast, before)
+     - .
+     - 809 router markers after 2 passes, 5 on the ECO's nets
+     - .
+     - `P9 <p9_part_eco.rst>`_
+   * - T7
+     - vbe_top
+     - GDS, whole sign-off run (SIGNOFF OPEN)
+     - -31.6 (sign-off)
+     - -1,091
+     - -11.3 (fast), -15.6 (slow), 1 endpoint
+     - 0
+     - 0 router violations, deck passes
+     - 6,536
+     - `T7 <t7_top_third_pass.rst>`_

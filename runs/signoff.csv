@@ -17,16 +17,16 @@ vbe_part,wire_length_um,259457
 vbe_top,bench_pixels_per_cycle,4
 vbe_top,bench_window_end_ns,7973.1
 vbe_top,bench_window_start_ns,1123.2
-vbe_top,cell_area_um2,6663.47
-vbe_top,core_area_um2,173632
-vbe_top,die_area_um2,176186
-vbe_top,excepted_endpoints,3662
-vbe_top,exceptions,18
-vbe_top,hold_slack_ns,-0.024563
+vbe_top,cell_area_um2,6535.78
+vbe_top,core_area_um2,172568
+vbe_top,die_area_um2,175115
+vbe_top,excepted_endpoints,3666
+vbe_top,exceptions,19
+vbe_top,hold_slack_ns,-0.015639
 vbe_top,max_delays_ns,13.3417
 vbe_top,period_ns,0.8417
-vbe_top,power_mw,411.253
-vbe_top,setup_slack_ns,-0.007628
-vbe_top,synth_cells,29022
+vbe_top,power_mw,268.54
+vbe_top,setup_slack_ns,-0.031567
+vbe_top,synth_cells,29014
 vbe_top,timed_endpoints,40835
-vbe_top,wire_length_um,348466
+vbe_top,wire_length_um,342277

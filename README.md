@@ -10,16 +10,17 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
-The design is not signed off. The partition was rebuilt to GDS in this
-pass (run P8) and is SIGNOFF OPEN with four small misses: IR at SRAM clock
-buffers on its north edge, one scan link 1.0 ps short of hold at the fast
-corner, 20 slew pins behind one buffer and clock slew on one gated branch.
-The top was rebuilt against P8's views with a new clock trunk and power
-grid (run T4), but its detailed route did not converge on the clock
-spines' double-width wires and was stopped, so the top's last routed and
-signed layout is still T3, built against older partition views and SIGNOFF
-OPEN. Every miss stands in `signoff/pending` with its figure. No release
-has been made.
+The design is not signed off. Both levels are routed to GDS and have been
+through a whole sign-off run, and both are SIGNOFF OPEN. The partition
+(run P8) misses by small amounts on four items: IR at SRAM clock buffers
+on its north edge, one scan link 1.0 ps short of hold at the fast corner,
+20 slew pins behind one buffer and clock slew on one gated branch. The
+top (run T7), built from P8's own views on the redesigned clock trunk and
+power grid, passes IR, port skew, equivalence and DRC and LVS, and misses
+setup by 31.6 ps on the write inputs of one staging SRAM, hold on one scan
+link and clock slew on 7 pins. Flat clock skew (93.5 ps) and flat IR at
+1.25 times the virus power (1.93%) now pass. Every miss stands in
+`signoff/pending` with its figure. No release has been made.
 
 ![vbe_top routed, four partitions and the centre region](runs/vbe_top_routed.png)
 
@@ -33,46 +34,41 @@ on their typical-only views and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.188 GHz at SS and FF | setup +22.0 ps (SS), hold -1.0 ps (FF, one scan link), +6.4 ps (TT), +13.0 ps (SS); shift the same hold | P8, sign-off |
-| Core clock, top | 1.188 GHz at SS and FF | setup -7.6 ps (1 endpoint), hold -10.5 ps (SS), -18.8 ps (FF, 251 SRAM write inputs); T4 +0.1 ps setup after global route | T3, sign-off; T4 |
-| Flat timing across the hierarchy | no negative slack | setup -7.6 ps, hold -10.5 ps (SS), -18.8 ps (FF) in func; hold -16.3 ps in shift. T4 tree, top wires estimated: setup -0.3 ps, hold -0.6 ps (FF) | T3, `make flat-timing`; T4 estimate |
-| Core clock skew across the hierarchy | 100 ps | 194 ps (SS), 158 ps (FF); T4 tree, top wires estimated: 93.1 ps, 54.2 ps | T3, T4 |
-| Port skew | 5% of the period (42.1 ps) | partition 25.8 ps; top 59.4 ps | P8, T3 |
+| Core clock, top | 1.188 GHz at SS and FF | setup -31.6 ps (SS, 71 write inputs of the staging SRAM u_out1), hold -15.6 ps (SS), -11.3 ps (FF) on one scan link; shift the same hold (T3: setup -7.6 ps, hold -18.8 ps on 251 SRAM inputs) | T7, sign-off |
+| Flat timing across the hierarchy | no negative slack | setup -32.2 ps (SS), hold -16.3 ps (SS) and -11.3 ps (FF) in func; shift passes (hold +7.0 ps SS, +0.7 ps FF) | T7 with P8, `make flat-timing` |
+| Core clock skew across the hierarchy | 100 ps | 93.5 ps (SS), 67.6 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T7 with P8, `make flat-timing` |
+| Port skew | 5% of the period (42.1 ps) | partition 25.8 ps; top passes (T3: 59.4 ps) | P8, T7 |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
 | Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P8, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P8, sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants) | P8, V1 |
-| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.851% VDD (SRAM clock buffer at the north edge), 0.382% VSS; top 6.32% VDD, 6.01% VSS on T3's grid; new grid estimated 0.94% and 1.11%; flat 8.37% VDD, 7.92% VSS (P6 and T3 maps) | P8, T3, development run, `make ir-flat` |
-| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros) | P8, sign-off `power` |
-| SLVT share | at most 32% of cells | partition 16.8%, top 5.0%, whole block 14.8% | P8, T3, `make layout-targets` |
+| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.851% VDD (SRAM clock buffer at the north edge), 0.382% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.930% VDD, 1.119% VSS (P6 and T3 maps: 8.37%, 7.92%) | P8, T7, `make ir-flat` |
+| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.5 mW with the four partitions at 59.5 mW each | P8, T7, sign-off `power` |
+| SLVT share | at most 32% of cells | partition 16.8%, top 6.8%, whole block 15.2% | P8, T7, `make layout-targets` |
 | Partition utilization | 52% to the whole percent | 51.71% | P8, `make layout-targets` |
-| Partition die area | at most 29,550 um2 | 29,268 um2 | P8 |
-| Top channels | at most 12 um | widest 12.0 um | T3, `make layout-targets` |
-| Hold buffers | . | partition 3,864 (P6: 7,017); top 6,141 after global route (T3: 11,861) | P8, T4 |
-| Scan | every chain shifts a pattern through | 2 partition chains pass on P8's netlist; 11 top chains on T3's | P8, T3, `make scan-shift` |
-| DRC, LVS, routing | deck and router clean | partition clean; top T3 clean, T4 stopped with 199 router violations | P8, T3, T4 |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,022 in the top at synthesis | P8, T4 |
+| Die area | at most 29,550 um2 (partition), 177,000 um2 (top) | 29,268 um2; top 175,115 um2 | P8, T7 |
+| Top channels | at most 12 um | widest 12.0 um | T7, `make layout-targets` |
+| Hold buffers | . | partition 3,864 (P6: 7,017); top 5,806 at the tree and 377 at global route, none at SRAM inputs, 5,445 on scan inputs (T3: 11,861) | P8, T7 |
+| Scan | every chain shifts a pattern through | 2 partition chains pass on P8's netlist; 11 top chains on T7's | P8, T7, `make scan-shift` |
+| DRC, LVS, routing | deck and router clean | partition clean; top router clean (0 after 7 passes), DRC (364 of 1,818 windows), LVS and routing pass | P8, T7 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,022 in the top at synthesis | P8, T7 |
 
 ## Open items
 
-- Partition (P8): IR drop of 0.851% at SRAM clock buffers that now stand
+- Partition (P8): IR drop of 0.851% at SRAM clock buffers that stand
   beside their macros' clock pins at the north edge, hold -1.0 ps at the
   fast corner on one scan link, 20 pins over the slew limit behind one
-  placement buffer, and clock slew of 69.5 ps on one gated branch. The
-  buffers' place and the branch need the clock tree stage again, and the
-  ECO stage could repair the hold and slew on the routed database.
-- Top (T4): the clock trunk and spines carry a non-default rule at twice
-  the width, and detailed routing stopped with 199 violations, nearly all
-  `Rect Only` on M4 and M5 on those nets. The rule now doubles the
-  spacing alone. A run to the tree stage with it (T5) stopped in the
-  tree's balance check, where one SRAM tap alternated between two spine
-  stages 46 and 51 ps off its target, so the balance loop needs a fix
-  before the next full run. The new power grid, the RTL
-  scan wiring, the reset exception and the SRAM taps have not yet been
-  through a sign-off run.
-- Top (T3, the last signed layout): setup and hold misses of 5 to 19 ps,
-  194 ps of flat skew, port skew, clock slew on hclk pins and IR drop of
-  6.3%, all listed in `signoff/pending` with the fixes made since.
-- The flat IR check (`make ir-flat`) misses 3% on the P6 and T3 maps.
+  placement buffer, and clock slew of 69.5 ps on one gated branch. The ECO
+  stage made all four repairs (run P9), but its route passes left 5 router
+  markers on its own nets, so no database was written.
+- Top (T7): setup -31.6 ps on the write inputs of the staging SRAM u_out1,
+  which is clocked 127 ps before the mean register arrival at the slow
+  corner against the 90 ps planned; hold -15.6 ps on one scan link; clock
+  slew of 70.1 ps on 7 register clock pins of one gated leaf. The fixes (a
+  later spine stage for the SRAM's tap, a delay cell, a leaf buffer) need
+  an ECO on the routed top, not run in this pass.
+- Flat timing carries the same misses across the hierarchy (setup
+  -32.2 ps, hold -16.3 ps).
 - The cell counts are about twice the plan (see the specification, section
   Cell counts at first synthesis). Both stay under sign-off's size limit.
 - The RTL is frozen at commit 545b246, with one change since for the top's
