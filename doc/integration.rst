@@ -523,8 +523,9 @@ with each top run (518.4 ps in run T3), so the chip should take it from
 the run it integrates.
 
 The budgets hold only as far as the port registers are clocked at that
-mean. In run T7 every port register is clocked within the 42.1 ps of it
-that sign-off allows (run T3 missed, at 59.4 ps).
+mean. In run T7 sign-off's port skew figure is 41.4 ps, within the
+42.1 ps that it allows (run T3 missed, at 59.4 ps), with little margin
+left for a later top run.
 
 
 Scan and test

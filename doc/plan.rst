@@ -999,8 +999,16 @@ router's markers were ``Rect Only`` on M4 and M5, on the trunk and spine
 nets, whose rule doubled the wire width as well as the spacing. The rule
 now doubles the spacing alone. With it the register target came 39 ps
 later (run T5), and the tree stage's balance check stopped on one SRAM tap
-that alternated between two spine stages, so no detailed route has run on
-it yet.
+that alternated between two spine stages. With the balance loop settled by
+measurement and pad buffers, and the partition insertion taken midway
+(run T6 found the late figure off), run T7 routed clean in seven passes
+and gave 93.5 ps (SS) and 67.6 ps (FF) of flat skew on the extracted
+layout, against 100 ps. After routing every arrival came 30 to 45 ps
+earlier than the tree stage's estimate, and the staging SRAMs u_out0 and
+u_out1 came 127 ps ahead of the mean register arrival at SS instead of
+90 ps, which costs their write inputs 31.6 ps of setup. The SRAM lead
+must therefore be set on the routed top, by moving the SRAM taps to a
+later spine stage in an ECO.
 
 Partition clock tree
 --------------------

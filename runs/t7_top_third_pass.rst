@@ -103,9 +103,9 @@ redesign are ``ir/vbe_top_vdd_after.png`` and ``ir/vbe_top_vss_after.png``.
    * - Flat core_clk skew, slow / fast (ps, make flat-timing)
      - 194 / 158
      - 93.5 / 67.6
-   * - Port skew
+   * - Port skew (limit 42.1 ps)
      - 59.4 ps (over)
-     - passes
+     - 41.4 ps
    * - Clock slew at typical
      - 190 ps on 15 hclk pins
      - 70.1 ps on 7 core_clk pins

@@ -37,7 +37,7 @@ on their typical-only views and are estimates.
 | Core clock, top | 1.188 GHz at SS and FF | setup -31.6 ps (SS, 71 write inputs of the staging SRAM u_out1), hold -15.6 ps (SS), -11.3 ps (FF) on one scan link; shift the same hold (T3: setup -7.6 ps, hold -18.8 ps on 251 SRAM inputs) | T7, sign-off |
 | Flat timing across the hierarchy | no negative slack | setup -32.2 ps (SS), hold -16.3 ps (SS) and -11.3 ps (FF) in func; shift passes (hold +7.0 ps SS, +0.7 ps FF) | T7 with P8, `make flat-timing` |
 | Core clock skew across the hierarchy | 100 ps | 93.5 ps (SS), 67.6 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T7 with P8, `make flat-timing` |
-| Port skew | 5% of the period (42.1 ps) | partition 25.8 ps; top passes (T3: 59.4 ps) | P8, T7 |
+| Port skew | 5% of the period (42.1 ps) | partition 25.8 ps; top 41.4 ps (T3: 59.4 ps) | P8, T7 |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
 | Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P8, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P8, sign-off `coverage` |
