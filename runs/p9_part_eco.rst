@@ -58,3 +58,17 @@ default path. The next attempt needs more passes on the ECO's own nets
 without the whole-partition sweep, for example a route of the changed nets
 alone in a copy of the database in which every other net is held as
 special wiring, spliced back afterwards.
+
+A second try of the route step with four passes (the edited database
+unchanged) repeated the first two passes exactly (921 and 809 markers),
+then stopped in the third on the same DRT-1231 pin. The retry worked as
+written::
+
+    [ERROR DRT-1231] Pin g_queue\[1\].u_queue/u_fifo/storage\[170\]$_DFF_P_/D does not have access point
+    [WARNING FLW-0932] eco: g_queue\[1\].u_queue/u_fifo/storage\[170\]$_DFF_P_/D had no access point, its instance's nets are routed again
+
+but the router then starts again from its first pass, about 12 minutes a
+pass, and the try was stopped after 38 minutes so that the session could
+end with its records. The third pass is therefore where the ECO route
+must go next, with the nets of that instance routed again from the start.
+
