@@ -51,7 +51,7 @@ on their typical-only views and are estimates.
 | Hold buffers | . | partition 3,864 (P6: 7,017); top 5,806 at the tree and 377 at global route, none at SRAM inputs, 5,445 on scan inputs (T3: 11,861) | P8, T7 |
 | Scan | every chain shifts a pattern through | 2 partition chains pass on P8's netlist; 11 top chains on T7's | P8, T7, `make scan-shift` |
 | DRC, LVS, routing | deck and router clean | partition clean; top router clean (0 after 7 passes), DRC (364 of 1,818 windows), LVS and routing pass | P8, T7 |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,022 in the top at synthesis | P8, T7 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P8, T7 |
 
 ## Open items
 
