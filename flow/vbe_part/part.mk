@@ -34,7 +34,7 @@ PART_CTS_IN = $(PART_SETTINGS) flow/common/pre_cts.tcl flow/common/post_cts.tcl 
 	flow/common/sram_clk_detach.tcl flow/common/sram_clk_attach.tcl flow/common/clock_leaves.tcl \
 	flow/common/port_clock.tcl
 PART_ROUTE_IN = $(PART_SETTINGS)
-PART_ECO_IN = $(PART_SETTINGS) flow/vbe_part/eco.tcl flow/vbe_part/eco_route.tcl flow/common/tie_drivers.tcl
+PART_ECO_IN = $(PART_SETTINGS) flow/common/eco.tcl flow/common/eco_route.tcl flow/common/tie_drivers.tcl
 PART_FINAL_IN = $(PART_SETTINGS)
 PART_ECO = $(PART_WORK)/results/asap7/vbe_part/eco
 PART_SIGNOFF = $(PART_WORK)/signoff
@@ -109,27 +109,26 @@ part-final: part-route
 	  cp $(PART_RESULTS)/6_final.sdc $(PART_SIGNOFF)/final.sdc)
 
 # ECO on the final database, as a flow variant of its own, with the final
-# report's parasitics at the slow, typical and fast corners (eco.tcl), then
-# detailed route in a session of its own (eco_route.tcl). Run on its own
-# (make part-eco, then make part-views PART_VIEWS_STAGE=eco), its results
-# replace the files that sign-off reads. It is not yet in the default path:
-# in run P9 its two route passes left 5 router markers on its own nets.
+# report's parasitics at the slow, typical and fast corners
+# (flow/common/eco.tcl), then detailed route in a session of its own
+# (flow/common/eco_route.tcl). Its results replace the files that sign-off
+# reads, and the partition's final views are written from them (views.mk).
 #   VBE_ECO_EDGE_KEEPOUT  um that SRAM clock buffers keep from the core's
 #                         north and south edges (static drop, run P8)
 #   VBE_ECO_CLOCK_SLEW    ps at the slow corner over which a clock net is
 #                         buffered (sign-off: 60 ps at typical)
 #   VBE_ECO_SLEW_MARGIN   percent of margin on data slew and capacitance
 #   VBE_ECO_HOLD_MARGIN   ps of hold margin at every corner
-#   VBE_ECO_ROUTE_PASSES  detailed route passes (eco_route.tcl says why so few)
-PART_ECO_SETTINGS = CORNERS='slow typical fast' VBE_ECO_EDGE_KEEPOUT=15 VBE_ECO_CLOCK_SLEW=60 VBE_ECO_SLEW_MARGIN=5 VBE_ECO_HOLD_MARGIN=4 VBE_ECO_ROUTE_PASSES=2
+#   VBE_ECO_ROUTE_PASSES  most detailed route passes (eco_route.tcl)
+PART_ECO_SETTINGS = CORNERS='slow typical fast' VBE_ECO_EDGE_KEEPOUT=15 VBE_ECO_CLOCK_SLEW=60 VBE_ECO_SLEW_MARGIN=5 VBE_ECO_HOLD_MARGIN=4 VBE_ECO_ROUTE_PASSES=8
 part-eco: part-final
 	$(call part_stage,eco,$(PART_ECO_IN),$(PART_WORK)/final.stamp,\
 	  rm -rf $(PART_ECO) && mkdir -p $(PART_ECO) && \
-	  $(PART_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/vbe_part/eco.tcl) \
+	  $(PART_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	    VBE_ECO_ODB=$(PART_RESULTS)/6_final.odb VBE_ECO_SDC=$(PART_RESULTS)/6_final.sdc \
 	    VBE_ECO_SPEF=$(PART_RESULTS)/6_final.spef && \
 	  test -s $(PART_ECO)/6_0_eco.odb && \
-	  $(PART_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/vbe_part/eco_route.tcl) \
+	  $(PART_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) \
 	    RUN_LOG_NAME_STEM=eco_route && \
 	  test -s $(PART_ECO)/6_1_fill.odb && \
 	  cp $(PART_ECO)/6_1_fill.sdc $(PART_ECO)/6_final.sdc && \

@@ -27,6 +27,9 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(VBE_PART_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(VBE_PART_LIB_FAST)
+# the typical corner, which the ECO stage loads too (top.mk)
+export VBE_PART_LIB_TYPICAL ?= $(VBE_PART_VIEWS)/vbe_part_typical.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(VBE_PART_LIB_TYPICAL)
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0

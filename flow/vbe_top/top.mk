@@ -10,12 +10,16 @@ TOP_THREADS ?= 8
 # partition's list of weak cells.
 TOP_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(ASAP7_WEAK_CELLS)) SDF* ICG* DFFHQx4*
 
-# Partition views, by default those that the partition flow writes
-TOP_PART_VIEWS ?= $(PART_VIEWS)
+# Partition views, by default those that the partition flow writes: the top
+# is built to its routed database against the routed partition's views
+# (TOP_PART_VIEWS), and its ECO stage times and repairs it against the final
+# partition's views (TOP_FINAL_VIEWS), which sign-off reads (views.mk).
+TOP_PART_VIEWS ?= $(PART_BUILD_VIEWS)
 TOP_PART_LEF ?= $(TOP_PART_VIEWS)/vbe_part.lef
 TOP_PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/vbe_part_slow.lib
 TOP_PART_LIB_FAST ?= $(TOP_PART_VIEWS)/vbe_part_fast.lib
 TOP_PART_GDS ?= $(PART_SIGNOFF)/final.gds
+TOP_FINAL_VIEWS ?= $(PART_VIEWS)
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/vbe_top/config.mk) \
@@ -66,7 +70,8 @@ endef
 
 # The top is built from the partition views that the partition flow writes,
 # by content, unless other views are named.
-TOP_VIEWS_PREREQUISITE = $(if $(filter $(PART_VIEWS),$(TOP_PART_VIEWS)),part-views)
+TOP_VIEWS_PREREQUISITE = $(if $(filter $(PART_BUILD_VIEWS),$(TOP_PART_VIEWS)),part-build-views)
+TOP_FINAL_VIEWS_PREREQUISITE = $(if $(filter $(PART_VIEWS),$(TOP_FINAL_VIEWS)),part-views)
 
 top-synth: $(TOP_VIEWS_PREREQUISITE)
 	$(call top_stage,synth,$(TOP_SYNTH_IN),,\
@@ -131,3 +136,72 @@ top-final: top-route
 	  cp $(TOP_RESULTS)/6_final.v $(TOP_SIGNOFF)/final.v && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_SIGNOFF)/final.spef && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_SIGNOFF)/final.sdc)
+
+# ECO on the final database (flow/common/eco.tcl, eco_route.tcl), timed with
+# the final report's parasitics at the slow, typical and fast corners and
+# the final partition's views: data slew and capacitance with a margin, setup
+# with a margin, hold with a margin, and clock nets over the slew limit. Its
+# results replace the files that sign-off reads.
+#   VBE_ECO_EDGE_KEEPOUT  0: the top's SRAM clock taps stay where they are
+#   VBE_ECO_CLOCK_SLEW    ps at the slow corner over which a clock net is
+#                         buffered (sign-off: 60 ps at typical)
+#   VBE_ECO_SLEW_MARGIN   percent of margin on data slew and capacitance
+#   VBE_ECO_SETUP_MARGIN  ps of setup margin
+#   VBE_ECO_HOLD_MARGIN   ps of hold margin at every corner
+#   VBE_ECO_ROUTE_PASSES  most detailed route passes
+#   VBE_ECO_CLOCK_FIRST   1: clock buffers before the repairs (eco.tcl)
+TOP_ECO = $(TOP_WORK)/results/asap7/vbe_top/eco
+TOP_ECO_IN = $(TOP_SETTINGS) $(TOP_FINAL_VIEWS)/vbe_part.lef $(TOP_FINAL_VIEWS)/vbe_part_slow.lib \
+	$(TOP_FINAL_VIEWS)/vbe_part_typical.lib $(TOP_FINAL_VIEWS)/vbe_part_fast.lib $(TOP_PART_GDS) \
+	flow/common/eco.tcl flow/common/eco_route.tcl flow/common/tie_drivers.tcl
+TOP_ECO_SETTINGS = VBE_ECO_EDGE_KEEPOUT=0 VBE_ECO_CLOCK_SLEW=60 VBE_ECO_SLEW_MARGIN=5 \
+	VBE_ECO_SETUP_MARGIN=5 VBE_ECO_HOLD_MARGIN=4 VBE_ECO_ROUTE_PASSES=8 VBE_ECO_CLOCK_FIRST=1
+TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/vbe_top/config.mk) \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	VBE_PART_LEF=$(TOP_FINAL_VIEWS)/vbe_part.lef \
+	VBE_PART_LIB_SLOW=$(TOP_FINAL_VIEWS)/vbe_part_slow.lib \
+	VBE_PART_LIB_TYPICAL=$(TOP_FINAL_VIEWS)/vbe_part_typical.lib \
+	VBE_PART_LIB_FAST=$(TOP_FINAL_VIEWS)/vbe_part_fast.lib \
+	VBE_PART_GDS=$(TOP_PART_GDS) \
+	CORNERS='slow typical fast' $(TOP_ECO_SETTINGS)
+
+.PHONY: top-eco top-eco2
+
+# One ECO round: $(1) flow variant, $(2) its results folder, $(3) the
+# results folder of the database that it starts from
+define top_eco_round
+	  rm -rf $(2) && mkdir -p $(2) && \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	    VBE_ECO_ODB=$(3)/6_final.odb VBE_ECO_SDC=$(3)/6_final.sdc \
+	    VBE_ECO_SPEF=$(3)/6_final.spef && \
+	  test -s $(2)/6_0_eco.odb && \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) \
+	    RUN_LOG_NAME_STEM=eco_route && \
+	  test -s $(2)/6_1_fill.odb && \
+	  cp $(2)/6_1_fill.sdc $(2)/6_final.sdc && \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report && \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-gds && \
+	  rm -rf $(TOP_SIGNOFF) && mkdir -p $(TOP_SIGNOFF) && \
+	  cp $(2)/6_final.odb $(TOP_SIGNOFF)/final.odb && \
+	  cp $(2)/6_final.gds $(TOP_SIGNOFF)/final.gds && \
+	  cp $(2)/6_final.v $(TOP_SIGNOFF)/final.v && \
+	  cp $(2)/6_final.spef $(TOP_SIGNOFF)/final.spef && \
+	  cp $(2)/6_final.sdc $(TOP_SIGNOFF)/final.sdc
+endef
+
+top-eco: top-final $(TOP_FINAL_VIEWS_PREREQUISITE)
+	$(call top_stage,eco,$(TOP_ECO_IN),$(TOP_WORK)/final.stamp,\
+	$(call top_eco_round,eco,$(TOP_ECO),$(TOP_RESULTS)))
+
+# A second round on the first round's routed database, timed on its own
+# extraction: the first round's repairs time the nets that they change
+# without parasitics, and in run T9 its routed result missed setup by
+# 7.4 ps on five SRAM address inputs and slew by 2% on one pin, all inside
+# the second round's margins.
+TOP_ECO2 = $(TOP_WORK)/results/asap7/vbe_top/eco2
+top-eco2: top-eco
+	$(call top_stage,eco2,$(TOP_ECO_IN),$(TOP_WORK)/eco.stamp,\
+	$(call top_eco_round,eco2,$(TOP_ECO2),$(TOP_ECO)))

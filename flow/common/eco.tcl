@@ -1,4 +1,4 @@
-# ECO on the routed partition
+# ECO on a routed block (vbe_part or vbe_top)
 #
 # Repairs what the routed database still misses, with the final report's
 # extracted parasitics at the slow, typical and fast corners: data slew and
@@ -18,6 +18,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cells the repairs may use: the flow's list, as each flow stage sets it
+# (the ECO of run T8 cloned a NOR2xp67 without it). The delay cells (HB*)
+# serve hold repair alone: given to the slew repair, which times the nets
+# it creates without parasitics, they made two long-wire repeaters of
+# HB1xp67 in run T8, 30 fF on a 23 fF limit and 0.52 ns of slew at the
+# next repeater.
+set_dont_use $::env(DONT_USE_CELLS)
+set delay_cells [get_lib_cells */HB*]
+
 # parasitics
 # ASAP7 has one extraction corner, so every timing corner reads the same
 # SPEF. With one read_spef for all, the fast corner's hold was 6 ps off.
@@ -33,9 +42,19 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # state before the edit
+proc eco_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  dict set before_nets [$net getName] [eco_net_pins $net]
 }
 
 remove_fillers
@@ -63,7 +82,6 @@ proc pin_xy {iterm} {
 # run P8 one gated fetch clock's last BUFx12 drove nine registers 40 um
 # away, 69.5 ps at typical. The nets are chosen on the extracted parasitics,
 # before any cell moves.
-set clock_buffers 0
 set slow_clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
@@ -97,33 +115,52 @@ foreach net [$block getNets] {
   lappend slow_clock_nets [list [$net getName] [lmap load $loads {lindex $load 0}] $x $y $worst]
 }
 
-# data slew, capacitance, setup and hold
-# Data slew and capacitance with a margin: sign-off's extraction read one
-# buffer's 86 loads 0.331 ns against 0.32 (run P8). Then setup, and hold at
-# every corner with a margin of its own, since flat timing reads hold inside
-# the partition a few ps worse than the partition alone. These run before
-# any clock edit, while every clock arrival rests on extracted parasitics.
-repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
-
 # the clock buffers chosen above
-foreach entry $slow_clock_nets {
-  lassign $entry name load_pins x y worst
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $load_pins \
-    -location [list $x $y] -buffer_name eco_clkbuf_ -net_name eco_clknet_
-  puts [format "eco: clock net %s, %d loads, %.1f ps at the slow corner, buffered at (%.1f, %.1f)" \
-    $name [llength $load_pins] $worst $x $y]
-  incr clock_buffers
-}
-utl::info FLW 934 "eco: $clock_buffers clock nets buffered for slew"
-foreach inst [$block getInsts] {
-  if {[string match eco_clkbuf_* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+proc eco_clock_buffers {slow_clock_nets block} {
+  set clock_buffers 0
+  foreach entry $slow_clock_nets {
+    lassign $entry name load_pins x y worst
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $load_pins \
+      -location [list $x $y] -buffer_name eco_clkbuf_ -net_name eco_clknet_
+    puts [format "eco: clock net %s, %d loads, %.1f ps at the slow corner, buffered at (%.1f, %.1f)" \
+      $name [llength $load_pins] $worst $x $y]
+    incr clock_buffers
+  }
+  utl::info FLW 934 "eco: $clock_buffers clock nets buffered for slew"
+  foreach inst [$block getInsts] {
+    if {[string match eco_clkbuf_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+      }
     }
   }
 }
+
+# data slew, capacitance, setup and hold
+# Data slew and capacitance with a margin: sign-off's extraction read one
+# buffer's 86 loads 0.331 ns against 0.32 (run P8). Then setup, with
+# VBE_ECO_SETUP_MARGIN ps of margin (0 if unset) against the changes that
+# routing the edited nets again brings, and hold at every corner with a
+# margin of its own, since flat timing reads hold inside the partition a few
+# ps worse than the partition alone.
+# By default the repairs run before any clock edit, while every clock
+# arrival rests on extracted parasitics (the partition: one gated branch of
+# nine registers). With VBE_ECO_CLOCK_FIRST = 1 the clock buffers go in
+# first, so that the repairs see their registers' later clock, on nets whose
+# wires are not yet extracted: at the top, the buffered leaf's registers
+# feed a staging SRAM and are fed by the gatherer's logic, whose setup and
+# hold the buffer moves.
+set clock_first [expr {[info exists ::env(VBE_ECO_CLOCK_FIRST)] && $::env(VBE_ECO_CLOCK_FIRST)}]
+if {$clock_first} { eco_clock_buffers $slow_clock_nets $block }
+set_dont_use $delay_cells
+repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
+set setup_margin [expr {[info exists ::env(VBE_ECO_SETUP_MARGIN)] ? $::env(VBE_ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
+if {!$clock_first} { eco_clock_buffers $slow_clock_nets $block }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # SRAM clock buffers off the outer rows
 # sram_clk_attach.tcl puts each SRAM's clock buffer beside the macro's clock
@@ -132,7 +169,7 @@ foreach inst [$block getInsts] {
 # side, and the static drop there was the partition's worst, 0.851% at
 # clkbuf_sram_11 (run P8; 0.373% in run P6 with the buffers in the core).
 # A buffer within VBE_ECO_EDGE_KEEPOUT um of the core's north or south edge
-# moves that far inside it, in its own column, and each further buffer at
+# (0: none moves) moves that far inside it, in its own column, and each further buffer at
 # the same spot two rows further, so that no two share a rail segment.
 set core [$block getCoreArea]
 set keepout [expr {round($::env(VBE_ECO_EDGE_KEEPOUT) * $dbu)}]
@@ -184,13 +221,37 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # nets to route again
+# A cell swapped in place for a master of the same footprint, as the
+# threshold-voltage swaps of setup repair are, keeps its wires: its pins'
+# shapes are the same.
+proc eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+set db [ord::get_db]
 set touched [dict create]
 set changed_insts {}
+set swapped_in_place 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master_name
+    if {$location eq [$inst getLocation] && $master_name eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$location eq [$inst getLocation] &&
+        [eco_pin_shapes [$db findMaster $master_name]] eq [eco_pin_shapes [$inst getMaster]]} {
+      incr swapped_in_place
+      continue
+    }
   }
   lappend changed_insts $name
   foreach pin [$inst getITerms] {
@@ -199,11 +260,20 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# A net whose pins changed without a change of cell, as a swap of a cell's
+# equal inputs makes, is routed again too.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} { continue }
+  if {![dict exists $before_nets [$net getName]] ||
+      [dict get $before_nets [$net getName]] ne [eco_net_pins $net]} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 930 "eco: [dict size $touched] nets to route again"
+utl::info FLW 930 "eco: [dict size $touched] nets to route again; $swapped_in_place cells swapped in place keep their wires"
 if {[dict size $touched] == 0} {
   utl::info FLW 931 "eco: nothing changed"
 }

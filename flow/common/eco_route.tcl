@@ -16,19 +16,34 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# Non-default rules off. The tree builder gives its nets a rule of double
+# spacing. Read back from a routed database, the router measures that rule
+# against the M1 and M2 pin and via shapes of the cells on those nets beside
+# the rails, which the first route laid at the normal spacing: on run P8's
+# final database that gave about 800 Metal Spacing markers, each between a
+# clock net of the tree and VDD or VSS, that no pass removed (runs P7, P9),
+# while sign-off's DRC passes the same layout. With the rules off, the router
+# judges every net, the ECO's clock nets included, at the normal rules.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 936 "eco: non-default rule taken off $ndr_nets nets before detailed route"
+
 # detailed route
 # A new cell can take the last access point of an untouched neighbour's pin,
 # and the router then stops with DRT-1231 (run P7). The wires of every net
 # on that neighbour go too, and the router runs again.
 #
-# On a routed database the router sweeps the whole partition each pass and
-# counts about 800 M1 and M2 spacing markers that no pass removes (runs P7
-# and P9), also in a pass with no edit at all on run P8's final database,
-# which passed sign-off's routing and DRC checks. Their cause was not found.
-# Each pass takes about ten minutes, and P9's first try stopped in the third
-# with DRT-1231. The stage therefore runs VBE_ECO_ROUTE_PASSES passes, and
-# fails if any marker left names a net that the ECO routed again or a cell
-# that it added, resized or moved.
+# The router's first pass sweeps the whole block (13 minutes at the
+# partition and at the top, runs P10 and T8); later passes work only where
+# markers are left. The stage runs at most VBE_ECO_ROUTE_PASSES passes and
+# fails on any marker left: with the non-default rules off, the routed
+# database itself gives none. Those on the ECO's own nets and cells are
+# named.
 set attempts 0
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 while {1} {
@@ -88,7 +103,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 utl::info FLW 935 "eco: $markers router markers, $ours of them on the [llength $routed_again] nets routed again"
-if {$ours > 0} { error "eco: $ours router markers on nets that the ECO routed" }
+if {$markers > 0} { error "eco: $markers router markers left, $ours of them on the ECO's own nets and cells" }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
