@@ -41,7 +41,7 @@ step "partition floorplan and scan targets" make part-check
 step "partition legal placement and supplies" make part-check-legal
 step "early sign-off, partition" signoff_step build/ci/early_part.log run signoff/vbe_part.toml --early build/vbe_part/placed.odb --out build/signoff/ci_early_part
 step "partition size" signoff_step build/ci/size_part.log run signoff/vbe_part.toml --only size --out build/signoff/ci_size_part
-step "partition views" make part-build-views PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
+step "partition views" make part-views PART_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "top synthesis" make top-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "top size" signoff_step build/ci/size_top.log run signoff/vbe_top.toml --only size --out build/signoff/ci_size_top
 step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_top.toml --early build/vbe_top/synth.v --out build/signoff/ci_early_top

@@ -155,7 +155,12 @@ if {$clock_first} { eco_clock_buffers $slow_clock_nets $block }
 set_dont_use $delay_cells
 repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
 set setup_margin [expr {[info exists ::env(VBE_ECO_SETUP_MARGIN)] ? $::env(VBE_ECO_SETUP_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+# VBE_ECO_SETUP_ARGS: further flags of the setup repair. On a database
+# that an ECO round has routed again, the resizer's rebuffering stopped on a
+# net whose global route it could not rebuild (RSZ-0074, run T11's first
+# try), so a later round repairs setup by swaps and sizing alone.
+set setup_args [expr {[info exists ::env(VBE_ECO_SETUP_ARGS)] ? $::env(VBE_ECO_SETUP_ARGS) : ""}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args -verbose
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
 if {!$clock_first} { eco_clock_buffers $slow_clock_nets $block }

@@ -168,13 +168,14 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VBE_PART_GDS=$(TOP_PART_GDS) \
 	CORNERS='slow typical fast' $(TOP_ECO_SETTINGS)
 
-.PHONY: top-eco top-eco2
+.PHONY: top-eco top-eco2 top-eco3
 
 # One ECO round: $(1) flow variant, $(2) its results folder, $(3) the
-# results folder of the database that it starts from
+# results folder of the database that it starts from, $(4) settings of its
+# own for the edit step
 define top_eco_round
 	  rm -rf $(2) && mkdir -p $(2) && \
-	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) $(4) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	    VBE_ECO_ODB=$(3)/6_final.odb VBE_ECO_SDC=$(3)/6_final.sdc \
 	    VBE_ECO_SPEF=$(3)/6_final.spef && \
 	  test -s $(2)/6_0_eco.odb && \
@@ -205,3 +206,17 @@ TOP_ECO2 = $(TOP_WORK)/results/asap7/vbe_top/eco2
 top-eco2: top-eco
 	$(call top_stage,eco2,$(TOP_ECO_IN),$(TOP_WORK)/eco.stamp,\
 	$(call top_eco_round,eco2,$(TOP_ECO2),$(TOP_ECO)))
+
+# A third round with a setup margin of 12 ps: the second round's estimate
+# of +6.2 ps came out at -2.7 ps on two SRAM address inputs after routing
+# (run T10), from the nets that its own resizing changed. It repairs setup
+# without buffering or cloning (eco.tcl, VBE_ECO_SETUP_ARGS). It does not
+# work yet and is not in the default path: both tries (run T11) stopped in
+# the setup repair with RSZ-0074, the resizer failing to rebuild a net's
+# tree from the global routes of the second round's database, once in
+# rebuffering and once, with buffering off, after the repair had reached
+# +6.6 ps on its estimate.
+TOP_ECO3 = $(TOP_WORK)/results/asap7/vbe_top/eco3
+top-eco3: top-eco2
+	$(call top_stage,eco3,$(TOP_ECO_IN),$(TOP_WORK)/eco2.stamp,\
+	$(call top_eco_round,eco3,$(TOP_ECO3),$(TOP_ECO2),VBE_ECO_SETUP_MARGIN=12 VBE_ECO_SETUP_ARGS='-skip_buffering -skip_gate_cloning'))
