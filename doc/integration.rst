@@ -12,23 +12,18 @@ from a bump array over the whole strip. The ports and registers are given
 in the interface specification, and the floorplan and budgets are derived
 in the specification.
 
-The block is not signed off. The partition's latest complete run is P8
-and the top's is T7, which was built against P8's own views, routed
-without a violation and merged with P8's layout. Both runs end SIGNOFF
-OPEN. T7's sign-off run passes the electrical, equivalence, RTL, macro,
-LVS, IR, power, gate-level simulation, bench, coverage, structure,
-crossing, grid, placement, parasitics, corner, SDC, constraint and
-exception checks, and the flat analyses of T7 with P8 inside meet the core
-clock skew and flat IR limits. What is open is listed under Open items.
-At the partition these are a hold, a signal slew, a clock slew and an IR
-miss (P8). At the top they are a setup miss on the write inputs of the
-staging SRAM ``u_out1``, a hold miss on one scan link and clock slew on 7
-register clock pins (T7), and flat timing shows the same setup and hold
-misses. The partition's ECO run, P9, stopped in its own route check and
-wrote no database, so the partition is still P8. Each figure in these
-notes names the run that made it. A figure that rests on the typical-only
-SRAM timing models, on the SRAM power that the specification assumes or
-on estimated wires is marked as an estimate.
+The block is not signed off. The partition, run P11, is SIGNOFF PASS: it
+is the routed database of run P8 with the partition's ECO stage, which
+cleared P8's hold, slew, clock slew and IR misses. The top, run T10, is
+the routed database of run T7 (built against P8's views) with two rounds
+of the top's ECO stage, timed on P11's views and merged with P11's
+layout. Its sign-off run passes 28 checks and misses setup by 2.7 ps on
+two address inputs of the staging SRAM ``u_out1``; flat timing shows the
+same miss (-3.4 ps), and the flat analyses meet the core clock skew and
+flat IR limits. What is open is listed under Open items.
+Each figure in these notes names the run that made it. A figure that
+rests on the typical-only SRAM timing models, on the SRAM power that the
+specification assumes or on estimated wires is marked as an estimate.
 
 
 Outline and placement
@@ -231,8 +226,8 @@ against the LEF, and the netlist with the SPEF and each mode's SDC.
 
 The partition's views are the same set under ``vbe_part``. The kit's
 extraction rules have a single corner, so the three SPEF files of a level
-hold one extraction. The hand-off was last built on runs P8 and T7, and
-all 43 read-back checks passed. The timing models give these worst
+hold one extraction. The hand-off was last built on runs P11 and T10,
+and all 43 read-back checks passed. The timing models give these worst
 clock-to-output delays at the lightest load.
 
 .. list-table:: Worst clock to output in the hand-off timing models (ps)
@@ -244,15 +239,15 @@ clock-to-output delays at the lightest load.
      - Fast
      - Run
    * - ``vbe_part``
-     - 490.8
-     - 366.3
-     - 294.8
-     - P8
+     - 483.8
+     - 360.3
+     - 289.2
+     - P11
    * - ``vbe_top``
-     - 974.0
-     - 747.5
+     - 974.5
+     - 747.6
      - 626.4
-     - T7
+     - T10
 
 Sign-off times each mode from its constraints, ``constraints/vbe_top.sdc``
 and ``constraints/vbe_top_shift.sdc``, and chip-level timing should do the
@@ -303,11 +298,11 @@ registers, for hold on their inputs. ``hclk`` has a repeater chain of its
 own from the west edge along the north channel and a spine down to its
 registers. The whole block therefore looks to the chip like one sink per
 clock, with the insertion delay below. Chip-level CTS should balance the
-``core_clk`` pin against the mean over all registers (500.4 ps at the
-slow corner and 323.3 ps at the fast corner in run T7), and the ``hclk``
-pin likewise.
+``core_clk`` pin against the mean over all registers (500.2 ps at the
+slow corner and 323.3 ps at the fast corner in run T10, 500.4 and
+323.3 ps in T7 before the ECO), and the ``hclk`` pin likewise.
 
-.. list-table:: Partition insertion delay from its clock pin (ps, run P8)
+.. list-table:: Partition insertion delay from its clock pin (ps, run P11)
    :header-rows: 1
 
    * - Measured at
@@ -316,13 +311,16 @@ pin likewise.
      - Fast
    * - 10,336 registers, mean midway between early and late arrival,
        clock gates and SRAMs left out
-     - 278.66
-     - 210.76
-     - 171.70
+     - 278.29
+     - 210.52
+     - 171.52
 
 Any clock tree that drives a partition's clock pin, the top's among them,
 must balance it against this figure. It is written beside each view
-(``build/vbe_part/views/vbe_part_*.insertion``). Each register counts at
+(``build/vbe_part/views/vbe_part_*.insertion``). The top was built on the
+routed partition's views (run P8: 278.66, 210.76 and 171.70 ps) and its
+ECO stage timed it on P11's; the partition's ECO moved the mean by less
+than 0.4 ps. Each register counts at
 the midpoint of its early and late arrival, which is how the top's
 balance and flat timing measure a register, and only the registers that
 flat timing counts are taken. The partition clocks its SRAMs ahead of its
@@ -345,61 +343,65 @@ balanced to.
      - Run
    * - ``core_clk``
      - all 50,226 registers flat, mean (range)
-     - 500.4 (442.8 to 536.3)
-     - 323.3 (282.8 to 350.4)
-     - T7, ``make flat-timing``
+     - 500.2 (443.1 to 532.2)
+     - 323.3 (282.9 to 347.9)
+     - T10, ``make flat-timing``
    * - ``core_clk``
      - the top's 8,882 registers, mean
-     - 488.7
-     - 311.5
-     - T7, ``make flat-timing``
+     - 488.9
+     - 311.6
+     - T10, ``make flat-timing``
    * - ``core_clk``
      - each partition's registers, mean
-     - 492.6 to 509.2
-     - 318.3 to 329.5
-     - T7, ``make flat-timing``
+     - 492.5 to 508.9
+     - 318.3 to 329.4
+     - T10, ``make flat-timing``
    * - ``hclk``
      - the top's registers, balance target
      - 465.1
      - 305.3
      - T7, clock tree stage
 
-The ``core_clk`` rows come from the routed and extracted T7 with P8's
-netlist and parasitics inside. Across all registers the core clock spreads
-over 93.5 ps at the slow corner and 67.6 ps at the fast corner, within the
-100 ps limit (run T3, on the old tree, spread 194 ps and 158 ps). The
-spread inside one partition (72 ps at the slow corner) takes most of it,
-and the partitions' means differ by up to 16.6 ps. Flat timing measures
+The ``core_clk`` rows come from the routed and extracted T10 with
+P11's netlist and parasitics inside. Across all registers the core clock
+spreads over 89.1 ps at the slow corner and 64.9 ps at the fast corner,
+within the 100 ps limit (T7 before the ECO: 93.5 and 67.6 ps; run T3, on
+the old tree, 194 ps and 158 ps). The spread inside one partition (68 ps
+at the slow corner) takes most of it, and the partitions' means differ by
+up to 16.4 ps. Flat timing measures
 ``core_clk`` only, so the ``hclk`` row gives the target to which the
 tree stage balanced.
 
-.. list-table:: Staging SRAM clock arrival before the mean register arrival (ps, run T7, ``make flat-timing``)
+.. list-table:: Staging SRAM clock arrival before the mean register arrival (ps, run T10, ``make flat-timing``)
    :header-rows: 1
 
    * - SRAM
      - Slow
      - Fast
    * - ``u_out0``
-     - 125.6
-     - 79.5
+     - 125.3
+     - 79.4
    * - ``u_out1``
-     - 127.1
-     - 79.0
+     - 126.8
+     - 78.8
    * - ``u_in0``
-     - 77.2
-     - 54.1
-   * - ``u_in1``
-     - 77.1
+     - 76.9
      - 54.0
+   * - ``u_in1``
+     - 76.8
+     - 53.9
    * - planned
      - 90
      - 60
 
-At the slow corner the output SRAMs are clocked 36 to 37 ps earlier than
-planned, and the write inputs of ``u_out1`` lose that from their setup
-room (see Open items). The tree stage of T7 inserted 5,806 hold buffers,
-5,445 of them on scan inputs and none at an SRAM input, and global route
-added 377 more.
+At the slow corner the output SRAMs are clocked 35 to 37 ps earlier than
+planned, and their input paths lose that from their setup room. The ECO
+stage recovered it on the data paths (threshold-voltage swaps, resized
+cells and pin swaps on the write pointers' select trees) and left the
+SRAM clocks as routed, since their inputs keep 30 ps of hold at the fast
+corner (specification, section Clock distribution). The tree stage of T7
+inserted 5,806 hold buffers, 5,445 of them on scan inputs and none at an
+SRAM input, global route added 377 more, and the ECO 4.
 
 
 Resets
@@ -446,7 +448,7 @@ removal check in shift mode, because with ``test_mode`` at 1 their outputs
 reach no register. ``make reset-bypass`` shows this on T3's final netlist
 (no endpoint behind the last stage of either synchronizer). Run T3, timed
 before this exception, missed removal at those stages by up to 24.6 ps,
-and T7's sign-off run has no removal miss.
+and T10's sign-off run has no removal miss (nor had T7's).
 
 
 Port timing
@@ -510,10 +512,10 @@ has 3000 ps of input and output delay in the 10 ns cycle, against the mean
 arrival of its clock.
 
 As an example, take the core clock edge at the ``core_clk`` pin at time 0
-at the slow corner. The top's registers see it at 488.7 ps on average
-(run T7, flat timing). A stream input launched by that edge may reach its
-pin as late as 488.7 + 340 = 828.7 ps, and a stream output reaches its pin
-by 488.7 + 841.7 - 380 = 950.4 ps, which leaves the chip 380 ps to its
+at the slow corner. The top's registers see it at 488.9 ps on average
+(run T10, flat timing). A stream input launched by that edge may reach
+its pin as late as 488.9 + 340 = 828.9 ps, and a stream output reaches its
+pin by 488.9 + 841.7 - 380 = 950.6 ps, which leaves the chip 380 ps to its
 capturing register. Inside the block the budgets leave 476.7 ps from an
 input pin to its first register and 436.7 ps from the last register to an
 output pin, before OCV, so the receiver and the sender sit right at their
@@ -523,9 +525,9 @@ with each top run (518.4 ps in run T3), so the chip should take it from
 the run it integrates.
 
 The budgets hold only as far as the port registers are clocked at that
-mean. In run T7 sign-off's port skew figure is 41.4 ps, within the
-42.1 ps that it allows (run T3 missed, at 59.4 ps), with little margin
-left for a later top run.
+mean. In run T10 sign-off's port skew figure is 41.1 ps (T7: 41.4 ps),
+within the 42.1 ps that it allows (run T3 missed, at 59.4 ps), with little
+margin left for a later top run.
 
 
 Scan and test
@@ -567,7 +569,7 @@ chains 8 to 10 in layout. The ASAP7 scan flop has only a QN output, so each
 flop in a chain inverts and a chain with an odd number of flops returns its
 pattern inverted.
 
-.. list-table:: Scan chains (final netlists of runs T7 and P8)
+.. list-table:: Scan chains (final netlists of runs T10 and P11)
    :header-rows: 1
 
    * - Bit
@@ -581,29 +583,29 @@ pattern inverted.
      - ``core_clk``
      - 5,168
      - true
-     - P8
+     - P11
    * - 8
      - top chain
      - ``core_clk``
      - 4,440
      - true
-     - T7
+     - T10
    * - 9
      - top chain
      - ``core_clk``
      - 4,439
      - inverted
-     - T7
+     - T10
    * - 10
      - top chain
      - ``hclk``
      - 670
      - true
-     - T7
+     - T10
 
 A full load is 5,168 shift cycles, 51.7 us at 100 MHz. The shift check
-(``make scan-shift``) passes a pattern through both chains of the P8
-partition netlist and through all 11 chains of the T7 netlist. Its
+(``make scan-shift``) passes a pattern through both chains of the P11
+partition netlist and through all 11 chains of the T10 netlist. Its
 simulation gives every flip-flop model a 10 ps clock-to-output, because
 with the kit's zero-delay models a flop behind more clock buffers than
 its neighbour took the neighbour's new value, and two of T7's top chains
@@ -736,27 +738,27 @@ comes from a simulation without cell delays, which leaves glitch power out.
      - Run
    * - Each partition
      - 59.53 mW, of which 21.20 mW in its 15 SRAMs
-     - P8, sign-off ``power``
+     - P11, sign-off ``power``
    * - Static IR drop inside a partition, VDD and VSS
-     - 0.851% and 0.382%, limit 0.6%
-     - P8, sign-off ``ir``
+     - 0.394% and 0.330%, limit 0.6% (P8: 0.851% and 0.382%)
+     - P11, sign-off ``ir``
    * - Block power at the workload
-     - 268.54 mW, with the partitions at 59.53 mW each
-     - T7, sign-off ``power``
+     - 268.6 mW, with the partitions at 59.53 mW each
+     - T10, sign-off ``power``
    * - Current per rail at 0.7 V
      - 384 mA
-     - T7, from the block power
+     - T10, from the block power
    * - Current per rail at 1.25 x virus power
      - 480 mA
-     - T7, from the block power
+     - T10, from the block power
    * - Mean current per bump, at virus power and at 1.25 x
      - 9.1 mA and 11.4 mA
-     - T7, over 42 bumps per net
+     - T10, over 42 bumps per net
    * - Static IR drop of the top, VDD and VSS
      - 0.884% and 0.694% (6.19 and 4.86 mV), limit 1.8%
-     - T7, sign-off ``ir``
+     - T10, sign-off ``ir``
 
-The top's figures rest on the partition power of run P8 and on the grid
+The top's figures rest on the partition power of run P11 and on the grid
 above. Run T3, with the partitions' SRAMs at their Liberty power
 (95.4 mW a partition) and an older grid of 1.6 um M8 and M9 straps every
 12.5 um, gave 411.3 mW and a drop of 6.32% and 6.01%. The IR analysis
@@ -765,9 +767,9 @@ does not report the current of each bump, so only the mean is given.
 Sign-off measures the drop of each level alone. ``make ir-flat`` adds the
 top's drop at each partition's supply pins to the partition's own map,
 placed into every instance, and holds the sum at 1.25 times virus power to
-3% of the supply. On the maps of runs P8 and T7 every rail passes.
+3% of the supply. On the maps of runs P11 and T10 every rail passes.
 
-.. list-table:: Flat static IR drop at 1.25 x virus power (runs P8 and T7, ``make ir-flat``, estimate)
+.. list-table:: Flat static IR drop at 1.25 x virus power (runs P11 and T10, ``make ir-flat``, estimate)
    :header-rows: 1
 
    * - Rail
@@ -776,15 +778,15 @@ placed into every instance, and holds the sum at 1.25 times virus power to
      - In the partition
      - Total
    * - VDD
-     - ``u_part1``, ``clkbuf_sram_11``
+     - ``u_part1``, ``clkbuf_sram_10``
      - 0.867%
-     - 1.063%
-     - 1.930%
+     - 0.492%
+     - 1.359%
    * - VSS
-     - ``u_part0``, ``clkbuf_sram_1``
+     - ``u_part0``, ``clkbuf_sram_0``
      - 0.642%
-     - 0.477%
-     - 1.119%
+     - 0.412%
+     - 1.054%
    * - VDD, the top's own cells
      - ``clock_spine4_6``
      - 1.105%
@@ -796,8 +798,11 @@ placed into every instance, and holds the sum at 1.25 times virus power to
      -
      - 0.867%
 
-The limit is 3%. On the maps of runs P6 and T3 the worst pins were at
-8.37% (VDD) and 7.92% (VSS).
+The limit is 3%. On the maps of runs P8 and T7 the worst pins were at
+1.930% (VDD, ``clkbuf_sram_11`` on the partition's north edge) and 1.119%
+(VSS), and on those of P6 and T3 at 8.37% and 7.92%. The partition's ECO
+moved its eight north SRAM clock buffers 15 um into the core (runs P10,
+P11), which took its own share from 1.063% to 0.492%.
 
 
 SRAM models and estimates
@@ -831,14 +836,14 @@ of the standard cells). The models have an abstract but no layout.
 Sign-off reads the SRAMs through views that ``make sram-views`` writes into
 ``build/sram_views/``. They are the kit's Liberty files without the power
 tables, so each SRAM counts in power and IR at exactly the specification's
-figure. In P8 the 15 SRAMs of a partition come to 21.20 mW, which is the
+figure. In P11 the 15 SRAMs of a partition come to 21.20 mW, which is the
 21 mW of those figures plus the switching power at their pins.
 
 These figures therefore rest on the models and are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, at both
-  levels and in the flat analysis, the -31.6 ps slow-corner setup on the
-  write inputs of ``u_out1`` (run T7) among them,
+  levels and in the flat analysis, the -2.7 ps slow-corner setup on the
+  address inputs of ``u_out1`` (run T10) among them,
 * the block, partition and SRAM power, and so the supply current above,
 * the static IR drop at both levels,
 * DRC and LVS, which take each SRAM as its LEF pins and check nothing inside
@@ -849,10 +854,10 @@ must put the real macros in these places, and the real macros' views will
 move the figures above.
 
 DRC ran on a sample of the die, 64 of 320 windows for the partition (run
-P8) and 364 of 1,818 for the top (run T7), and passed at both levels. Its
-markers in the rules that stock blocks also break were not judged (34,797
-in 14 rules for the partition in P8, 979,970 in 18 rules for the top in
-T7).
+P11) and 364 of 1,818 for the top (run T10), and passed at both
+levels. Its markers in the rules that stock blocks also break were not
+judged (34,802 in 14 rules for the partition in P11, 979,995 in 18 rules
+for the top in T10).
 
 
 Open items
@@ -868,57 +873,42 @@ open until a run clears it.
      - Figure
      - Limit
      - Run
-   * - Partition hold
-     - Hold misses by 1.0 ps at the fast corner in both modes on one scan
-       link into the third vertical stage, 1 of 21,585 endpoints.
+   * - Top setup
+     - Setup misses by 2.7 ps at the slow corner on 2 of 20,198 endpoints
+       (TNS -5.2 ps), the address inputs ``addr_in[1]`` and ``addr_in[3]``
+       of the staging SRAM ``u_out1`` from the write pointer of
+       ``gen_lane[2].u_gather`` (estimate on the typical-only SRAM view).
      - 0
-     - P8
-   * - Partition signal slew
-     - Slew is over on 20 pins at the slow corner (18 typical, 24 fast),
-       worst 0.331 ns (0.344 ns fast), all loads of one placement buffer in
-       the third vertical stage.
-     - 0.32 ns
-     - P8
-   * - Partition clock slew
-     - Clock slew reaches 69.5 ps at the typical corner on 7 of 10,336
-       register clock pins, on a gated fetch clock of the third vertical
-       stage.
-     - 60 ps
-     - P8
-   * - Partition static IR drop
-     - VDD drops 0.851% at an SRAM clock buffer on the north edge of the
-       core, where the rails reach few straps, and VSS passes at 0.382%.
-     - 0.6%
-     - P8
-   * - Top timing
-     - Setup misses by 31.6 ps at the slow corner on 71 write inputs of
-       ``u_out1`` (TNS -1.09 ns, estimate), and hold by 15.6 ps (slow),
-       11.5 ps (typical) and 11.3 ps (fast) on one scan link into
-       ``gen_lane[3].u_dist``, in both modes.
-     - 0
-     - T7
-   * - Top clock slew
-     - Clock slew reaches 70.1 ps at the typical corner on 7 of 9,555
-       register clock pins, one leaf of the gated ``gen_lane[2].u_gather``
-       clock.
-     - 60 ps
-     - T7
+     - T10
    * - Flat timing across the hierarchy
-     - With P8 inside, setup misses by 32.2 ps at the slow corner on the
-       write inputs of ``u_out1`` (TNS -1.14 ns), and hold by 16.3 ps
-       (slow) and 11.3 ps (fast) on the top's scan link and on P8's, while
-       shift mode passes (estimate for the setup).
+     - With P11 inside, setup misses by 3.4 ps at the slow corner on the
+       same inputs (TNS -6.5 ps); hold, shift mode and skew pass.
      - 0
-     - T7
+     - T10
+   * - Release 1.0
+     - Not declared. Its bar is one ``make signoff`` run from a clean
+       checkout at the release commit (about six and a half hours on
+       8 threads), which has not been run; P11 and T10 were built stage
+       by stage in one build folder.
+     - .
+     - .
 
-The partition's ECO run, P9, put a hold buffer on the scan link, split the
-slow net, buffered the gated fetch clock at its loads and moved the north
-SRAM clock buffers 15 um into the core, but its router left 5 markers on
-the nets it had changed, so it wrote no database. No ECO was run on the
-top. Its planned fixes are a later spine stage for the taps of ``u_out1``
-and ``u_out0``, a delay cell on the scan link and a leaf buffer for the
-7 clock pins. On a routed database the router sweeps the whole die on
-each pass (run P9), which would take about 25 minutes a pass at the top.
+The partition is SIGNOFF PASS (run P11). At the top every other check
+passes (run T10: 28 passed). The ECO stage's third round, which would
+take the top's last 2.7 ps with a 12 ps setup margin, stops in its setup
+repair with RSZ-0074 on the second round's database (run T11) and is not
+in the default path. Margins are thin in three places: the top's port
+skew (41.1 ps against 42.1 ps), hold at the fast corner (+1.9 ps at the
+top, +2.2 ps in the partition, +1.1 ps flat) and the partition's setup
+(+23.5 ps).
+
+The ECO stages route with the clock tree's non-default rules taken off
+(double spacing on the tree's nets; read back from a routed database the
+rule made the router report spacing markers that the DRC deck does not
+see). The final databases carry no such rule: the wires that the first
+route laid keep their spacing, and the few clock nets that the ECOs routed
+again (one leaf at the top; one gated fetch branch and the eight moved
+SRAM clock buffers' nets in the partition) are at the normal spacing.
 
 For chip integration, the items that matter most are the insertion delay
 of the core clock, which chip-level CTS must balance against the

@@ -1006,9 +1006,18 @@ and gave 93.5 ps (SS) and 67.6 ps (FF) of flat skew on the extracted
 layout, against 100 ps. After routing every arrival came 30 to 45 ps
 earlier than the tree stage's estimate, and the staging SRAMs u_out0 and
 u_out1 came 127 ps ahead of the mean register arrival at SS instead of
-90 ps, which costs their write inputs 31.6 ps of setup. The SRAM lead
-must therefore be set on the routed top, by moving the SRAM taps to a
-later spine stage in an ECO.
+90 ps, which costs their write inputs 31.6 ps of setup. The plan was to
+set the SRAM lead on the routed top by moving the SRAM taps to a later
+spine stage in an ECO. Read on T7's extraction, the worst of those paths
+spends its time in the write pointer's select tree (a BUFx2 with 83.5 ps
+of slew, two more buffer levels and an AND3x1 of 89.8 ps before the
+SRAM's input), while the same inputs keep 30.8 ps of hold at the fast
+corner and 57.7 ps at typical against the SRAM's 50 ps. A later SRAM
+clock would spend that hold room, so the ECO stage of the top (runs T8
+to T10, ``make top-eco`` and ``make top-eco2``) repaired the data paths instead, with
+threshold-voltage swaps, a few resized cells and pin swaps, and left the
+SRAM lead as routed (T7: -31.6 ps on 71 inputs; T10: -2.7 ps on 2). It also buffered the one gated leaf with slow clock
+pins and gave the scan link its hold buffer.
 
 Partition clock tree
 --------------------
@@ -1114,6 +1123,27 @@ counts nothing from outside, so the minimum delays are 0. The same figures
 stand in the partition's sign-off configuration. The placed partition views
 give 97 ps of setup at ``pix_in_data`` and about 135 ps from the clock to
 ``pix_out_data`` at the slow corner (run T2), well inside these budgets.
+
+Closure on the routed databases
+-------------------------------
+
+Each level closes its last misses in an ECO stage on its final database,
+timed on its own extraction at the slow, typical and fast corners with
+the flow's list of cells not to use: data slew and load with a 5% margin,
+setup with a 5 ps margin at the top (0 in the partition, which has 23 ps),
+hold with a 4 ps margin at every corner, and register clock pins over
+60 ps at the slow corner buffered at their loads. Delay cells serve hold
+repair alone. The repairs time every net that they change without
+parasitics, so the top runs a second round on the first round's own
+extraction (runs T9 and T10). Each round's estimate on the nets that it
+resized came out about 9 to 12 ps better than the routed result (T9: +5.0
+to -7.4 ps, T10: +6.2 to -2.7 ps), and T10 misses by 2.7 ps on two SRAM
+address inputs. A third round with a 12 ps margin (run T11) stops in its
+setup repair with RSZ-0074 on the second round's database. The partition's ECO also moves the SRAM
+clock buffers off the outer rows, where the static drop was the
+partition's worst (run P8). Sign-off, flat timing and the hand-off read
+the databases after these stages, and the top's ECO times the top on the
+partition's views after the partition's own ECO.
 
 
 MAX_WINDOW

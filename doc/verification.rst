@@ -173,6 +173,9 @@ and asks for 90% of lines and of branches.
    * - P8
      - 100% (584 of 584)
      - 99.5% (193 of 194)
+   * - P11
+     - 100% (584 of 584)
+     - 99.5% (193 of 194)
 
 The branch that is never taken is the non-zero arm of the extra-operation
 count in ``vbe_vbox`` at a stripe's first centre row. The clamp gives
@@ -207,6 +210,10 @@ of the default draw.
      - 29 of 30 (96.7%)
      - 18 of 20 (90%)
      - 27, 91 and 108 survive, 105 and 106 proved equivalent
+   * - P11
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 27, 91 and 108 survive, 2 control mutants proved equivalent
 
 Mutant 21 hangs the bench, which counts as caught. Mutant 27 was proved
 equivalent in P6 but left undecided in the later run and in a repeat of

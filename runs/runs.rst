@@ -191,3 +191,63 @@ the run did not reach the stage that gives the figure.
      - 0 router violations, deck passes
      - 6,536
      - `T7 <t7_top_third_pass.rst>`_
+   * - P10
+     - vbe_part
+     - ECO on P8, routed clean, whole sign-off run (SIGNOFF PASS)
+     - +23.5 (sign-off)
+     - 0
+     - +2.2 (fast)
+     - .
+     - 0 router markers after 3 passes, deck passes
+     - .
+     - `P10 <p10_part_eco.rst>`_
+   * - T8
+     - vbe_top
+     - ECO on T7 with P10's views, routed clean, sign-off (SIGNOFF FAIL on electrical: the ECO's delay-cell repeaters)
+     - +2.5 (sign-off)
+     - 0
+     - +3.5 (fast)
+     - .
+     - 0 router markers after 4 passes, deck passes
+     - .
+     - `T8 <t8_top_eco.rst>`_
+   * - P11
+     - vbe_part
+     - ECO on P8 again, with the flow's list of cells not to use (SIGNOFF PASS)
+     - +23.5 (sign-off)
+     - 0
+     - +2.2 (fast)
+     - .
+     - 0 router markers after 3 passes, deck passes
+     - .
+     - `P11 <p10_part_eco.rst>`_
+   * - T9
+     - vbe_top
+     - ECO on T7 again with P11's views and the flow's list of cells not to use (sign-off stopped after slack and electrical failed)
+     - -7.4 (sign-off)
+     - -24
+     - +4.1 (estimate)
+     - .
+     - 0 router markers after 4 passes
+     - .
+     - `T9 <t9_top_eco.rst>`_
+   * - T10
+     - vbe_top
+     - second ECO round on T9, whole sign-off run (SIGNOFF FAIL: slack only, 28 passed)
+     - -2.7 (sign-off)
+     - -5.2
+     - +1.9 (fast)
+     - .
+     - 0 router markers after 3 passes, deck passes
+     - .
+     - `T10 <t9_top_eco.rst>`_
+   * - T11
+     - vbe_top
+     - third ECO round on T10, stopped in setup repair (RSZ-0074), three tries
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `T11 <t9_top_eco.rst>`_

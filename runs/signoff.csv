@@ -2,31 +2,31 @@ name,figure,value
 vbe_part,bench_pixels_per_cycle,4
 vbe_part,bench_window_end_ns,7973.1
 vbe_part,bench_window_start_ns,1123.2
-vbe_part,cell_area_um2,8036.25
+vbe_part,cell_area_um2,8036.9
 vbe_part,core_area_um2,28529.7
 vbe_part,die_area_um2,29268.4
 vbe_part,excepted_endpoints,0
 vbe_part,exceptions,4
-vbe_part,hold_slack_ns,-0.001011
+vbe_part,hold_slack_ns,0.002216
 vbe_part,period_ns,0.8417
-vbe_part,power_mw,59.5303
-vbe_part,setup_slack_ns,0.022007
+vbe_part,power_mw,59.5306
+vbe_part,setup_slack_ns,0.023504
 vbe_part,synth_cells,48246
 vbe_part,timed_endpoints,43226
-vbe_part,wire_length_um,259457
+vbe_part,wire_length_um,259562
 vbe_top,bench_pixels_per_cycle,4
 vbe_top,bench_window_end_ns,7973.1
 vbe_top,bench_window_start_ns,1123.2
-vbe_top,cell_area_um2,6535.78
+vbe_top,cell_area_um2,6537.12
 vbe_top,core_area_um2,172568
 vbe_top,die_area_um2,175115
 vbe_top,excepted_endpoints,3666
 vbe_top,exceptions,19
-vbe_top,hold_slack_ns,-0.015639
+vbe_top,hold_slack_ns,0.001866
 vbe_top,max_delays_ns,13.3417
 vbe_top,period_ns,0.8417
-vbe_top,power_mw,268.54
-vbe_top,setup_slack_ns,-0.031567
+vbe_top,power_mw,268.558
+vbe_top,setup_slack_ns,-0.002734
 vbe_top,synth_cells,29014
 vbe_top,timed_endpoints,40835
-vbe_top,wire_length_um,342277
+vbe_top,wire_length_um,342253

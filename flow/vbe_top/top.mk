@@ -211,10 +211,10 @@ top-eco2: top-eco
 # of +6.2 ps came out at -2.7 ps on two SRAM address inputs after routing
 # (run T10), from the nets that its own resizing changed. It repairs setup
 # without buffering or cloning (eco.tcl, VBE_ECO_SETUP_ARGS). It does not
-# work yet and is not in the default path: both tries (run T11) stopped in
+# work yet and is not in the default path: its tries (run T11) stopped in
 # the setup repair with RSZ-0074, the resizer failing to rebuild a net's
 # tree from the global routes of the second round's database, once in
-# rebuffering and once, with buffering off, after the repair had reached
+# rebuffering and twice, with buffering off, after the repair had reached
 # +6.6 ps on its estimate.
 TOP_ECO3 = $(TOP_WORK)/results/asap7/vbe_top/eco3
 top-eco3: top-eco2

@@ -10,19 +10,24 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
-The design is not signed off. Both levels are routed to GDS and have been
-through a whole sign-off run, and both are SIGNOFF OPEN. The partition
-(run P8) misses by small amounts on four items: IR at SRAM clock buffers
-on its north edge, one scan link 1.0 ps short of hold at the fast corner,
-20 slew pins behind one buffer and clock slew on one gated branch. The
-top (run T7), built from P8's own views on the redesigned clock trunk and
-power grid, passes IR, port skew, equivalence and DRC and LVS, and misses
-setup by 31.6 ps on the write inputs of one staging SRAM, hold on one scan
-link and clock slew on 7 pins. Flat clock skew (93.5 ps) and flat IR at
-1.25 times the virus power (1.93%) now pass. Every miss stands in
-`signoff/pending` with its figure. No release has been made.
+The design is not signed off. The partition is SIGNOFF PASS from the
+installed `signoff` command (run P11: the routed database of run P8 with
+the partition's ECO stage, `make part-eco`). The top, run T10, is the
+routed database of run T7 with two rounds of its ECO stage (`make top-eco2`)
+against P11's views; its sign-off run passes 28 checks and misses setup by
+2.7 ps at the slow corner on two address inputs of the staging SRAM
+u_out1, which flat timing shows as well (-3.4 ps). Our other own checks on
+T10 with P11 inside pass: flat hold and skew, flat IR at 1.25 times the
+virus power, layout targets, scan shift through every chain, and the
+hand-off views read back. Each miss stands in `signoff/pending` with its
+figure. Release 1.0 is not declared: besides the top's miss, its bar is one
+`make signoff` run from a clean checkout (about six and a half hours on 8
+threads), which has not been run. P11 and T10 were reached stage by stage
+in one build folder; where a flow file changed only in comments, or in
+code that a finished stage does not run, that stage was carried over
+instead of run again.
 
-![vbe_top routed, four partitions and the centre region](runs/vbe_top_routed.png)
+![vbe_top routed (run T7, before its ECO rounds), four partitions and the centre region](runs/vbe_top_routed.png)
 
 ## Targets and results
 
@@ -33,42 +38,52 @@ on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.188 GHz at SS and FF | setup +22.0 ps (SS), hold -1.0 ps (FF, one scan link), +6.4 ps (TT), +13.0 ps (SS); shift the same hold | P8, sign-off |
-| Core clock, top | 1.188 GHz at SS and FF | setup -31.6 ps (SS, 71 write inputs of the staging SRAM u_out1), hold -15.6 ps (SS), -11.3 ps (FF) on one scan link; shift the same hold (T3: setup -7.6 ps, hold -18.8 ps on 251 SRAM inputs) | T7, sign-off |
-| Flat timing across the hierarchy | no negative slack | setup -32.2 ps (SS), hold -16.3 ps (SS) and -11.3 ps (FF) in func; shift passes (hold +7.0 ps SS, +0.7 ps FF) | T7 with P8, `make flat-timing` |
-| Core clock skew across the hierarchy | 100 ps | 93.5 ps (SS), 67.6 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T7 with P8, `make flat-timing` |
-| Port skew | 5% of the period (42.1 ps) | partition 25.8 ps; top 41.4 ps (T3: 59.4 ps) | P8, T7 |
+| Core clock, partition | 1.188 GHz at SS and FF | setup +23.5 ps (SS); hold +9.2 ps (SS), +3.4 ps (TT), +2.2 ps (FF); shift the same hold (P8: hold -1.0 ps at FF) | P11, sign-off |
+| Core clock, top | 1.188 GHz at SS and FF | setup -2.7 ps (SS) on 2 of 20,198 endpoints, address inputs of u_out1 (TNS -5.2 ps); hold +9.0 ps (SS), +6.4 ps (TT), +1.9 ps (FF); shift the same hold (T7: setup -31.6 ps, hold -15.6 ps) | T10, sign-off |
+| Flat timing across the hierarchy | no negative slack | setup -3.4 ps (SS, 2 endpoints at u_out1, TNS -6.5 ps); hold +8.8 ps (SS) and +1.1 ps (FF) in func; shift passes (hold +25.7 ps SS, +4.1 ps FF) (T7 with P8: setup -32.2 ps, hold -16.3 ps) | T10 with P11, `make flat-timing` |
+| Core clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 64.9 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T10 with P11, `make flat-timing` |
+| Port skew | 5% of the period (42.1 ps) | partition 22.0 ps; top 41.1 ps (T3: 59.4 ps) | P11, T10 |
+| Clock slew at typical | 60 ps on every register clock pin | partition 43.5 ps (P8: 69.5 ps); top 48.4 ps (T7: 70.1 ps) | P11, T10 |
+| Data slew and load | Liberty's limits (0.32 ns) | partition 0 pins over, worst 0.295 ns (P8: 20 pins over); top 0 pins over, worst 0.302 ns (T8: 4 slew and 2 load pins over on the ECO's delay-cell repeaters) | P11, T10 |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
-| Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P8, sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P8, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants) | P8, V1 |
-| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.851% VDD (SRAM clock buffer at the north edge), 0.382% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.930% VDD, 1.119% VSS (P6 and T3 maps: 8.37%, 7.92%) | P8, T7, `make ir-flat` |
-| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.5 mW with the four partitions at 59.5 mW each | P8, T7, sign-off `power` |
-| SLVT share | at most 32% of cells | partition 16.8%, top 6.8%, whole block 15.2% | P8, T7, `make layout-targets` |
-| Partition utilization | 52% to the whole percent | 51.71% | P8, `make layout-targets` |
-| Die area | at most 29,550 um2 (partition), 177,000 um2 (top) | 29,268 um2; top 175,115 um2 | P8, T7 |
-| Top channels | at most 12 um | widest 12.0 um | T7, `make layout-targets` |
-| Hold buffers | . | partition 3,864 (P6: 7,017); top 5,806 at the tree and 377 at global route, none at SRAM inputs, 5,445 on scan inputs (T3: 11,861) | P8, T7 |
-| Scan | every chain shifts a pattern through | 2 partition chains pass on P8's netlist; 11 top chains on T7's | P8, T7, `make scan-shift` |
-| DRC, LVS, routing | deck and router clean | partition clean; top router clean (0 after 7 passes), DRC (364 of 1,818 windows), LVS and routing pass | P8, T7 |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P8, T7 |
+| Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P11, T10, sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P11, sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants) | P11, V1 |
+| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.394% VDD (P8: 0.851%), 0.330% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.359% VDD, 1.054% VSS (P8 and T7 maps: 1.930%, 1.119%; P6 and T3 maps: 8.37%, 7.92%) | P11, T10, `make ir-flat` |
+| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.6 mW with the four partitions at 59.5 mW each | P11, T10, sign-off `power` |
+| SLVT share | at most 32% of cells | partition 16.8%, top 7.1%, whole block 15.3% | P11, T10, `make layout-targets` |
+| Partition utilization | 52% to the whole percent | 51.71% | P11, `make layout-targets` |
+| Die area | at most 29,550 um2 (partition), 177,000 um2 (top) | 29,268 um2; top 175,115 um2 | P11, T10 |
+| Top channels | at most 12 um | widest 12.0 um | T10, `make layout-targets` |
+| Hold buffers | . | partition 3,864 at P8 and 1 more in its ECO (P6: 7,017); top 5,806 at the tree and 377 at global route in T7 and 4 more in its ECO, none at SRAM inputs (T3: 11,861) | P8, P11, T7, T10 |
+| Scan | every chain shifts a pattern through | 2 partition chains pass on P11's netlist; 11 top chains on T10's | P11, T10, `make scan-shift` |
+| DRC, LVS, routing | deck and router clean | partition clean, its ECO's router 0 markers; top router clean after each ECO round (0 markers), DRC (364 of 1,818 windows), LVS and routing pass | P11, T10 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P11, T10 |
 
 ## Open items
 
-- Partition (P8): IR drop of 0.851% at SRAM clock buffers that stand
-  beside their macros' clock pins at the north edge, hold -1.0 ps at the
-  fast corner on one scan link, 20 pins over the slew limit behind one
-  placement buffer, and clock slew of 69.5 ps on one gated branch. The ECO
-  stage made all four repairs (run P9), but its route passes left 5 router
-  markers on its own nets, so no database was written.
-- Top (T7): setup -31.6 ps on the write inputs of the staging SRAM u_out1,
-  which is clocked 127 ps before the mean register arrival at the slow
-  corner against the 90 ps planned; hold -15.6 ps on one scan link; clock
-  slew of 70.1 ps on 7 register clock pins of one gated leaf. The fixes (a
-  later spine stage for the SRAM's tap, a delay cell, a leaf buffer) need
-  an ECO on the routed top, not run in this pass.
-- Flat timing carries the same misses across the hierarchy (setup
-  -32.2 ps, hold -16.3 ps).
+- Top (T10): setup -2.7 ps at the slow corner on 2 of 20,198 endpoints,
+  the address inputs `addr_in[1]` and `addr_in[3]` of the staging SRAM
+  u_out1 from the write pointer of `gen_lane[2].u_gather` (TNS -5.2 ps);
+  flat timing -3.4 ps on the same inputs. Each ECO round times the nets
+  that it changes without parasitics, and the second round's +6.2 ps
+  estimate came out at -2.7 ps. A third round with a 12 ps setup margin
+  (`make top-eco3`, run T11) stops in its setup repair with RSZ-0074 (the
+  resizer cannot rebuild a net's tree from the global routes kept in the
+  second round's database) and is not in the default path.
+- Release 1.0: not declared. Its bar is one `make signoff` run from a clean
+  checkout, about six and a half hours on 8 threads, not yet run.
+- Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
+  fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
+  flat.
+- The ECO stages route with the clock tree's non-default rule (double
+  spacing) taken off, and the final databases carry no such rule; the few
+  clock nets that the ECOs routed again are at the normal spacing (see
+  the integration notes, section Open items).
+- The layout pictures in `runs/` are of P8 and T7. The partition's ECO
+  moved or added 11 cells; the top's two rounds added or resized about 20
+  and swapped the threshold voltage of about 130 more in place. These are
+  not drawn.
 - The cell counts are about twice the plan (see the specification, section
   Cell counts at first synthesis). Both stay under sign-off's size limit.
 - The RTL is frozen at commit 545b246, with one change since for the top's
@@ -76,8 +91,8 @@ on their typical-only views and are estimates.
 
 ## Build and sign-off
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (about
-four hours on 8 threads), writes the SRAM power views (`make sram-views`),
+`make signoff` rebuilds both levels from a clean checkout to GDS and
+through their ECO stages (about five and a half hours on 8 threads), writes the SRAM power views (`make sram-views`),
 runs `signoff run` on `vbe_part` and then `vbe_top`, and then our own
 checks: the four-state reset check, the scan shift through every chain of
 both final netlists, flat timing and skew (`make flat-timing`), the layout
@@ -92,17 +107,21 @@ bump-sources-selftest`, `make sram-views-selftest` and `make
 handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
-The partition's ECO stage (`make part-eco`, then `make part-views
-PART_VIEWS_STAGE=eco`) takes the final database with its extracted
-parasitics at the slow, typical and fast corners, repairs data slew, setup
-and hold, buffers register clock pins over the slew limit, moves SRAM clock
-buffers off the outer rows, and routes the changed nets again in a session
-of its own (`flow/vbe_part/eco.tcl`, `flow/vbe_part/eco_route.tcl`). It
-fails if a router marker is left on a net or cell that it changed. It is
-not yet in the default path: in run P9 its two route passes over the whole
-partition left 5 markers on its own nets, beside about 800 M1 and M2
-spacing markers that the router reports on the unchanged routed database
-with no edit at all.
+Each level ends in an ECO stage on its final database (`make part-eco`,
+`make top-eco`; `flow/common/eco.tcl` and `flow/common/eco_route.tcl`).
+It times the routed database with its extracted parasitics at the slow,
+typical and fast corners, repairs data slew and load, setup and hold with
+margins, buffers register clock pins over the slew limit (at the top
+before the repairs, so that they see the later clock) and, in the
+partition, moves SRAM clock buffers off the outer rows. Only nets whose
+pins changed lose their wires; the router then runs in a session of its
+own with the clock tree's non-default rules taken off (read back from a
+routed database, the rule made the router report about 800 spacing markers
+that sign-off's DRC does not see, runs P7 and P9), and the stage fails on
+any marker left. The top is placed, clocked and routed against the views
+of the routed partition (`make part-build-views`); its ECO stage, flat
+timing, sign-off and the hand-off read the views of the partition after its
+ECO (`make part-views`). `make signoff` runs both stages.
 
 ## Layout of the repository
 
@@ -138,6 +157,7 @@ and legality checks, the partition views, the top's synthesis, and
 `signoff run --early` on both levels. `.ci/run` installs what it needs and
 calls it.
 
-Other targets: `make part-place`, `make part-grt`, `make part-views`,
-`make top-place`, `make top-grt`, `make xcheck`, `make scan-shift
+Other targets: `make part-place`, `make part-grt`, `make part-eco`, `make
+part-views`, `make part-build-views`, `make top-place`, `make top-grt`,
+`make top-eco`, `make xcheck`, `make scan-shift
 NETLIST=... LEVEL=...`, `make model`.
