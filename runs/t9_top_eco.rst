@@ -92,11 +92,15 @@ on its estimate with 8 resized cells and one pin swap when it stopped on a
 net that it did not change. A third try asked for a fresh global route of
 every net before the incremental one, but that step did not run (no
 global-route line in its log) and the try stopped the same way; its code
-was taken out again. The resizer builds a changed net's tree from the
-global routes kept in the database, and after two ECO rounds some nets'
-routes no longer reach all their pins. The round is kept in ``top.mk``,
-outside the default path, with this reason. T10 is therefore the top's
-final database of this pass.
+was taken out again. A scratch session of the edit step with the full
+global route forced showed why it cannot help: on the routed database the
+global router routes no net at all (``Maximum degree: 1``, ``Total
+wirelength: 0 um``), since every net already has detailed wires, and the
+setup repair then stopped on the same net ``_09230_``. The resizer builds
+a changed net's tree from the global routes kept in the database, and
+after two ECO rounds some nets' routes no longer reach all their pins. The
+round is kept in ``top.mk``, outside the default path, with this reason.
+T10 is therefore the top's final database of this pass.
 
 T10's whole sign-off run
 ------------------------

@@ -107,8 +107,10 @@ bump-sources-selftest`, `make sram-views-selftest` and `make
 handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
-Each level ends in an ECO stage on its final database (`make part-eco`,
-`make top-eco`; `flow/common/eco.tcl` and `flow/common/eco_route.tcl`).
+Each level ends in an ECO stage on its final database (`make part-eco`;
+at the top two rounds, `make top-eco` and `make top-eco2`, the second on
+the first one's extraction; `flow/common/eco.tcl` and
+`flow/common/eco_route.tcl`).
 It times the routed database with its extracted parasitics at the slow,
 typical and fast corners, repairs data slew and load, setup and hold with
 margins, buffers register clock pins over the slew limit (at the top
@@ -121,7 +123,9 @@ that sign-off's DRC does not see, runs P7 and P9), and the stage fails on
 any marker left. The top is placed, clocked and routed against the views
 of the routed partition (`make part-build-views`); its ECO stage, flat
 timing, sign-off and the hand-off read the views of the partition after its
-ECO (`make part-views`). `make signoff` runs both stages.
+ECO (`make part-views`). `make signoff` runs both stages. A third round
+(`make top-eco3`) is written but stops in its setup repair (run T11) and
+is not in `make signoff`.
 
 ## Layout of the repository
 
