@@ -17,7 +17,7 @@ is the routed database of run P8 with the partition's ECO stage, which
 cleared P8's hold, slew, clock slew and IR misses. The top, run T10, is
 the routed database of run T7 (built against P8's views) with two rounds
 of the top's ECO stage, timed on P11's views and merged with P11's
-layout. Its sign-off run passes 28 checks and misses setup by 2.7 ps on
+layout. It is SIGNOFF OPEN: 28 checks pass, and setup misses by 2.7 ps on
 two address inputs of the staging SRAM ``u_out1``; flat timing shows the
 same miss (-3.4 ps), and the flat analyses meet the core clock skew and
 flat IR limits. What is open is listed under Open items.

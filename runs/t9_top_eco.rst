@@ -107,8 +107,9 @@ T10's whole sign-off run
 
 ``signoff run signoff/vbe_top.toml -j 8 --record`` on T10: SIGNOFF FAIL,
 28 passed, failed: slack (the row for the miss went into
-``signoff/pending`` after the run had started). Its lines are in
-runs/reports/signoff_vbe_top.txt.
+``signoff/pending`` after the run had started). Repeated with the row in
+place (--record): SIGNOFF OPEN, 28 passed, open: slack, with the same
+figures; its lines are in runs/reports/signoff_vbe_top.txt.
 
 .. list-table::
    :header-rows: 1

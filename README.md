@@ -14,7 +14,7 @@ The design is not signed off. The partition is SIGNOFF PASS from the
 installed `signoff` command (run P11: the routed database of run P8 with
 the partition's ECO stage, `make part-eco`). The top, run T10, is the
 routed database of run T7 with two rounds of its ECO stage (`make top-eco2`)
-against P11's views; its sign-off run passes 28 checks and misses setup by
+against P11's views; it is SIGNOFF OPEN: 28 checks pass, and setup misses by
 2.7 ps at the slow corner on two address inputs of the staging SRAM
 u_out1, which flat timing shows as well (-3.4 ps). Our other own checks on
 T10 with P11 inside pass: flat hold and skew, flat IR at 1.25 times the
