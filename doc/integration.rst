@@ -12,15 +12,16 @@ from a bump array over the whole strip. The ports and registers are given
 in the interface specification, and the floorplan and budgets are derived
 in the specification.
 
-The block is not signed off. The partition, run P11, is SIGNOFF PASS: it
-is the routed database of run P8 with the partition's ECO stage, which
-cleared P8's hold, slew, clock slew and IR misses. The top, run T10, is
-the routed database of run T7 (built against P8's views) with two rounds
-of the top's ECO stage, timed on P11's views and merged with P11's
-layout. It is SIGNOFF OPEN: 28 checks pass, and setup misses by 2.7 ps on
-two address inputs of the staging SRAM ``u_out1``; flat timing shows the
-same miss (-3.4 ps), and the flat analyses meet the core clock skew and
-flat IR limits. What is open is listed under Open items.
+Both levels are SIGNOFF PASS. The partition, run P11, is the routed
+database of run P8 with the partition's ECO stage, which cleared P8's
+hold, slew, clock slew and IR misses. The top, run T14, is the routed
+database of run T7 (built against P8's views) with three rounds of the
+top's ECO stage, timed on P11's views and merged with P11's layout; the
+third round swapped 62 cells to SLVT in place and changed no wire. Setup
+at the top has +10.6 ps at the slow corner, and flat timing +10.0 ps; the
+flat analyses meet the core clock skew and flat IR limits. Release 1.0 is
+not declared, since its clean ``make signoff`` run has not been made; what
+is open is listed under Open items.
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the
 specification assumes or on estimated wires is marked as an estimate.
@@ -226,7 +227,7 @@ against the LEF, and the netlist with the SPEF and each mode's SDC.
 
 The partition's views are the same set under ``vbe_part``. The kit's
 extraction rules have a single corner, so the three SPEF files of a level
-hold one extraction. The hand-off was last built on runs P11 and T10,
+hold one extraction. The hand-off was last built on runs P11 and T14,
 and all 43 read-back checks passed. The timing models give these worst
 clock-to-output delays at the lightest load.
 
@@ -247,7 +248,7 @@ clock-to-output delays at the lightest load.
      - 974.5
      - 747.6
      - 626.4
-     - T10
+     - T14
 
 Sign-off times each mode from its constraints, ``constraints/vbe_top.sdc``
 and ``constraints/vbe_top_shift.sdc``, and chip-level timing should do the
@@ -299,7 +300,7 @@ own from the west edge along the north channel and a spine down to its
 registers. The whole block therefore looks to the chip like one sink per
 clock, with the insertion delay below. Chip-level CTS should balance the
 ``core_clk`` pin against the mean over all registers (500.2 ps at the
-slow corner and 323.3 ps at the fast corner in run T10, 500.4 and
+slow corner and 323.3 ps at the fast corner in run T14, 500.4 and
 323.3 ps in T7 before the ECO), and the ``hclk`` pin likewise.
 
 .. list-table:: Partition insertion delay from its clock pin (ps, run P11)
@@ -345,24 +346,24 @@ balanced to.
      - all 50,226 registers flat, mean (range)
      - 500.2 (443.1 to 532.2)
      - 323.3 (282.9 to 347.9)
-     - T10, ``make flat-timing``
+     - T14, ``make flat-timing``
    * - ``core_clk``
      - the top's 8,882 registers, mean
      - 488.9
      - 311.6
-     - T10, ``make flat-timing``
+     - T14, ``make flat-timing``
    * - ``core_clk``
      - each partition's registers, mean
      - 492.5 to 508.9
      - 318.3 to 329.4
-     - T10, ``make flat-timing``
+     - T14, ``make flat-timing``
    * - ``hclk``
      - the top's registers, balance target
      - 465.1
      - 305.3
      - T7, clock tree stage
 
-The ``core_clk`` rows come from the routed and extracted T10 with
+The ``core_clk`` rows come from the routed and extracted T14 with
 P11's netlist and parasitics inside. Across all registers the core clock
 spreads over 89.1 ps at the slow corner and 64.9 ps at the fast corner,
 within the 100 ps limit (T7 before the ECO: 93.5 and 67.6 ps; run T3, on
@@ -372,7 +373,7 @@ up to 16.4 ps. Flat timing measures
 ``core_clk`` only, so the ``hclk`` row gives the target to which the
 tree stage balanced.
 
-.. list-table:: Staging SRAM clock arrival before the mean register arrival (ps, run T10, ``make flat-timing``)
+.. list-table:: Staging SRAM clock arrival before the mean register arrival (ps, run T14, ``make flat-timing``)
    :header-rows: 1
 
    * - SRAM
@@ -448,7 +449,7 @@ removal check in shift mode, because with ``test_mode`` at 1 their outputs
 reach no register. ``make reset-bypass`` shows this on T3's final netlist
 (no endpoint behind the last stage of either synchronizer). Run T3, timed
 before this exception, missed removal at those stages by up to 24.6 ps,
-and T10's sign-off run has no removal miss (nor had T7's).
+and T14's sign-off run has no removal miss (nor had T7's).
 
 
 Port timing
@@ -513,7 +514,7 @@ arrival of its clock.
 
 As an example, take the core clock edge at the ``core_clk`` pin at time 0
 at the slow corner. The top's registers see it at 488.9 ps on average
-(run T10, flat timing). A stream input launched by that edge may reach
+(run T14, flat timing). A stream input launched by that edge may reach
 its pin as late as 488.9 + 340 = 828.9 ps, and a stream output reaches its
 pin by 488.9 + 841.7 - 380 = 950.6 ps, which leaves the chip 380 ps to its
 capturing register. Inside the block the budgets leave 476.7 ps from an
@@ -525,7 +526,7 @@ with each top run (518.4 ps in run T3), so the chip should take it from
 the run it integrates.
 
 The budgets hold only as far as the port registers are clocked at that
-mean. In run T10 sign-off's port skew figure is 41.1 ps (T7: 41.4 ps),
+mean. In run T14 sign-off's port skew figure is 41.1 ps (T7: 41.4 ps),
 within the 42.1 ps that it allows (run T3 missed, at 59.4 ps), with little
 margin left for a later top run.
 
@@ -569,7 +570,7 @@ chains 8 to 10 in layout. The ASAP7 scan flop has only a QN output, so each
 flop in a chain inverts and a chain with an odd number of flops returns its
 pattern inverted.
 
-.. list-table:: Scan chains (final netlists of runs T10 and P11)
+.. list-table:: Scan chains (final netlists of runs T14 and P11)
    :header-rows: 1
 
    * - Bit
@@ -589,23 +590,23 @@ pattern inverted.
      - ``core_clk``
      - 4,440
      - true
-     - T10
+     - T14
    * - 9
      - top chain
      - ``core_clk``
      - 4,439
      - inverted
-     - T10
+     - T14
    * - 10
      - top chain
      - ``hclk``
      - 670
      - true
-     - T10
+     - T14
 
 A full load is 5,168 shift cycles, 51.7 us at 100 MHz. The shift check
 (``make scan-shift``) passes a pattern through both chains of the P11
-partition netlist and through all 11 chains of the T10 netlist. Its
+partition netlist and through all 11 chains of the T14 netlist. Its
 simulation gives every flip-flop model a 10 ps clock-to-output, because
 with the kit's zero-delay models a flop behind more clock buffers than
 its neighbour took the neighbour's new value, and two of T7's top chains
@@ -744,19 +745,19 @@ comes from a simulation without cell delays, which leaves glitch power out.
      - P11, sign-off ``ir``
    * - Block power at the workload
      - 268.6 mW, with the partitions at 59.53 mW each
-     - T10, sign-off ``power``
+     - T14, sign-off ``power``
    * - Current per rail at 0.7 V
      - 384 mA
-     - T10, from the block power
+     - T14, from the block power
    * - Current per rail at 1.25 x virus power
      - 480 mA
-     - T10, from the block power
+     - T14, from the block power
    * - Mean current per bump, at virus power and at 1.25 x
      - 9.1 mA and 11.4 mA
-     - T10, over 42 bumps per net
+     - T14, over 42 bumps per net
    * - Static IR drop of the top, VDD and VSS
      - 0.884% and 0.694% (6.19 and 4.86 mV), limit 1.8%
-     - T10, sign-off ``ir``
+     - T14, sign-off ``ir``
 
 The top's figures rest on the partition power of run P11 and on the grid
 above. Run T3, with the partitions' SRAMs at their Liberty power
@@ -767,9 +768,9 @@ does not report the current of each bump, so only the mean is given.
 Sign-off measures the drop of each level alone. ``make ir-flat`` adds the
 top's drop at each partition's supply pins to the partition's own map,
 placed into every instance, and holds the sum at 1.25 times virus power to
-3% of the supply. On the maps of runs P11 and T10 every rail passes.
+3% of the supply. On the maps of runs P11 and T14 every rail passes.
 
-.. list-table:: Flat static IR drop at 1.25 x virus power (runs P11 and T10, ``make ir-flat``, estimate)
+.. list-table:: Flat static IR drop at 1.25 x virus power (runs P11 and T14, ``make ir-flat``, estimate)
    :header-rows: 1
 
    * - Rail
@@ -842,8 +843,8 @@ figure. In P11 the 15 SRAMs of a partition come to 21.20 mW, which is the
 These figures therefore rest on the models and are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, at both
-  levels and in the flat analysis, the -2.7 ps slow-corner setup on the
-  address inputs of ``u_out1`` (run T10) among them,
+  levels and in the flat analysis, the +11.3 ps slow-corner setup on the
+  write inputs of ``u_out0`` (run T14) among them,
 * the block, partition and SRAM power, and so the supply current above,
 * the static IR drop at both levels,
 * DRC and LVS, which take each SRAM as its LEF pins and check nothing inside
@@ -854,17 +855,17 @@ must put the real macros in these places, and the real macros' views will
 move the figures above.
 
 DRC ran on a sample of the die, 64 of 320 windows for the partition (run
-P11) and 364 of 1,818 for the top (run T10), and passed at both
+P11) and 364 of 1,818 for the top (run T14), and passed at both
 levels. Its markers in the rules that stock blocks also break were not
 judged (34,802 in 14 rules for the partition in P11, 979,995 in 18 rules
-for the top in T10).
+for the top in T14).
 
 
 Open items
 ==========
 
-Each miss below is listed with its figure in ``signoff/pending`` and stays
-open until a run clears it.
+What remains open is below; no check misses, and ``signoff/pending`` is
+empty.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -873,34 +874,21 @@ open until a run clears it.
      - Figure
      - Limit
      - Run
-   * - Top setup
-     - Setup misses by 2.7 ps at the slow corner on 2 of 20,198 endpoints
-       (TNS -5.2 ps), the address inputs ``addr_in[1]`` and ``addr_in[3]``
-       of the staging SRAM ``u_out1`` from the write pointer of
-       ``gen_lane[2].u_gather`` (estimate on the typical-only SRAM view).
-     - 0
-     - T10
-   * - Flat timing across the hierarchy
-     - With P11 inside, setup misses by 3.4 ps at the slow corner on the
-       same inputs (TNS -6.5 ps); hold, shift mode and skew pass.
-     - 0
-     - T10
    * - Release 1.0
      - Not declared. Its bar is one ``make signoff`` run from a clean
        checkout at the release commit (about six and a half hours on
-       8 threads), which has not been run; P11 and T10 were built stage
-       by stage in one build folder.
+       8 threads, an estimate from the stage times of runs P8 to T14),
+       which has not been run; P11 and T14 were built stage by stage in
+       one build folder.
      - .
      - .
 
-The partition is SIGNOFF PASS (run P11). At the top every other check
-passes (run T10: 28 passed). The ECO stage's third round, which would
-take the top's last 2.7 ps with a 12 ps setup margin, stops in its setup
-repair with RSZ-0074 on the second round's database (run T11) and is not
-in the default path. Margins are thin in three places: the top's port
-skew (41.1 ps against 42.1 ps), hold at the fast corner (+1.9 ps at the
-top, +2.2 ps in the partition, +1.1 ps flat) and the partition's setup
-(+23.5 ps).
+Both levels are SIGNOFF PASS (runs P11 and T14), and ``signoff/pending``
+holds no row. Margins are thin in three places: the top's port skew
+(41.1 ps against 42.1 ps), hold at the fast corner (+1.9 ps at the top,
++2.2 ps in the partition, +1.1 ps flat) and setup at the top (+10.6 ps;
+flat +10.0 ps, on the SRAM write inputs and the distributors' limit
+registers).
 
 The ECO stages route with the clock tree's non-default rules taken off
 (double spacing on the tree's nets; read back from a routed database the

@@ -1014,9 +1014,11 @@ of slew, two more buffer levels and an AND3x1 of 89.8 ps before the
 SRAM's input), while the same inputs keep 30.8 ps of hold at the fast
 corner and 57.7 ps at typical against the SRAM's 50 ps. A later SRAM
 clock would spend that hold room, so the ECO stage of the top (runs T8
-to T10, ``make top-eco`` and ``make top-eco2``) repaired the data paths instead, with
-threshold-voltage swaps, a few resized cells and pin swaps, and left the
-SRAM lead as routed (T7: -31.6 ps on 71 inputs; T10: -2.7 ps on 2). It also buffered the one gated leaf with slow clock
+to T14, ``make top-eco``, ``make top-eco2`` and ``make top-eco3``) repaired
+the data paths instead, with threshold-voltage swaps, a few resized cells
+and pin swaps, and left the SRAM lead as routed (T7: -31.6 ps on 71
+inputs; T10: -2.7 ps on 2; T14: +10.6 ps at the worst endpoint of the
+top). It also buffered the one gated leaf with slow clock
 pins and gave the scan link its hold buffer.
 
 Partition clock tree
@@ -1137,9 +1139,19 @@ repair alone. The repairs time every net that they change without
 parasitics, so the top runs a second round on the first round's own
 extraction (runs T9 and T10). Each round's estimate on the nets that it
 resized came out about 9 to 12 ps better than the routed result (T9: +5.0
-to -7.4 ps, T10: +6.2 to -2.7 ps), and T10 misses by 2.7 ps on two SRAM
-address inputs. A third round with a 12 ps margin (run T11) stops in its
-setup repair with RSZ-0074 on the second round's database. The partition's ECO also moves the SRAM
+to -7.4 ps, T10: +6.2 to -2.7 ps). A third resizer round (run T11) stopped
+with RSZ-0074 on the second round's database. The top's third round
+(``make top-eco3``, runs T12 to T14) therefore swaps threshold voltages
+alone: every combinational RVT or LVT cell on a path with less than 10 ps
+of setup slack becomes its SLVT twin, which has the same footprint and pin
+shapes. No wire changes, so the round is timed on the extraction itself
+and is not routed again, and hold is repaired only if the swaps take it
+below 3 ps. In T14 it swapped 62 cells in two passes and read +10.6 ps,
+which sign-off's own extraction gave too. The swaps are made before the
+incremental global route starts, since inside it the global router takes
+the wires off every net of a resized cell (run T12); the stage routes
+again any net that lost its wires, and skips the router when none did.
+The partition's ECO also moves the SRAM
 clock buffers off the outer rows, where the static drop was the
 partition's worst (run P8). Sign-off, flat timing and the hand-off read
 the databases after these stages, and the top's ECO times the top on the

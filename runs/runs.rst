@@ -251,3 +251,33 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T11 <t9_top_eco.rst>`_
+   * - T12
+     - vbe_top
+     - third ECO round on T10 by threshold-voltage swaps inside the incremental global route: 151 nets lost their wires, caught by flat timing; sign-off stopped
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `T12 <t12_top_eco.rst>`_
+   * - T13
+     - vbe_top
+     - the same round with the swaps before the global route (60 cells to SLVT, no wire changed), whole sign-off run (SIGNOFF PASS, 30 passed)
+     - +5.7 (sign-off)
+     - 0
+     - +1.9 (fast)
+     - .
+     - not routed again, deck passes
+     - .
+     - `T13 <t12_top_eco.rst>`_
+   * - T14
+     - vbe_top
+     - the same round with the worst slack read over all path groups (62 cells to SLVT in two passes), whole sign-off run with --record (SIGNOFF PASS, 29 passed)
+     - +10.6 (sign-off)
+     - 0
+     - +1.9 (fast)
+     - .
+     - not routed again, deck passes
+     - .
+     - `T14 <t12_top_eco.rst>`_

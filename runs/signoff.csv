@@ -25,8 +25,8 @@ vbe_top,exceptions,19
 vbe_top,hold_slack_ns,0.001866
 vbe_top,max_delays_ns,13.3417
 vbe_top,period_ns,0.8417
-vbe_top,power_mw,268.558
-vbe_top,setup_slack_ns,-0.002734
+vbe_top,power_mw,268.562
+vbe_top,setup_slack_ns,0.010601
 vbe_top,synth_cells,29014
 vbe_top,timed_endpoints,40835
 vbe_top,wire_length_um,342253

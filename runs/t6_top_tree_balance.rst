@@ -1,5 +1,5 @@
 T6: top tree balance settled, judged at global route, not routed
-===============================================================
+================================================================
 
 T6 ran the top from the tree stage to global route (8 threads) against
 partition run P8's views, with the balance loop changed after T5 (commit

@@ -1,5 +1,5 @@
 T7: top routed on the balanced trunk with the spacing-only rule, whole sign-off run
-==================================================================================
+===================================================================================
 
 T7 rebuilt the top from the tree stage (6 threads) against partition run
 P8's views, now written with the mean register insertion midway between

@@ -1,5 +1,5 @@
 T8: first ECO on the routed top (T7), stopped at sign-off's electrical check
-==========================================================================
+============================================================================
 
 Flow code: the ECO scripts of commit c8e1e9b without its list of cells not
 to use, which this run's result led to. 8 threads.
@@ -44,8 +44,18 @@ that setup and hold repair saw the later clock of its registers::
     [INFO FLW-0936] eco: non-default rule taken off 636 nets before detailed route
 
 Cells swapped for a master of the same footprint (the threshold-voltage
-swaps) keep their wires, and nets whose pins changed without a change of
-cell (the pin swaps) are routed again.
+swaps) were meant to keep their wires, and nets whose pins changed without
+a change of cell (the pin swaps) are routed again.
+
+Correction (run T12): the swaps did not keep their wires. The incremental
+global route, started before the repairs, takes the wires off every net of
+a resized cell, footprint-equal swaps included, and the detailed route then
+routed those nets again with the rest (every net without wires is routed).
+T9's edited database held 342 nets without wires where the stage had
+listed 43, T10's 32 where it had listed 28; both routed clean, and their
+extraction and sign-off ran on the routed result, so their figures stand.
+The log line above counts swaps, not kept wires; the stage now lists those
+nets too (``FLW-0940``).
 
 Detailed route: 864, 26, 24 and 0 markers in four passes, 24.8 minutes,
 23.6 GB peak; ``eco: 0 router markers``. The final report and the GDS

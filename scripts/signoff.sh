@@ -40,7 +40,7 @@ step "vbe_part views for the top's layout" make part-build-views NUM_THREADS=$th
 step "vbe_top to GDS" make top-final TOP_THREADS=$threads NUM_THREADS=$threads
 step "vbe_part ECO" make part-eco NUM_THREADS=$threads
 step "vbe_part final views" make part-views NUM_THREADS=$threads
-step "vbe_top ECO, two rounds" make top-eco2 TOP_THREADS=$threads NUM_THREADS=$threads
+step "vbe_top ECO, three rounds" make top-eco3 TOP_THREADS=$threads NUM_THREADS=$threads
 
 # sign-off, the partition first, with the SRAM power views
 step "SRAM power views" make sram-views

@@ -41,6 +41,145 @@ foreach scene $scenes {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Pin shapes of a master, to tell a swap in place that keeps a cell's wires
+# (the same footprint and pin shapes, as between threshold-voltage
+# flavours) from one that does not.
+proc eco_pin_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# setup repair
+set setup_margin [expr {[info exists ::env(VBE_ECO_SETUP_MARGIN)] ? $::env(VBE_ECO_SETUP_MARGIN) : 0}]
+# VBE_ECO_SETUP_REPAIR: how setup is repaired.
+#   resizer (default): data slew and capacitance by repair_design, then
+#     repair_timing -setup, which resizes, swaps pins, buffers and clones.
+#   vt_swap: threshold-voltage swaps alone (eco_vt_swap below), timed on
+#     the extracted parasitics themselves. The resizer times every net that
+#     it changes without parasitics, and on the top its estimate was about
+#     9 ps better than the routed result (run T10). On a database that an
+#     ECO round has routed again it also stopped, in rebuffering and with
+#     buffering off alike, on nets whose global routes no longer reach all
+#     their pins (RSZ-0074, run T11). A swap to the same cell in another
+#     threshold-voltage flavour keeps the cell's footprint and pin shapes, so
+#     no wire needs to change and the extraction stays exact: the slack read
+#     after the swaps is the slack that the final report extracts again.
+#     The swaps are made before the incremental global route starts: inside
+#     it, the global router takes the wires off every net of a swapped cell
+#     (run T12 left 151 nets without wires that way), and they would have
+#     to be routed again.
+set setup_repair [expr {[info exists ::env(VBE_ECO_SETUP_REPAIR)] ? $::env(VBE_ECO_SETUP_REPAIR) : "resizer"}]
+
+# the worst slack over all corners and path groups, in ps
+# Without -sort_by_slack the paths come group by group, and the first one
+# is not the worst (runs T12 and T13 read 64.3 ps where the core_clk
+# group had 5.7).
+proc eco_worst_slack {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} { error "eco: no $side path" }
+  return [expr {[sta::time_ui_sta [get_property [lindex $ends 0] slack]] * 1e12}]
+}
+
+# Cells of the paths whose slack is below limit_ps, as a dict of instance
+# name to odb instance; side is max or min.
+proc eco_path_cells {side limit_ps} {
+  set cells [dict create]
+  set ends [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
+              -slack_max [sta::time_sta_ui [expr {$limit_ps * 1e-12}]]]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} { continue }
+      set inst [sta::sta_to_db_inst $cell]
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return $cells
+}
+
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc eco_read_spef {} {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(VBE_ECO_SPEF)
+  }
+}
+
+# Threshold-voltage swaps for setup: every combinational cell in RVT or LVT
+# on a path with less than margin_ps of setup slack at any corner becomes
+# its SLVT twin, where that twin has the same footprint and pin shapes and
+# is not on the flow's dont-use list. Registers, clock-tree cells and
+# macros stay as they are. After each pass the extraction is read again,
+# so that every net of a swapped cell carries it whatever the swap did to
+# its parasitics (on T10 they were kept), and the next pass takes the paths
+# still below the margin. A swapped cell that then lies on a
+# path with less hold slack than hold_margin_ps, and less than before the
+# swaps, goes back to its first flavour.
+proc eco_vt_swap {margin_ps hold_margin_ps passes} {
+  set db [ord::get_db]
+  set hold_before [eco_worst_slack min]
+  set swapped [dict create]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count 0
+    dict for {name inst} [eco_path_cells max $margin_ps] {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} { continue }
+      set net_types {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend net_types [[$iterm getNet] getSigType] }
+      }
+      if {"CLOCK" in $net_types} { continue }
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base flavour]} { continue }
+      set twin_name ${base}_ASAP7_75t_SL
+      set twin [$db findMaster $twin_name]
+      if {$twin eq "NULL" || [eco_dont_use $twin_name] ||
+          [eco_pin_shapes $twin] ne [eco_pin_shapes $master]} { continue }
+      dict set swapped $name [$master getName]
+      $inst swapMaster $twin
+      incr count
+    }
+    eco_read_spef
+    set worst [eco_worst_slack max]
+    utl::info FLW 937 [format "eco: VT swap pass %d, %d cells to SLVT, setup WNS %.1f ps" $pass $count $worst]
+    if {$count == 0 || $worst >= $margin_ps} { break }
+  }
+  set hold_after [eco_worst_slack min]
+  set reverted 0
+  if {$hold_after < $hold_margin_ps && $hold_after < $hold_before} {
+    dict for {name inst} [eco_path_cells min [expr {min($hold_margin_ps, $hold_before)}]] {
+      if {![dict exists $swapped $name]} { continue }
+      $inst swapMaster [$db findMaster [dict get $swapped $name]]
+      dict unset swapped $name
+      incr reverted
+    }
+    eco_read_spef
+  }
+  utl::info FLW 938 [format "eco: %d cells swapped to SLVT (%d reverted for hold); setup WNS %.1f ps, hold WNS %.1f ps before, %.1f ps after" \
+    [dict size $swapped] $reverted [eco_worst_slack max] $hold_before [eco_worst_slack min]]
+  dict for {name flavour} $swapped {
+    puts "eco: $name $flavour -> [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+}
+
+if {$setup_repair eq "vt_swap"} {
+  eco_vt_swap $setup_margin $::env(VBE_ECO_HOLD_MARGIN) 4
+} elseif {$setup_repair ne "resizer"} {
+  error "eco: VBE_ECO_SETUP_REPAIR is $setup_repair, want resizer or vt_swap"
+}
+
 # state before the edit
 proc eco_net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
@@ -63,6 +202,10 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   source $::env(FASTROUTE_TCL)
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { dict set wired_before [$net getName] 1 }
 }
 global_route -start_incremental
 
@@ -152,17 +295,17 @@ proc eco_clock_buffers {slow_clock_nets block} {
 # hold the buffer moves.
 set clock_first [expr {[info exists ::env(VBE_ECO_CLOCK_FIRST)] && $::env(VBE_ECO_CLOCK_FIRST)}]
 if {$clock_first} { eco_clock_buffers $slow_clock_nets $block }
-set_dont_use $delay_cells
-repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
-set setup_margin [expr {[info exists ::env(VBE_ECO_SETUP_MARGIN)] ? $::env(VBE_ECO_SETUP_MARGIN) : 0}]
-# VBE_ECO_SETUP_ARGS: further flags of the setup repair. On a database
-# that an ECO round has routed again, the resizer's rebuffering stopped on a
-# net whose global route it could not rebuild (RSZ-0074, run T11's first
-# try), so a later round repairs setup by swaps and sizing alone.
-set setup_args [expr {[info exists ::env(VBE_ECO_SETUP_ARGS)] ? $::env(VBE_ECO_SETUP_ARGS) : ""}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args -verbose
+if {$setup_repair eq "resizer"} {
+  set_dont_use $delay_cells
+  repair_design -slew_margin $::env(VBE_ECO_SLEW_MARGIN) -cap_margin $::env(VBE_ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
+# After swaps alone, hold is repaired only where it is below its margin, so
+# that a round with nothing to repair there changes no net.
+if {$setup_repair eq "resizer" || [eco_worst_slack min] < $::env(VBE_ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
+}
 if {!$clock_first} { eco_clock_buffers $slow_clock_nets $block }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -226,21 +369,6 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # nets to route again
-# A cell swapped in place for a master of the same footprint, as the
-# threshold-voltage swaps of setup repair are, keeps its wires: its pins'
-# shapes are the same.
-proc eco_pin_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
 set db [ord::get_db]
 set touched [dict create]
 set changed_insts {}
@@ -278,12 +406,25 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 930 "eco: [dict size $touched] nets to route again; $swapped_in_place cells swapped in place keep their wires"
-if {[dict size $touched] == 0} {
-  utl::info FLW 931 "eco: nothing changed"
-}
+utl::info FLW 930 "eco: [dict size $touched] nets of new, moved or resized cells to route again; $swapped_in_place cells swapped in place for a master of the same pin shapes"
 
 global_route -end_incremental
+
+# The incremental global route takes the wires off the nets of cells that
+# the repairs resized, footprint-equal swaps included; those nets are routed
+# again too.
+set unwired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $wired_before $name] && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr unwired
+  }
+}
+utl::info FLW 940 "eco: $unwired more nets lost their wires in the incremental global route and are routed again"
+if {[dict size $touched] == 0} {
+  utl::info FLW 931 "eco: no net to route again"
+}
 
 # The edited database, with its global routes, and what changed, for the
 # route step (eco_route.tcl).

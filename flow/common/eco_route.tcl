@@ -44,9 +44,17 @@ utl::info FLW 936 "eco: non-default rule taken off $ndr_nets nets before detaile
 # fails on any marker left: with the non-default rules off, the routed
 # database itself gives none. Those on the ECO's own nets and cells are
 # named.
+#
+# A round that changed no net (threshold-voltage swaps alone keep every
+# wire) is not routed: its wiring is the routed database's, which the
+# previous round's route step and sign-off's DRC judged.
 set attempts 0
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-while {1} {
+set route [expr {[dict size $touched] > 0}]
+if {!$route} {
+  utl::info FLW 939 "eco: no net changed, detailed route not run"
+}
+while {$route} {
   if {![catch {detailed_route -droute_end_iter [expr {$::env(VBE_ECO_ROUTE_PASSES) - 1}] -verbose 1 \
           -output_drc $drc_report} message]} {
     break
@@ -84,26 +92,28 @@ while {1} {
 }
 
 # markers on the nets routed again
-set routed_again [dict keys $touched]
-set markers 0
-set ours 0
-set channel [open $drc_report]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} { continue }
-  incr markers
-  # names keep their escapes here, as odb writes them
-  foreach source [regexp -all -inline {\S+} $sources] {
-    if {([regexp {^net:(.*)$} $source -> name] && $name in $routed_again) ||
-        ([regexp {^inst:(.*)$} $source -> name] && $name in $changed_insts)} {
-      incr ours
-      puts "eco: router marker on the ECO's own wiring: $line"
-      break
+if {$route} {
+  set routed_again [dict keys $touched]
+  set markers 0
+  set ours 0
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} { continue }
+    incr markers
+    # names keep their escapes here, as odb writes them
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {([regexp {^net:(.*)$} $source -> name] && $name in $routed_again) ||
+          ([regexp {^inst:(.*)$} $source -> name] && $name in $changed_insts)} {
+        incr ours
+        puts "eco: router marker on the ECO's own wiring: $line"
+        break
+      }
     }
   }
+  close $channel
+  utl::info FLW 935 "eco: $markers router markers, $ours of them on the [llength $routed_again] nets routed again"
+  if {$markers > 0} { error "eco: $markers router markers left, $ours of them on the ECO's own nets and cells" }
 }
-close $channel
-utl::info FLW 935 "eco: $markers router markers, $ours of them on the [llength $routed_again] nets routed again"
-if {$markers > 0} { error "eco: $markers router markers left, $ours of them on the ECO's own nets and cells" }
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -207,16 +207,15 @@ top-eco2: top-eco
 	$(call top_stage,eco2,$(TOP_ECO_IN),$(TOP_WORK)/eco.stamp,\
 	$(call top_eco_round,eco2,$(TOP_ECO2),$(TOP_ECO)))
 
-# A third round with a setup margin of 12 ps: the second round's estimate
-# of +6.2 ps came out at -2.7 ps on two SRAM address inputs after routing
-# (run T10), from the nets that its own resizing changed. It repairs setup
-# without buffering or cloning (eco.tcl, VBE_ECO_SETUP_ARGS). It does not
-# work yet and is not in the default path: its tries (run T11) stopped in
-# the setup repair with RSZ-0074, the resizer failing to rebuild a net's
-# tree from the global routes of the second round's database, once in
-# rebuffering and twice, with buffering off, after the repair had reached
-# +6.6 ps on its estimate.
+# A third round of threshold-voltage swaps alone (eco.tcl,
+# VBE_ECO_SETUP_REPAIR = vt_swap), with 10 ps of setup margin: the second
+# round's estimate of +6.2 ps came out at -2.7 ps on two endpoints after
+# routing (run T10), since the resizer times the nets that it changes
+# without parasitics, and a third resizer round stopped with RSZ-0074 on
+# nets whose global routes no longer reach all their pins (run T11). Swaps
+# keep every wire, so the round is timed on the extraction itself, is not
+# routed again, and hold is repaired only if the swaps take it below 3 ps.
 TOP_ECO3 = $(TOP_WORK)/results/asap7/vbe_top/eco3
 top-eco3: top-eco2
 	$(call top_stage,eco3,$(TOP_ECO_IN),$(TOP_WORK)/eco2.stamp,\
-	$(call top_eco_round,eco3,$(TOP_ECO3),$(TOP_ECO2),VBE_ECO_SETUP_MARGIN=12 VBE_ECO_SETUP_ARGS='-skip_buffering -skip_gate_cloning'))
+	$(call top_eco_round,eco3,$(TOP_ECO3),$(TOP_ECO2),VBE_ECO_SETUP_REPAIR=vt_swap VBE_ECO_SETUP_MARGIN=10 VBE_ECO_HOLD_MARGIN=3))

@@ -10,24 +10,23 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
-The design is not signed off. The partition is SIGNOFF PASS from the
-installed `signoff` command (run P11: the routed database of run P8 with
-the partition's ECO stage, `make part-eco`). The top, run T10, is the
-routed database of run T7 with two rounds of its ECO stage (`make top-eco2`)
-against P11's views; it is SIGNOFF OPEN: 28 checks pass, and setup misses by
-2.7 ps at the slow corner on two address inputs of the staging SRAM
-u_out1, which flat timing shows as well (-3.4 ps). Our other own checks on
-T10 with P11 inside pass: flat hold and skew, flat IR at 1.25 times the
-virus power, layout targets, scan shift through every chain, and the
-hand-off views read back. Each miss stands in `signoff/pending` with its
-figure. Release 1.0 is not declared: besides the top's miss, its bar is one
-`make signoff` run from a clean checkout (about six and a half hours on 8
-threads), which has not been run. P11 and T10 were reached stage by stage
-in one build folder; where a flow file changed only in comments, or in
-code that a finished stage does not run, that stage was carried over
-instead of run again.
+Both levels are SIGNOFF PASS from the installed `signoff` command: the
+partition in run P11 (the routed database of run P8 with the partition's
+ECO stage, `make part-eco`), the top in run T14 (the routed database of
+run T7 with three rounds of its ECO stage, `make top-eco3`, against P11's
+views; setup +10.6 ps at the slow corner). Our own checks on T14 with P11
+inside pass: flat timing and skew, flat IR at 1.25 times the virus power,
+layout targets, scan shift through every chain, and the hand-off views
+read back. `signoff/pending` holds no row. Release 1.0 is not declared:
+its bar is one `make signoff` run from a clean checkout (about six and a
+half hours on 8 threads), which has not been run. P11 and T14 were reached
+stage by stage in one build folder; where a flow file changed only in
+comments, or in code that a finished stage does not run or that runs the
+same for it, that stage was carried over instead of run again (the
+partition's ECO stage and the top's first two rounds across the third
+round's change to `flow/common/eco.tcl`, see run T14's record).
 
-![vbe_top routed (run T7, before its ECO rounds), four partitions and the centre region](runs/vbe_top_routed.png)
+![vbe_top routed (run T14), four partitions and the centre region](runs/vbe_top_routed.png)
 
 ## Targets and results
 
@@ -39,40 +38,33 @@ on their typical-only views and are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.188 GHz at SS and FF | setup +23.5 ps (SS); hold +9.2 ps (SS), +3.4 ps (TT), +2.2 ps (FF); shift the same hold (P8: hold -1.0 ps at FF) | P11, sign-off |
-| Core clock, top | 1.188 GHz at SS and FF | setup -2.7 ps (SS) on 2 of 20,198 endpoints, address inputs of u_out1 (TNS -5.2 ps); hold +9.0 ps (SS), +6.4 ps (TT), +1.9 ps (FF); shift the same hold (T7: setup -31.6 ps, hold -15.6 ps) | T10, sign-off |
-| Flat timing across the hierarchy | no negative slack | setup -3.4 ps (SS, 2 endpoints at u_out1, TNS -6.5 ps); hold +8.8 ps (SS) and +1.1 ps (FF) in func; shift passes (hold +25.7 ps SS, +4.1 ps FF) (T7 with P8: setup -32.2 ps, hold -16.3 ps) | T10 with P11, `make flat-timing` |
-| Core clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 64.9 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T10 with P11, `make flat-timing` |
-| Port skew | 5% of the period (42.1 ps) | partition 22.0 ps; top 41.1 ps (T3: 59.4 ps) | P11, T10 |
-| Clock slew at typical | 60 ps on every register clock pin | partition 43.5 ps (P8: 69.5 ps); top 48.4 ps (T7: 70.1 ps) | P11, T10 |
-| Data slew and load | Liberty's limits (0.32 ns) | partition 0 pins over, worst 0.295 ns (P8: 20 pins over); top 0 pins over, worst 0.302 ns (T8: 4 slew and 2 load pins over on the ECO's delay-cell repeaters) | P11, T10 |
+| Core clock, top | 1.188 GHz at SS and FF | setup +10.6 ps (SS), 0 of 20,198 endpoints under 0; hold +9.0 ps (SS), +6.4 ps (TT), +1.9 ps (FF); shift the same hold (T7: setup -31.6 ps, hold -15.6 ps; T10: setup -2.7 ps) | T14, sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +10.0 ps (SS); hold +8.8 ps (SS) and +1.1 ps (FF) in func; shift passes (hold +25.7 ps SS, +4.1 ps FF) (T7 with P8: setup -32.2 ps, hold -16.3 ps; T10 with P11: setup -3.4 ps) | T14 with P11, `make flat-timing` |
+| Core clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 64.9 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T14 with P11, `make flat-timing` |
+| Port skew | 5% of the period (42.1 ps) | partition 22.0 ps; top 41.1 ps (T3: 59.4 ps) | P11, T14 |
+| Clock slew at typical | 60 ps on every register clock pin | partition 43.5 ps (P8: 69.5 ps); top 48.4 ps (T7: 70.1 ps) | P11, T14 |
+| Data slew and load | Liberty's limits (0.32 ns) | partition 0 pins over, worst 0.295 ns (P8: 20 pins over); top 0 pins over, worst 0.302 ns (T8: 4 slew and 2 load pins over on the ECO's delay-cell repeaters) | P11, T14 |
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
-| Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P11, T10, sign-off `bench`, `gatesim` |
+| Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P11, T14, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P11, sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants) | P11, V1 |
-| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.394% VDD (P8: 0.851%), 0.330% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.359% VDD, 1.054% VSS (P8 and T7 maps: 1.930%, 1.119%; P6 and T3 maps: 8.37%, 7.92%) | P11, T10, `make ir-flat` |
-| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.6 mW with the four partitions at 59.5 mW each | P11, T10, sign-off `power` |
-| SLVT share | at most 32% of cells | partition 16.8%, top 7.1%, whole block 15.3% | P11, T10, `make layout-targets` |
+| Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.394% VDD (P8: 0.851%), 0.330% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.359% VDD, 1.054% VSS (P8 and T7 maps: 1.930%, 1.119%; P6 and T3 maps: 8.37%, 7.92%) | P11, T14, `make ir-flat` |
+| Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.6 mW with the four partitions at 59.5 mW each | P11, T14, sign-off `power` |
+| SLVT share | at most 32% of cells | partition 16.8%, top 7.3%, whole block 15.3% | P11, T14, `make layout-targets` |
 | Partition utilization | 52% to the whole percent | 51.71% | P11, `make layout-targets` |
-| Die area | at most 29,550 um2 (partition), 177,000 um2 (top) | 29,268 um2; top 175,115 um2 | P11, T10 |
-| Top channels | at most 12 um | widest 12.0 um | T10, `make layout-targets` |
-| Hold buffers | . | partition 3,864 at P8 and 1 more in its ECO (P6: 7,017); top 5,806 at the tree and 377 at global route in T7 and 4 more in its ECO, none at SRAM inputs (T3: 11,861) | P8, P11, T7, T10 |
-| Scan | every chain shifts a pattern through | 2 partition chains pass on P11's netlist; 11 top chains on T10's | P11, T10, `make scan-shift` |
-| DRC, LVS, routing | deck and router clean | partition clean, its ECO's router 0 markers; top router clean after each ECO round (0 markers), DRC (364 of 1,818 windows), LVS and routing pass | P11, T10 |
-| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P11, T10 |
+| Die area | at most 29,550 um2 (partition), 177,000 um2 (top) | 29,268 um2; top 175,115 um2 | P11, T14 |
+| Top channels | at most 12 um | widest 12.0 um | T14, `make layout-targets` |
+| Hold buffers | . | partition 3,864 at P8 and 1 more in its ECO (P6: 7,017); top 5,806 at the tree and 377 at global route in T7, 4 more in its first ECO round and none in the second and third, none at SRAM inputs (T3: 11,861) | P8, P11, T7, T10, T14 |
+| Scan | every chain shifts a pattern through | 2 partition chains pass on P11's netlist; 11 top chains on T14's | P11, T14, `make scan-shift` |
+| DRC, LVS, routing | deck and router clean | partition clean, its ECO's router 0 markers; top router clean after each routed ECO round (0 markers; the third round changes no wire and is not routed), DRC (364 of 1,818 windows), LVS and routing pass | P11, T14 |
+| Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P11, T14 |
 
 ## Open items
 
-- Top (T10): setup -2.7 ps at the slow corner on 2 of 20,198 endpoints,
-  the address inputs `addr_in[1]` and `addr_in[3]` of the staging SRAM
-  u_out1 from the write pointer of `gen_lane[2].u_gather` (TNS -5.2 ps);
-  flat timing -3.4 ps on the same inputs. Each ECO round times the nets
-  that it changes without parasitics, and the second round's +6.2 ps
-  estimate came out at -2.7 ps. A third round with a 12 ps setup margin
-  (`make top-eco3`, run T11) stops in its setup repair with RSZ-0074 (the
-  resizer cannot rebuild a net's tree from the global routes kept in the
-  second round's database) and is not in the default path.
 - Release 1.0: not declared. Its bar is one `make signoff` run from a clean
-  checkout, about six and a half hours on 8 threads, not yet run.
+  checkout, about six and a half hours on 8 threads (an estimate from the
+  stage times of runs P8 to T14), not yet run. P11 and T14 were built
+  stage by stage in one build folder.
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
   flat.
@@ -80,10 +72,9 @@ on their typical-only views and are estimates.
   spacing) taken off, and the final databases carry no such rule; the few
   clock nets that the ECOs routed again are at the normal spacing (see
   the integration notes, section Open items).
-- The layout pictures in `runs/` are of P8 and T7. The partition's ECO
-  moved or added 11 cells; the top's two rounds added or resized about 20
-  and swapped the threshold voltage of about 130 more in place. These are
-  not drawn.
+- Setup at the top has +10.6 ps (T14) and flat +10.0 ps, both on the
+  distributor's horizontal limit in `gen_lane[2]` and the staging SRAMs'
+  write inputs; the partition keeps +23.5 ps.
 - The cell counts are about twice the plan (see the specification, section
   Cell counts at first synthesis). Both stay under sign-off's size limit.
 - The RTL is frozen at commit 545b246, with one change since for the top's
@@ -92,7 +83,8 @@ on their typical-only views and are estimates.
 ## Build and sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and
-through their ECO stages (about five and a half hours on 8 threads), writes the SRAM power views (`make sram-views`),
+through their ECO stages (about six and a half hours on 8 threads, an
+estimate from the stage times of runs P8 to T14), writes the SRAM power views (`make sram-views`),
 runs `signoff run` on `vbe_part` and then `vbe_top`, and then our own
 checks: the four-state reset check, the scan shift through every chain of
 both final netlists, flat timing and skew (`make flat-timing`), the layout
@@ -108,24 +100,26 @@ handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
 Each level ends in an ECO stage on its final database (`make part-eco`;
-at the top two rounds, `make top-eco` and `make top-eco2`, the second on
-the first one's extraction; `flow/common/eco.tcl` and
-`flow/common/eco_route.tcl`).
-It times the routed database with its extracted parasitics at the slow,
-typical and fast corners, repairs data slew and load, setup and hold with
-margins, buffers register clock pins over the slew limit (at the top
-before the repairs, so that they see the later clock) and, in the
-partition, moves SRAM clock buffers off the outer rows. Only nets whose
-pins changed lose their wires; the router then runs in a session of its
-own with the clock tree's non-default rules taken off (read back from a
-routed database, the rule made the router report about 800 spacing markers
-that sign-off's DRC does not see, runs P7 and P9), and the stage fails on
-any marker left. The top is placed, clocked and routed against the views
-of the routed partition (`make part-build-views`); its ECO stage, flat
-timing, sign-off and the hand-off read the views of the partition after its
-ECO (`make part-views`). `make signoff` runs both stages. A third round
-(`make top-eco3`) is written but stops in its setup repair (run T11) and
-is not in `make signoff`.
+at the top three rounds, `make top-eco`, `make top-eco2` and `make
+top-eco3`, each on the previous one's extraction; `flow/common/eco.tcl`
+and `flow/common/eco_route.tcl`). It times the routed database with its
+extracted parasitics at the slow, typical and fast corners, repairs data
+slew and load, setup and hold with margins, buffers register clock pins
+over the slew limit (at the top before the repairs, so that they see the
+later clock) and, in the partition, moves SRAM clock buffers off the outer
+rows. The nets of new, moved or resized cells, and any other net that
+lost its wires in the incremental global route, are routed again in a
+session of its own with the clock tree's non-default rules taken off (read
+back from a routed database, the rule made the router report about 800
+spacing markers that sign-off's DRC does not see, runs P7 and P9), and the
+stage fails on any marker left. The top's third round repairs setup by
+threshold-voltage swaps alone, to the SLVT twin of the same footprint and
+pin shapes, timed on the extraction itself; it changes no wire and is not
+routed again (runs T12 to T14). The top is placed, clocked and routed
+against the views of the routed partition (`make part-build-views`); its
+ECO stage, flat timing, sign-off and the hand-off read the views of the
+partition after its ECO (`make part-views`). `make signoff` runs all these
+stages.
 
 ## Layout of the repository
 
