@@ -876,8 +876,8 @@ empty.
      - Run
    * - Release 1.0
      - Not declared. Its bar is one ``make signoff`` run from a clean
-       checkout at the release commit (about six and a half hours on
-       8 threads, an estimate from the stage times of runs P8 to T14),
+       checkout at the release commit (about six hours on 8 threads, an
+       estimate from the stage times of runs P8 to T14),
        which has not been run; P11 and T14 were built stage by stage in
        one build folder.
      - .

@@ -2034,6 +2034,33 @@ module vbe_tb;
     send_stripes(list, 1);
     wait_done("after the reset sweep");
     check_counters("after the reset sweep");
+
+    // hresetn inside a longer core reset
+    // The fabric reset zeroes the snapshot and a core in reset takes no new
+    // one, so status reads give zero until the core is released.
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 0;
+    core_reset_event = 1;
+    flush_traffic();
+    for (int p = 0; p < 4; p++)
+      counter_epoch[p]++;
+    apply_fabric_reset();
+    settle();
+    read_status(status);
+    if (status[11:0] != 0)
+      fail($sformatf("STATUS is 0x%03h after hresetn with the core still in reset", status[11:0]));
+    for (int p = 0; p < 4; p++) begin
+      ahb_expect(addr_in_pixels(p), 0, "IN_PIXELS after hresetn with the core still in reset");
+      ahb_expect(addr_out_pixels(p), 0, "OUT_PIXELS after hresetn with the core still in reset");
+      ahb_expect(addr_stall(p), 0, "STALL_CYCLES after hresetn with the core still in reset");
+    end
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 1;
+    settle();
+    for (int p = 0; p < 4; p++)
+      ahb_expect(addr_in_pixels(p), 0, "IN_PIXELS after both resets");
   endtask
 
   task automatic apply_core_reset_refill_now();

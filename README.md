@@ -18,8 +18,8 @@ views; setup +10.6 ps at the slow corner). Our own checks on T14 with P11
 inside pass: flat timing and skew, flat IR at 1.25 times the virus power,
 layout targets, scan shift through every chain, and the hand-off views
 read back. `signoff/pending` holds no row. Release 1.0 is not declared:
-its bar is one `make signoff` run from a clean checkout (about six and a
-half hours on 8 threads), which has not been run. P11 and T14 were reached
+its bar is one `make signoff` run from a clean checkout (about six
+hours on 8 threads, an estimate), which has not been run. P11 and T14 were reached
 stage by stage in one build folder; where a flow file changed only in
 comments, or in code that a finished stage does not run or that runs the
 same for it, that stage was carried over instead of run again (the
@@ -62,8 +62,8 @@ on their typical-only views and are estimates.
 ## Open items
 
 - Release 1.0: not declared. Its bar is one `make signoff` run from a clean
-  checkout, about six and a half hours on 8 threads (an estimate from the
-  stage times of runs P8 to T14), not yet run. P11 and T14 were built
+  checkout, about six hours on 8 threads (an estimate from the stage times
+  of runs P8 to T14), not yet run. P11 and T14 were built
   stage by stage in one build folder.
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
@@ -83,16 +83,21 @@ on their typical-only views and are estimates.
 ## Build and sign-off
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and
-through their ECO stages (about six and a half hours on 8 threads, an
-estimate from the stage times of runs P8 to T14), writes the SRAM power views (`make sram-views`),
-runs `signoff run` on `vbe_part` and then `vbe_top`, and then our own
-checks: the four-state reset check, the scan shift through every chain of
-both final netlists, flat timing and skew (`make flat-timing`), the layout
+through their ECO stages, writes the SRAM power views (`make sram-views`),
+runs `signoff run` on `vbe_part` and `vbe_top`, and runs our own checks:
+the four-state reset check, the scan shift through every chain of both
+final netlists, flat timing and skew (`make flat-timing`), the layout
 targets (`make layout-targets`), flat IR drop per partition instance
 (`make ir-flat`), the proof behind the shift mode's reset exception (`make
 reset-bypass`), the top's IR sources against its floorplan (`make
 bump-sources`) and the hand-off views of both levels, each read back once
-(`make handoff`). The self-tests of our own checks, each on a bad input,
+(`make handoff`). The partition's ECO runs beside the top's flow up to
+global route, the partition's views and sign-off beside the top's detailed
+route (so that two detailed routers never run at once), and the top's
+sign-off beside the own checks that do not read it; each branch writes its
+own log under `build/signoff_logs/`. From the stage times of runs P8 to
+T14 the whole run takes about six hours on 8 threads; it has not yet been
+run from a clean checkout. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest` and `make
