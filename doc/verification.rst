@@ -126,9 +126,11 @@ otherwise.
      - Fabric reset alone, first transfer after a reset
    * - ``test=reset_both``
      - Core, fabric and both resets, each swept over nine core cycles
-       after a CTRL write, with background traffic on three partitions
+       after a CTRL write, with background traffic on three partitions,
+       then ``hresetn`` applied and released inside a longer core reset
      - The enable of partition 3 that the core applies, seen in STATUS,
-       registers after the sweep, traffic after it
+       registers after the sweep, traffic after it, STATUS and counters
+       zero while the core stays in reset
      - Resets applied together, the configuration handshake
    * - ``test=drain``
      - One stripe for each partition with the input stopped after it,
@@ -281,3 +283,56 @@ it. All twelve runs pass with either mutant. Mutant 108 fired only inside
 a reset and never changed a bank enable, and mutant 91 changed
 ``sum_chroma`` only in ``test=reset_core`` and ``test=reset_both``, never
 in a cycle that reads it.
+
+
+Mutants in vbe_top
+------------------
+
+The top's mutants check in the first sign-off run on T14 left mutant 9
+of the draw over all modules and mutant 95 of the control draw alive (29
+of 30 and 19 of 20 caught). Mutant 9 can be seen at the ports, and
+``test=reset_both`` now catches it. Mutant 95 is equivalent. In the
+sign-off runs repeated on P11 and T14 with the new check, the partition's
+figures are unchanged (29 of 30 and 18 of 20, survivors 27, 91 and 108 as
+above) and the top catches 30 of 30 and 19 of 20, mutant 95 being the one
+survivor.
+
+Mutant 9, ``!core_rst_q`` stuck at 0 in the enable of the core-side clock
+gate in ``vbe_cfg_sync``, keeps that gate closed during a core reset. The
+core's copy of the configuration and its status snapshot then keep their
+old values through the reset. The copy does no harm, because the first
+capture after the release loads it at the same edge at which
+``core_valid`` rises, and nothing uses it before then. The stale snapshot
+can be seen. When ``hresetn`` is released while the core is still in
+reset, the hclk side starts a transfer at once and takes that snapshot, so
+STATUS and the counters read the values from before the reset until the
+core is released. The fabric reset zeroes the snapshot and a core in reset takes
+no new one, so the specification expects zero there. ``test=reset_both``
+now ends with this case. After its last stripes it asserts
+``core_rst_n``, applies ``hresetn`` for 8 hclk cycles inside that reset,
+waits 60 ns and reads STATUS and the twelve counters, which must all be
+zero, and only then releases the core. With the mutant, the first counter
+read returns the pixel count of the last stripe.
+
+Mutant 95, ``last_row`` stuck at 0 in the logic of ``row`` in the
+distributor of partition 2, is equivalent. At the end of a stripe's last
+row, ``row`` counts on to H instead of returning to 0, while
+``rows_left`` stays 0 and ``vertical_limit`` is cleared as before. ``row``
+is read only at a row end with ``rows_left`` above 0, where it steps the
+row and gives the vertical limit of the next row. Outside a reset, which
+clears both, ``rows_left`` changes only at such a row end and at a
+stripe's first pixel, which also loads ``row`` with 0. It therefore stays
+0 for as long as ``row`` differs, and no read sees the difference. This
+holds for every input, a stripe longer than its H rows included. The
+proof was left undecided, so sign-off keeps the mutant as a survivor.
+
+We confirmed both in simulation, with each mutant written into a copy of
+the RTL and the bench built as sign-off builds it. With mutant 9,
+``test=reset_both`` fails at the first counter read, from its own seed
+and from six others, and it passes on the RTL from the same seeds. With
+mutant 95 and a monitor beside it, all twelve runs pass and ``row`` is
+never read while it differs. A stronger change that skips the whole
+last-row branch, so that the first row of the next stripe gets rv up to 7
+instead of 0, fails in ``test=smooth``, ``test=edges``,
+``test=backpressure``, ``test=reset_fabric``, ``test=drain`` and
+``test=model``, because no later stage clamps rv again.

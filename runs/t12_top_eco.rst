@@ -162,6 +162,31 @@ Own checks on T14 with P11 inside:
 The layout picture runs/vbe_top_routed.png is the final report's image of
 T14, and runs/vbe_part_routed.png that of P11.
 
+Sign-off repeated with the new bench check
+------------------------------------------
+
+The top's mutants check in T14's run left mutant 9 alive (the core-side
+copy registers of ``vbe_cfg_sync`` not reset); ``test=reset_both`` now
+checks STATUS and the counters at zero after ``hresetn`` inside a core
+reset, which catches it (verification plan, section Mutants in vbe_top).
+The bench is an input of both levels' sign-off, so both runs were
+repeated on the same databases:
+
+- Partition, P11's database (``-j 8 --record``): SIGNOFF PASS, 28
+  passed, every figure as before (runs/reports/signoff_vbe_part.txt).
+- Top, T14's database, first try: started 20 s after the partition's run,
+  which empties its own folder as it starts. The top's run read the
+  partition's report while it was being written again: levels failed
+  (``no run of its own has judged this GDS``) and power counted the
+  partitions at nothing (30.44 mW). Every other check passed, mutant 9
+  was caught and mutant 95 was the one survivor. The run was discarded and
+  its figures taken out of runs/signoff.csv; a top sign-off must not run
+  beside the partition's.
+- Top, T14's database, run alone (``-j 8 --record``): SIGNOFF PASS, 29
+  passed, every figure as in T14's first run; mutants 30 of 30 over all
+  modules and 19 of 20 in control, mutant 95 the one survivor
+  (runs/reports/signoff_vbe_top.txt).
+
 Stamps
 ------
 

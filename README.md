@@ -14,7 +14,9 @@ Both levels are SIGNOFF PASS from the installed `signoff` command: the
 partition in run P11 (the routed database of run P8 with the partition's
 ECO stage, `make part-eco`), the top in run T14 (the routed database of
 run T7 with three rounds of its ECO stage, `make top-eco3`, against P11's
-views; setup +10.6 ps at the slow corner). Our own checks on T14 with P11
+views; setup +10.6 ps at the slow corner). Both sign-off runs were
+repeated on the same databases after the bench gained a reset check, with
+the same verdict and figures. Our own checks on T14 with P11
 inside pass: flat timing and skew, flat IR at 1.25 times the virus power,
 layout targets, scan shift through every chain, and the hand-off views
 read back. `signoff/pending` holds no row. Release 1.0 is not declared:
@@ -47,7 +49,7 @@ on their typical-only views and are estimates.
 | Throughput, four partitions | >= 3.96 input pixels per cycle | 4.000 | bench `test=workload` |
 | Function | every output bit equals the model | 12 of 12 bench runs pass, on RTL and final netlists | P11, T14, sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.5% of branches | P11, sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants) | P11, V1 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; the two control survivors act only inside a reset shorter than the specification allows (verification plan, section Mutants); top 30 of 30 and 19 of 20, the survivor equivalent (T14: 29 of 30 before `test=reset_both` checked the core copy registers' reset) | P11, T14, V1, sign-off repeated with the new bench |
 | Static IR drop at 1.25 x virus power | 3% (0.6% partition, 1.8% top) | partition 0.394% VDD (P8: 0.851%), 0.330% VSS; top 0.884% VDD, 0.694% VSS (T3: 6.32%, 6.01%); flat 1.359% VDD, 1.054% VSS (P8 and T7 maps: 1.930%, 1.119%; P6 and T3 maps: 8.37%, 7.92%) | P11, T14, `make ir-flat` |
 | Power at the virus window | . | partition 59.5 mW (SRAMs at 1.5 and 1.0 mW, 21.2 mW of macros); whole block 268.6 mW with the four partitions at 59.5 mW each | P11, T14, sign-off `power` |
 | SLVT share | at most 32% of cells | partition 16.8%, top 7.3%, whole block 15.3% | P11, T14, `make layout-targets` |
