@@ -24,8 +24,9 @@ bench:
 	signoff run signoff/vbe_top.toml --only lock,design,bench --out build/signoff/bench
 
 # both levels to GDS, the sign-off command and our own checks
+# make signoff [SIGNOFF_ARGS="--release --record"] for a release
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff.sh
 
 # hand-off views of both levels, each read back once
 # make handoff [PART_FINAL=stem] [TOP_FINAL=stem] [HANDOFF=folder]

@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-8}
+# extra arguments for both sign-off runs: SIGNOFF_ARGS="--release --record"
+# applies the release bars and writes the figures to runs/signoff.csv
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
 failures=()
@@ -30,7 +33,7 @@ step() {
 verdict() {
   local level=$1
   local log=build/signoff_logs/$level.log
-  signoff run signoff/$level.toml -j $threads 2>&1 | tee "$log"
+  signoff run signoff/$level.toml -j $threads "${signoff_args[@]}" 2>&1 | tee "$log"
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
