@@ -20,8 +20,8 @@ top's ECO stage, timed on P11's views and merged with P11's layout; the
 third round swapped 62 cells to SLVT in place and changed no wire. Setup
 at the top has +10.6 ps at the slow corner, and flat timing +10.0 ps; the
 flat analyses meet the core clock skew and flat IR limits. Release 1.0 is
-not declared, since its clean ``make signoff`` run has not been made; what
-is open is listed under Open items.
+not declared, since its clean ``make signoff`` run (R1) had not ended at
+this commit; what is open is listed under Open items.
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the
 specification assumes or on estimated wires is marked as an estimate.
@@ -876,10 +876,10 @@ empty.
      - Run
    * - Release 1.0
      - Not declared. Its bar is one ``make signoff`` run from a clean
-       checkout at the release commit (about six hours on 8 threads, an
-       estimate from the stage times of runs P8 to T14),
-       which has not been run; P11 and T14 were built stage by stage in
-       one build folder.
+       checkout at the release commit. Run R1 of commit 791cf65 rebuilt
+       vbe_part equal to P11 and passed its release sign-off; at this
+       commit the top's part of that run had not ended. P11 and T14 were
+       built stage by stage in one build folder.
      - .
      - .
 

@@ -281,3 +281,13 @@ the run did not reach the stage that gives the figure.
      - not routed again, deck passes
      - .
      - `T14 <t12_top_eco.rst>`_
+   * - R1
+     - both
+     - clean ``make signoff`` of commit 791cf65 with the release bars; vbe_part equal to P11, its release sign-off SIGNOFF PASS (28 passed); the top's part had not ended at the record's commit
+     - +23.5 (vbe_part, sign-off)
+     - 0
+     - +2.2 (vbe_part, fast)
+     - .
+     - vbe_part deck passes
+     - .
+     - `R1 <r1_release.rst>`_

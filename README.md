@@ -20,8 +20,11 @@ the same verdict and figures. Our own checks on T14 with P11
 inside pass: flat timing and skew, flat IR at 1.25 times the virus power,
 layout targets, scan shift through every chain, and the hand-off views
 read back. `signoff/pending` holds no row. Release 1.0 is not declared:
-its bar is one `make signoff` run from a clean checkout (about six
-hours on 8 threads, an estimate), which has not been run. P11 and T14 were reached
+its bar is one `make signoff` run from a clean checkout. That run, R1
+(commit 791cf65, `make signoff SIGNOFF_ARGS=--release`, see
+`runs/r1_release.rst`), rebuilt vbe_part equal to P11 (the same
+database and netlist) and passed its release sign-off, SIGNOFF PASS with
+28 passed; at this commit the top's part of that run had not ended. P11 and T14 were reached
 stage by stage in one build folder; where a flow file changed only in
 comments, or in code that a finished stage does not run or that runs the
 same for it, that stage was carried over instead of run again (the
@@ -64,9 +67,10 @@ on their typical-only views and are estimates.
 ## Open items
 
 - Release 1.0: not declared. Its bar is one `make signoff` run from a clean
-  checkout, about six hours on 8 threads (an estimate from the stage times
-  of runs P8 to T14), not yet run. P11 and T14 were built
-  stage by stage in one build folder.
+  checkout. Run R1 of commit 791cf65 passed the partition's release
+  sign-off; at this commit its top part (ECO rounds, sign-off, own checks)
+  had not ended. P11 and T14 were built stage by stage in one build
+  folder.
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
   flat.
@@ -97,9 +101,11 @@ bump-sources`) and the hand-off views of both levels, each read back once
 global route, the partition's views and sign-off beside the top's detailed
 route (so that two detailed routers never run at once), and the top's
 sign-off beside the own checks that do not read it; each branch writes its
-own log under `build/signoff_logs/`. From the stage times of runs P8 to
-T14 the whole run takes about six hours on 8 threads; it has not yet been
-run from a clean checkout. The self-tests of our own checks, each on a bad input,
+own log under `build/signoff_logs/`. `make signoff
+SIGNOFF_ARGS=--release` applies the release bars to both sign-off runs.
+Run R1 is the first run from a clean checkout; its record gives each
+step's time (vbe_part to GDS 100 minutes, the top to GDS 150 minutes
+after its global route). The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest` and `make
