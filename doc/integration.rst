@@ -20,8 +20,12 @@ top's ECO stage, timed on P11's views and merged with P11's layout; the
 third round swapped 62 cells to SLVT in place and changed no wire. Setup
 at the top has +10.6 ps at the slow corner, and flat timing +10.0 ps; the
 flat analyses meet the core clock skew and flat IR limits. Release 1.0 is
-not declared, since its clean ``make signoff`` run (R1) had not ended at
-this commit; what is open is listed under Open items.
+commit 791cf65: run R1, one ``make signoff`` from a clean clone of it
+with the release bars, rebuilt both levels equal to P11 and T14 (the same
+netlists, DEF and SPEF; GDS equal by ``strmcmp``), and both ended in
+SIGNOFF PASS under the release bars with the same figures, with every own
+check passing. The figures in these notes, which name P11 and T14, are
+therefore the release's. What is open is listed under Open items.
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the
 specification assumes or on estimated wires is marked as an estimate.
@@ -867,24 +871,8 @@ Open items
 What remains open is below; no check misses, and ``signoff/pending`` is
 empty.
 
-.. list-table:: Open items
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Limit
-     - Run
-   * - Release 1.0
-     - Not declared. Its bar is one ``make signoff`` run from a clean
-       checkout at the release commit. Run R1 of commit 791cf65 rebuilt
-       vbe_part equal to P11 and passed its release sign-off; at this
-       commit the top's part of that run had not ended. P11 and T14 were
-       built stage by stage in one build folder.
-     - .
-     - .
-
-Both levels are SIGNOFF PASS (runs P11 and T14), and ``signoff/pending``
-holds no row. Margins are thin in three places: the top's port skew
+Both levels are SIGNOFF PASS (runs P11 and T14, rebuilt by the release
+run R1), and ``signoff/pending`` holds no row. Margins are thin in three places: the top's port skew
 (41.1 ps against 42.1 ps), hold at the fast corner (+1.9 ps at the top,
 +2.2 ps in the partition, +1.1 ps flat) and setup at the top (+10.6 ps;
 flat +10.0 ps, on the SRAM write inputs and the distributors' limit

@@ -283,11 +283,11 @@ the run did not reach the stage that gives the figure.
      - `T14 <t12_top_eco.rst>`_
    * - R1
      - both
-     - clean ``make signoff`` of commit 791cf65 with the release bars; vbe_part equal to P11, its release sign-off SIGNOFF PASS (28 passed); the top's part had not ended at the record's commit
-     - +23.5 (vbe_part, sign-off)
+     - release 1.0: clean ``make signoff`` of commit 791cf65 with the release bars (6 h 42 min, 19 passed, 0 failed); both levels equal to P11 and T14, release sign-off SIGNOFF PASS at both (28 and 29 passed), own checks pass
+     - +23.5 (vbe_part), +10.6 (vbe_top), +10.0 (flat)
      - 0
-     - +2.2 (vbe_part, fast)
+     - +2.2 (vbe_part, fast), +1.9 (vbe_top, fast)
      - .
-     - vbe_part deck passes
+     - both decks pass, routers 0 markers
      - .
      - `R1 <r1_release.rst>`_

@@ -10,33 +10,38 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
-Both levels are SIGNOFF PASS from the installed `signoff` command: the
-partition in run P11 (the routed database of run P8 with the partition's
-ECO stage, `make part-eco`), the top in run T14 (the routed database of
-run T7 with three rounds of its ECO stage, `make top-eco3`, against P11's
-views; setup +10.6 ps at the slow corner). Both sign-off runs were
-repeated on the same databases after the bench gained a reset check, with
-the same verdict and figures. Our own checks on T14 with P11
-inside pass: flat timing and skew, flat IR at 1.25 times the virus power,
-layout targets, scan shift through every chain, and the hand-off views
-read back. `signoff/pending` holds no row. Release 1.0 is not declared:
-its bar is one `make signoff` run from a clean checkout. That run, R1
-(commit 791cf65, `make signoff SIGNOFF_ARGS=--release`, see
-`runs/r1_release.rst`), rebuilt vbe_part equal to P11 (the same
-database and netlist) and passed its release sign-off, SIGNOFF PASS with
-28 passed; at this commit the top's part of that run had not ended. P11 and T14 were reached
-stage by stage in one build folder; where a flow file changed only in
-comments, or in code that a finished stage does not run or that runs the
-same for it, that stage was carried over instead of run again (the
-partition's ECO stage and the top's first two rounds across the third
-round's change to `flow/common/eco.tcl`, see run T14's record).
+Release 1.0 is commit 791cf65. One `make signoff` run from a clean clone
+of that commit, run R1 (`make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--release`, record in `runs/r1_release.rst`), rebuilt both
+levels from the committed files and signed them off under the release
+bars of the installed `signoff` command: vbe_part SIGNOFF PASS with 28
+passed, vbe_top SIGNOFF PASS with 29 passed. Our own checks in that run
+pass: the four-state reset check, scan shift through every chain of both
+final netlists, flat timing and skew, layout targets, the shift mode's
+reset bypass proof, the hand-off views read back, and flat IR at 1.25
+times the virus power. `signoff/pending` holds no row.
+
+R1 gave the same design as the runs that first reached SIGNOFF PASS stage
+by stage: the partition equal to run P11 (the routed database of run P8
+with the partition's ECO stage, `make part-eco`) and the top equal to run
+T14 (the routed database of run T7 with three rounds of its ECO stage,
+`make top-eco3`): the same netlists, the same DEF, the same SPEF but for
+its date line, and GDS that `strmcmp` finds equal. Its sign-off reports
+give the same figures, so the figures below, which name P11 and T14, are
+the release's. Signed off: both levels in `func` and `shift` at the
+corners that the sign-off command checks.
+Not signed off by that command, and stated with their own checks below:
+flat timing and skew across the hierarchy, flat IR, the layout targets
+and scan shift. Paths through the SRAMs rest on their typical-only views
+and are estimates.
 
 ![vbe_top routed (run T14), four partitions and the centre region](runs/vbe_top_routed.png)
 
 ## Targets and results
 
 Each figure names the run that made it, and each run record in `runs/`
-names its commit. Sign-off figures are on extracted parasitics, setup at
+names its commit. Release run R1 rebuilt P11 and T14 and gave the same
+figures (record R1). Sign-off figures are on extracted parasitics, setup at
 the slow corner and hold at the corner named. Paths through the SRAMs rest
 on their typical-only views and are estimates.
 
@@ -66,11 +71,6 @@ on their typical-only views and are estimates.
 
 ## Open items
 
-- Release 1.0: not declared. Its bar is one `make signoff` run from a clean
-  checkout. Run R1 of commit 791cf65 passed the partition's release
-  sign-off; at this commit its top part (ECO rounds, sign-off, own checks)
-  had not ended. P11 and T14 were built stage by stage in one build
-  folder.
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
   flat.
@@ -103,9 +103,8 @@ route (so that two detailed routers never run at once), and the top's
 sign-off beside the own checks that do not read it; each branch writes its
 own log under `build/signoff_logs/`. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars to both sign-off runs.
-Run R1 is the first run from a clean checkout; its record gives each
-step's time (vbe_part to GDS 100 minutes, the top to GDS 150 minutes
-after its global route). The self-tests of our own checks, each on a bad input,
+Run R1, the release run from a clean checkout, took 6 hours 42 minutes
+on 8 threads; its record gives each step's time. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest` and `make
