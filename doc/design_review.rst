@@ -302,3 +302,145 @@ late. T6's flat estimate put the partitions' registers 13.7 ps (SS) and
 now write the midway mean over the registers that flat timing counts
 (278.66 ps against 297.34 ps at SS on P8), and T7's flat skew is 93.5 ps
 at SS and 67.6 ps at FF. The other rows stay open.
+
+ECO 1 (release 1.1)
+===================
+
+The E rows come from a reading of the requirements, the interface
+specification's sections changed for release 1.1 and the plan's section
+ECO 1, before the ECO was first run on the database. Each row's cover is a
+bench run on the patched RTL and the ECO netlist, or a check of the ECO's
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - A source that never sets tlast set the error once, and the count
+       then stayed past the end of the row. After a clear the bit stayed
+       0 although every later row broke the rule.
+     - high
+     - A 22nd beat without tlast ends the row, so such a source sets the
+       error again every 22 beats.
+     - test=tlast, tlast held at 0 and the error set again after a clear
+   * - E2
+     - If the port register's valid stayed set while ``s_axis_tready``
+       held a beat, every stall cycle would count as a beat and a legal
+       stream would set the error.
+     - high
+     - None needed. ``in_valid`` is the registered accept, one cycle for
+       each beat, which the specification now states.
+     - test=noninterleaved and test=backpressure, with the errors read as 0
+       at the end of every legal run
+   * - E3
+     - Software that clears the counters at every frame and polls STATUS
+       less often loses an error set between its last read and the clear.
+     - low
+     - The change request ties the clear to COUNTER_CLEAR. The
+       specification tells software to read STATUS before the clear and
+       gives the time after which STATUS shows a clear (40.2 ns).
+     - test=tlast, error cleared by COUNTER_CLEAR
+   * - E4
+     - The plan did not name the flops of the clear. The core's copy would
+       clear the error one transfer after the counters, and the hclk data
+       register is a crossing into the receiver.
+     - medium
+     - The clear is the handshake's capture term with the hclk data
+       register's clear bits, the same crossing and the same maximum delay
+       (``u_cfg_sync.data_*`` to core_clk) as the counters' clear in
+       release 1.0.
+     - crossings and timing of the ECO's sign-off run, test=tlast clear in
+       the cycle of a mismatch
+   * - E5
+     - New flops on the stream port registers' leaves would move those
+       leaves' latency and the ports' skew, and with release nets held no
+       repair could follow.
+     - high
+     - New clock pins join the nearest leaf that clocks no port register.
+     - port skew in the ECO's sign-off run against release 1.0's
+   * - E6
+     - The plan pointed to chain lengths that the specification did not
+       give.
+     - medium
+     - The specification's section Scan and test gives each chain's length
+       in both releases.
+     - scan shift check on the ECO netlist
+   * - E7
+     - A row cut short without tlast, then a legal stripe: the check
+       counted the new stripe's beats on from the cut row, flagged the
+       legal stripe after a clear and was in step only at its tlast.
+     - high
+     - A stripe's first beat starts a row, and it sets the error when the
+       row before it is not complete.
+     - test=tlast, a cut row followed by a stripe, then a legal stripe
+       after a clear
+   * - E8
+     - The specification did not say what a bad stripe does when it is
+       dropped at a disabled partition.
+     - low
+     - Dropping follows ``s_axis_tuser[0]`` alone, so nothing is left
+       behind, which the specification now states.
+     - test=tlast, bad rows on a disabled TDEST
+   * - E9
+     - STATUS reads 0 after ``hresetn`` with no bound on when the core's
+       errors show again.
+     - low
+     - The specification gives 33 ns from the release.
+     - not run: no bench run measures it
+   * - E10
+     - A stripe with a wrong number of whole rows sets no error although
+       its partition's output is undefined, and a misplaced tlast sets one
+       although the output is good.
+     - low
+     - None. The specification states that the row count is not checked
+       and that the error does not say whether the output is good.
+     - none
+   * - E11
+     - The same-edge rule seemed untestable from the ports, since the
+       clear's edge depends on the synchronizers.
+     - medium
+     - A CTRL write that changes the partition's enable rides the same
+       transfer as the clear and acts on the same edge, and STATUS
+       discarding shows which beats the old enable judged.
+     - test=tlast, clear in the cycle of a mismatch
+   * - E12
+     - A polarity slip on one of the release's QN nets in the ECO logic
+       would flag every legal row, and the plan named no check of the ECO
+       netlist.
+     - high
+     - The ECO's sign-off proves the ECO netlist against the patched RTL
+       (equiv, rtl) and runs the bench on it (gatesim).
+     - equiv, rtl and gatesim of the ECO's sign-off run
+   * - E13
+     - Constraints written as explicit lists would leave the four new
+       snapshot bits without the status bundle's maximum delay.
+     - medium
+     - The constraints name ``u_cfg_sync.status_core_q*``, and the ECO
+       reads them once its cells are in.
+     - exceptions and timing of the ECO's sign-off run
+   * - E14
+     - The hold allowance counted no scan-input path into the new flops or
+       into the chain flop after each splice.
+     - low
+     - The run record splits the cells added into logic, hold and clock
+       buffers against the estimate.
+     - cells_added goal of the ECO's sign-off run
+   * - E15
+     - Three figures of release 1.0's specification were off: 16 core
+       cycles are 13.5 ns, not 19; three round trips are 40.2 ns; three
+       edges and a round trip are 15.9 ns.
+     - low
+     - Corrected in the specification.
+     - none needed, text only
+   * - E16
+     - Four partitions need 88 beats every 170 cycles, 0.52 a cycle, not
+       half a beat.
+     - low
+     - Corrected in the specification.
+     - test=workload measures 4.0 pixels a cycle with the bench's source

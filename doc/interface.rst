@@ -203,12 +203,89 @@ For each TDEST the source sends whole stripes. A stripe's first beat has
 ``s_axis_tuser[0]`` set and its index k (0 to W/128 - 1) in
 ``s_axis_tuser[6:1]``, and the stripe is then exactly H rows of 22 beats,
 where H is that partition's height as sampled at the first beat. The index
-on later beats is not used. The engine counts beats and rows itself and
-does not check ``s_axis_tlast`` or the row count, so a stripe of the wrong
-length gives undefined output for its partition. After a core reset, the
+on later beats is not used. The engine counts beats and rows itself, so a
+stripe of the wrong length gives undefined output for its partition. Release
+1.0 does not look at ``s_axis_tlast``. From release 1.1 the top checks every
+row's length against it and reports a bad row in STATUS (see Row length
+check below). Neither release checks the number of rows. After a core reset, the
 first beat for each TDEST must be a stripe's first beat. Stripes of one
 frame may go to any partitions in any order, because every stripe is
 filtered on its own.
+
+Row length check
+----------------
+
+This check is new in release 1.1. For each TDEST the top counts the
+accepted beats of the current row. A row starts at a stripe's first beat
+(``s_axis_tuser[0]`` set) and at the beat after the previous row's last
+beat. ``s_axis_tlast`` must be set on the 22nd beat of every row and on no
+other beat, and a stripe's first beat must come when the previous row is
+complete. A beat that breaks the rule sets the length error of its
+partition, STATUS bit 12 + p, which stays set until it is cleared.
+
+.. list-table:: Row length cases
+   :header-rows: 1
+
+   * - Beat of the row
+     - ``s_axis_tlast``
+     - Length error
+     - Next beat is counted as
+   * - 1 to 21
+     - 0
+     - unchanged
+     - the next beat of the row
+   * - 1 to 21
+     - 1 (short row, or tlast on an early beat)
+     - set
+     - beat 1 of a new row
+   * - 22
+     - 1
+     - unchanged
+     - beat 1 of a new row
+   * - 22
+     - 0 (tlast missing, or a long row)
+     - set
+     - beat 1 of a new row
+   * - a stripe's first beat while the row has 1 to 21 beats (a row cut
+       short without tlast)
+     - either
+     - set
+     - as for beat 1 of a row
+
+A stripe's first beat is always beat 1 of a row. For example, a row of 23
+beats with tlast on the last one sets the error at its 22nd beat and again
+at its 23rd, which counts as beat 1 of a row with tlast, and the next row is
+counted from its first beat. A source that never sets tlast sets the error
+again every 22 beats, so it shows again after every clear. The number of
+rows in a stripe is not checked.
+
+Every accepted beat is checked, also the beats of a disabled partition's
+dropped stripes, so that software can see a source's faults before it
+enables the partition. Dropping follows ``s_axis_tuser[0]`` alone, as in
+release 1.0, so a bad stripe dropped while the partition is disabled
+leaves nothing behind for the next stripe. The check changes nothing in the
+stream: the beats are passed on as received, with the same timing at the
+ports as in release 1.0. The engine frames rows by counting beats, so a
+stripe whose rows are bad only in their tlast, with the right number of
+beats, is still filtered correctly, while a stripe with a wrong number of
+beats gives undefined output for an enabled partition until a core reset.
+The error therefore says that the source broke the row rule, not whether
+the partition's output is still good.
+
+A beat is judged in the cycle after it is accepted, when it sits in the
+input port register, and ``s_axis_tready`` low holds it at the port, so
+every beat is judged once. An error shows in STATUS at most 30 ns after its
+beat is accepted (the judging edge plus the snapshot's age, see
+Configuration and status transfer). COUNTER_CLEAR bit p clears length
+error p on the core_clk edge on which it clears the partition's three
+counters. A mismatch judged on that same edge still sets the error, so that
+no error is lost to a clear. Software that clears the counters at every
+frame should read STATUS first, since an error set between that read and the
+clear is cleared with the counters. A core reset clears the errors and the
+beat counts. ``hresetn`` clears only the hclk side's snapshot, so the
+errors are kept in the core, and the first snapshot after the release
+shows them again, at most 33 ns after ``hresetn`` rises. A STATUS read of
+0 right after ``hresetn`` therefore does not mean that no error is set.
 
 Interleave
 ----------
@@ -219,8 +296,9 @@ in the top. A beat for a partition whose queue is full holds
 behind it. To keep all four partitions busy, the source sends rows to the
 partitions in turn, 22 beats for TDEST 0, then 1, 2 and 3, and it never runs
 more than 128 beats ahead on one TDEST compared with the others. Row
-interleave at full rate needs half a beat per cycle on average (four pixels
-per cycle), 4.75 Gpixel/s including the apron.
+interleave at full rate needs 88 beats every 170 cycles, about 0.52 beats a
+cycle, since the 22nd beat of a row carries two pixels (four pixels per
+cycle, 4.75 Gpixel/s including the apron).
 
 A source that sends a whole stripe to one TDEST before moving to the next
 still gets correct results, with no deadlock. After 128 beats it waits for
@@ -362,7 +440,7 @@ read as 0, and writes to them are ignored. Counters are 32 bits and wrap.
      - ID
      - RO
      - [31:0] identifier
-     - 0x56420001
+     - 0x56420002 from release 1.1, 0x56420001 in release 1.0
    * - 0x004
      - CTRL
      - RW
@@ -371,13 +449,15 @@ read as 0, and writes to them are ignored. Counters are 32 bits and wrap.
    * - 0x008
      - STATUS
      - RO
-     - [3:0] busy, [7:4] input queue not empty, [11:8] discarding, bit p
-       of each field for partition p
+     - [3:0] busy, [7:4] input queue not empty, [11:8] discarding,
+       [15:12] length error (from release 1.1, reads 0 in release 1.0),
+       bit p of each field for partition p
      - 0x0
    * - 0x00C
      - COUNTER_CLEAR
      - WO, reads 0
-     - [3:0] a 1 in bit p clears the three counters of partition p
+     - [3:0] a 1 in bit p clears the three counters of partition p and,
+       from release 1.1, its length error
      - 0x0
    * - 0x010 + 0x10 p
      - WIDTH_p
@@ -411,7 +491,8 @@ WIDTH and HEIGHT are at 0x010, 0x014, 0x020, 0x024, 0x030, 0x034, 0x040 and
 partition's ``busy``, queue not empty[p] says that the partition's input
 queue in the top holds a beat, and discarding[p] is set from the first beat
 of a discarded stripe until the next stripe for p is accepted with p
-enabled. STATUS and the counters read from the latest status snapshot (see
+enabled. Length error[p] is set by a row of the wrong length on TDEST p (see
+Row length check). STATUS and the counters read from the latest status snapshot (see
 the next section), and the counters count only pixels of stripes that were
 not discarded.
 
@@ -448,7 +529,8 @@ between the clocks. The hclk side loads a data register with the whole
 configuration (enables, widths, heights and any pending counter clears) and
 toggles its request. The core side sees the synchronized request differ
 from its acknowledge, captures the configuration, takes a snapshot of its
-status (busy, queue not empty, discarding and the twelve counters) and
+status (busy, queue not empty, discarding, the twelve counters and, from
+release 1.1, the four length errors) and
 toggles its acknowledge. The hclk side sees the synchronized acknowledge
 equal its request, captures the snapshot and starts the next transfer in
 the same step. The core's copy is therefore never more than one round trip
@@ -470,8 +552,9 @@ The figures below follow from it.
      - two round trips, 27 ns
    * - Age of the snapshot that a STATUS or counter read returns
      - two round trips and one core_clk cycle, 28 ns
-   * - Counter reads show a clear, after the COUNTER_CLEAR data phase
-     - three round trips, 40 ns
+   * - Counter reads (and, from release 1.1, the length errors in STATUS)
+       show a clear, after the COUNTER_CLEAR data phase
+     - three round trips, 40.2 ns
 
 A transfer carries the registers as they stand when it starts, so a value
 that stands for less than a round trip may never reach the core. The slave
@@ -549,7 +632,8 @@ Core reset alone
 ----------------
 
 All core_clk state clears, which includes the queues, the partitions, the
-counters and the core's copy of the configuration. Stripes in flight are
+counters, the length errors and beat counts of the row length check, and the
+core's copy of the configuration. Stripes in flight are
 lost. The AHB registers keep their values, and reads return the last
 snapshot until the handshake refreshes it. After the release the top leaves
 reset two edges after ``core_rst_n`` rises, partitions 1 and 2 five edges
@@ -558,7 +642,7 @@ stage 1, pin flop 1). Each distributor waits 8 cycles after its own release
 before it sends, so every partition is out of reset first. ``s_axis_tready``
 rises once the receiver is out of reset and the first handshake transfer
 after the release has loaded the core's copy of the configuration, at most
-three edges plus one round trip (about 15 ns) after ``core_rst_n`` rises. This
+three edges plus one round trip (15.9 ns) after ``core_rst_n`` rises. This
 keeps the first stripe after a reset from being sampled against reset
 values.
 
@@ -590,7 +674,7 @@ cover a fall close to an edge or a start from a random state. After a
 partition has cleared, a pixel or credit launched just before can still be
 on its way round its loop, and the top must still be in reset when it
 arrives, so the longest loop is added. ``core_rst_n`` must be low for at
-least 16 core_clk cycles (19 ns). The top stays in reset two edges longer
+least 16 core_clk cycles (13.5 ns). The top stays in reset two edges longer
 than the pin, which is further margin.
 
 Fabric reset alone

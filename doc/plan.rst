@@ -1296,3 +1296,91 @@ stage). The bench's backpressure and workload runs test them from the
 outside. A credit too many would overflow a FIFO and corrupt pixels, which
 the bit-exact comparison catches, and a credit too few would throttle the
 link, while the four partitions sustain 4.000 input pixels per cycle.
+
+
+ECO 1 (release 1.1)
+===================
+
+Release 1.0 is frozen. ECO 1 adds the row length check on the input stream
+and the new ID (interface specification, sections Row length check and
+Registers). It is made on the top's final database of release 1.0, after its
+third ECO round, and the partitions stay as they are. The RTL and bench
+changes are patches that the build applies to a copy, so that the frozen
+sources still rebuild release 1.0 exactly.
+
+Logic
+-----
+
+The check needs no new port register. Release 1.0 already registers
+``s_axis_tlast`` at the port with the other stream inputs (it is written
+into the input memory word and never read), so the check reads the
+receiver's ``in_valid``, ``in_last``, ``in_user[0]`` and ``in_dest`` flops.
+``in_valid`` is the registered accept, set for one cycle for each beat, so a
+beat that ``s_axis_tready`` holds at the port is counted once. The stream
+ports, their registers and their clock leaves are untouched. The new state
+is:
+
+.. list-table:: ECO 1 registers
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock
+     - Beside
+   * - ``u_rx.row_beat``, beat of the row for each TDEST, 0 to 21
+     - 20
+     - ``core_clk``
+     - the receiver's port registers, north edge
+   * - ``u_rx.length_error``
+     - 4
+     - ``core_clk``
+     - the receiver's port registers
+   * - ``u_cfg_sync.status_core_q[399:396]``, core snapshot
+     - 4
+     - core load clock of ``vbe_cfg_sync``
+     - the handshake, centre
+   * - ``u_cfg_sync.h_status[399:396]``, hclk snapshot
+     - 4
+     - hclk load clock of ``vbe_cfg_sync``
+     - the register slave, centre
+
+The clear is the counters' clear of release 1.0 formed again, since
+synthesis left no net of it: the handshake's capture term (the synchronized
+request against ``ack_q``, with ``core_rst_q``) ANDed with the clear bits
+of the hclk data register ``u_cfg_sync.data_clear``. It is the same
+crossing as the counters' clear, under the same maximum delay from
+``u_cfg_sync.data_*`` to core_clk, and it acts on the same edge. The new
+snapshot bits fall under the status bundle's constraints, which name
+``u_cfg_sync.status_core_q*``. Six read data flops get a new next state.
+For bits 15:12 a STATUS read ORs the hclk snapshot into the release's next
+state, which is 0 for STATUS there, and for bits 1:0 an ID read turns 01
+into 10. Both read terms come from the address-phase inputs and the slave's
+``ready_q``. No cell of the release is removed or replaced.
+
+The ECO logic is written as a small module in terms of the release's nets,
+with the polarity of each (the scan flop's only output is QN). Synthesis
+first mapped it to 183 cells. After the design review (rows E1 and E7 of the
+design review) it maps to 184: 32 flops and 152 gates, 19 of them inverters
+on flop outputs. We allow one hold buffer for every new flop and every
+changed D input, 38 in all, because the new flops sit next to the flops
+that feed them, and two clock buffers, since the new clock pins join
+existing leaves that have room for two or three loads each. The estimate is
+therefore 224 cells, and the ECO's goal allows 1.5 times that, 336 cells.
+
+Place and route
+---------------
+
+Every release cell is locked. A new cell starts at the centre of the pins
+that it connects and is legalized into the free sites nearby, which are
+about half of each area (the receiver's window north of its port registers
+is 55% full, the slave's 49%). The receiver's new flops and gates land next
+to its port registers, and the snapshot and read logic beside the handshake
+and the slave in the centre. Each new flop's clock pin joins the nearest
+leaf of its own clock that clocks no port register, so the ports' skew is
+unchanged, and each group of new flops is spliced into the top's chain of
+its clock in front of the nearest chain flop. Chain lengths are in the
+interface specification, section Scan and test. Hold is repaired on the new
+nets alone, with every release net held, and no release cell changes its
+master. Fillers that a new cell does not cover are put back under their own
+names, and only the nets with a new or changed pin lose their wires, so
+global and detailed routing redo just those.

@@ -1,0 +1,13 @@
+# ECO 1 logic to ASAP7 cells, flops named after the registers they hold
+read_slang eco/vbe_top_eco1_logic.sv --top vbe_top_eco1_logic
+hierarchy -top vbe_top_eco1_logic
+synth -top vbe_top_eco1_logic -flatten
+splitnets
+rename -wire t:$_*DFF*
+opt_clean -purge
+dfflibmap -liberty {seq_lib} -dont_use *DFFHQx4* -dont_use SDF* -dont_use DFFASR*
+abc -liberty {ao_lib} -liberty {invbuf_lib} -liberty {oa_lib} -liberty {simple_lib} -dont_use *x1p* -dont_use *xp* -D 300
+opt_clean -purge
+stat
+write_verilog -noattr -noexpr {out}.v
+write_json {out}.json
