@@ -13,6 +13,7 @@ include flow/vbe_part/part.mk
 include flow/vbe_top/top.mk
 include scripts/checks.mk
 include scripts/sram_views.mk
+include eco/eco.mk
 
 # reference model
 model:

@@ -336,3 +336,260 @@ last-row branch, so that the first row of the next stripe gets rv up to 7
 instead of 0, fails in ``test=smooth``, ``test=edges``,
 ``test=backpressure``, ``test=reset_fabric``, ``test=drain`` and
 ``test=model``, because no later stage clamps rv again.
+
+
+Row length check
+================
+
+Release 1.1 adds the row length check of the input stream (interface
+specification, section Row length check) and ID 0x56420002. The bench
+follows it with one new run, ``test=tlast``, and with a check of STATUS
+bits 15:12 in every other run. It still has twelve runs, because
+``test=backpressure`` and ``test=noninterleaved`` now follow each other in
+one simulation. A ``+test=`` plusarg may name several tests, separated by
+commas.
+
+We joined these two because both are about flow control, both use 256 x 16
+frames on all four partitions, and both end with the partitions idle and
+the counters checked, so the second starts from a state that its own
+checks expect and no check is lost. Backpressure runs first, because its
+STALL_CYCLES check counts from the reset. Its count of source wait cycles
+is now taken from the start of the test.
+
+.. list-table:: Runs of release 1.1 that differ from release 1.0
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Run
+     - Stimulus
+     - Checks beyond those of every run
+     - Specification feature
+   * - ``test=backpressure,noninterleaved``
+     - The stimulus of ``test=backpressure``, then that of
+       ``test=noninterleaved``
+     - Those of both runs
+     - As for both runs
+   * - ``test=tlast``
+     - Bad rows on each TDEST in turn while the other three stream, real
+       short and long rows in stripes that a disabled partition drops, a
+       clear swept against a mismatch, resets with rows left open
+     - STATUS length error of every partition after each step, the edge
+       on which a clear meets a mismatch, outputs of the stripes with bad
+       rows, counters at the end
+     - Row length check, COUNTER_CLEAR, resets
+
+
+Checks in every run
+-------------------
+
+Every STATUS read that a run already made now also compares bits 15:12
+with the length errors that the bench expects, which stay 0 in every
+release 1.0 run, and asks for 0 in bits 31:16. Every run also ends with
+such a read 60 ns after its last test. The read in ``test=reset_both``
+with ``hresetn`` inside a core reset now asks for all 32 bits at 0, and
+ID must read 0x56420002 in ``test=ahb`` and ``test=reset_fabric``.
+
+
+The run test=tlast
+------------------
+
+The run reads ID first and sets frames of 256 to 512 columns and 16 rows.
+Each TDEST in turn then gets one stripe with bad rows, while smooth
+random stripes stream on the other three and are checked against the
+model as in every run. The bad rows are made by moving tlast alone. The
+engine frames rows by counting beats, so no pixel moves, and the output
+of the stripe with the bad rows is compared with the model too. Even
+TDESTs get the short row first and odd ones the long row first, and the
+opposite error puts the row boundary back.
+
+The stripe is sent in steps, and after each step the run waits 60 ns and
+reads STATUS. Bits 15:12 must then be exactly the expected ones, so an
+error must show in its own partition's bit and in no other. After each
+error, COUNTER_CLEAR of that partition alone must bring the bit back to 0.
+
+.. list-table:: Steps of the stripe with bad rows (even TDESTs)
+   :header-rows: 1
+
+   * - Beats sent
+     - Length error after the step
+   * - Two legal rows
+     - 0
+   * - A row with tlast on its 21st beat (short row)
+     - Set
+   * - Two rows of 22 beats
+     - Still set, then cleared
+   * - 21 beats of the next row
+     - 0
+   * - Its 22nd beat, without tlast (long row)
+     - Set, then cleared
+   * - Its 23rd beat, with tlast
+     - Set, then cleared
+   * - Two legal rows and 8 beats
+     - 0
+   * - A 9th beat with tlast
+     - Set, then cleared
+   * - The 22nd beat of that row, with tlast
+     - Set, then cleared
+   * - Two legal rows and 21 beats
+     - 0
+   * - Their 22nd beat, without tlast
+     - Set, then cleared
+   * - 21 beats of the next row
+     - 0, because the count restarted after the 22nd beat
+   * - Its 22nd beat, also without tlast
+     - Set, then cleared
+   * - The last three rows
+     - 0
+
+Partition 2 is then disabled. It gets a dropped stripe of 8 rows with one
+beat taken out of row 1 and one added to row 4, so that the short and
+the long row are real, and whose last row stops after 15 beats without
+tlast. The first beat of the next dropped stripe must then set the error,
+because it comes while a row is open, and the first row of that stripe
+must not, because a stripe's first beat starts a row. A third dropped
+stripe has no tlast at all, and its error must come back after every
+clear, at every 22nd beat and at none before it. STATUS must show
+partition 2 discarding. Partition 2 is then enabled again, and its next
+stripe is checked against the model.
+
+A clear swept against a mismatch follows (next section). After it, every
+TDEST is left in the middle of a row with its error set by an early or a
+missing tlast, and a core reset must clear all four bits. The legal
+stripes that follow must leave them clear, which shows that the counts
+restarted from zero. Then TDEST 1 sets its error with a missing tlast,
+``hresetn`` is applied alone with the stripe under way, and STATUS 60 ns
+after the release must show the error again. That stripe finishes and is
+checked. The run ends with every counter cleared, one legal stripe per
+partition, and the counters checked.
+
+
+A clear and a mismatch on one edge
+----------------------------------
+
+A mismatch that is judged on the core_clk edge of a clear still sets the
+error. We find that edge from the ports through the enables. A CTRL write
+and a COUNTER_CLEAR write that ride one handshake transfer act on the
+same edge E, and STATUS discarding shows for a stripe's first beat
+whether the enable before or after E judged it.
+
+The sweep has 18 tries. Each try holds the core in reset and writes CTRL
+with every enable inverted and then COUNTER_CLEAR with all four bits.
+While the core is in reset it never acknowledges, so both writes wait in
+the registers. The first capture after the release brings the
+configuration from before the writes and raises ``s_axis_tready``, and
+the transfer after it carries both writes. Four stripe-start beats with
+tlast, one for each TDEST and each a mismatch, are then accepted in
+consecutive cycles. Their offset from the rise of ``s_axis_tready`` is
+swept from -1 (offered during the reset) to 16 cycles, and the order of
+the TDESTs turns with each try. STATUS is read 60 ns later.
+
+.. list-table:: Verdict for each beat of a try
+   :header-rows: 1
+
+   * - Beat
+     - Length error
+   * - Judged by the new enable
+     - Set
+   * - Judged by the old enable, and the beat one cycle later by the new
+       one (judged at E)
+     - Set
+   * - Judged by the old enable, and the next beat also by the old one
+     - Clear
+
+The last beat of a try gets no verdict when the old enable judged it,
+because it may have been judged at E. The run fails unless each of the
+three cases comes up at least once. In 20 seeds the beat at E came up 2 or
+3 times per sweep.
+
+The pattern also shows that the two writes rode one transfer. The clear
+was written after CTRL, and a transfer carries every register as it
+stands, so the clear cannot act before E. If it acted after E, the first
+beat of the new enable, judged at E + 1, would read clear, unless the
+clear acted at E + 1 exactly, and that would take two captures on
+consecutive edges. With a clear that wins, the beat at E reads clear and
+the run fails. The enabled partitions keep single-beat stripes here, so
+``m_axis_tready`` is held low during the sweep and a core reset starts
+every try.
+
+
+Results
+-------
+
+On the patched RTL all twelve runs pass in the sign-off bench check. They
+take 17.6 s together against the 40 s allowed, ``test=tlast`` 3.1 s and
+the joined run 1.8 s, on a machine that other runs shared. Sign-off's
+coverage check reaches 99.6% of the top's lines (1094 of 1098) and 99.0%
+of its branches (392 of 396), and every line and branch of the row length
+check is covered. Its mutants check catches 30 of 30 and 19 of 20, and the
+survivor is mutant 95, which is equivalent (section Mutants in vbe_top).
+One mutant of the draw, a bit of the beat count inverted, falls in the new
+logic and fails on the legal streams of the release 1.0 runs.
+
+The draw puts no other mutant into the row length check, so we wrote each
+of the mutants below into a copy of the patched RTL and repeated the
+twelve runs. Every one of them fails at least one run.
+
+.. list-table:: Mutants of the row length check
+   :header-rows: 1
+
+   * - Mutant
+     - Runs that fail
+     - First failing check
+   * - Clear wins over a mismatch on the same edge
+     - ``test=tlast``
+     - Sweep, beat at E reads clear
+   * - Clear acts one edge late
+     - ``test=tlast``
+     - Sweep, beat at E reads clear
+   * - Row length 21
+     - All twelve
+     - Length error on legal streams
+   * - Row length 23
+     - All twelve
+     - Length error on legal streams
+   * - No restart after an early tlast
+     - ``test=tlast``
+     - Row after the short row
+   * - Count stays at 22 after a missing tlast until the next tlast
+     - ``test=tlast``
+     - Second 22nd beat without tlast, in the enabled and in the dropped
+       stripe
+   * - Count runs on after a missing tlast (wraps at 32)
+     - ``test=tlast``
+     - Second 22nd beat without tlast
+   * - Missing tlast not a mismatch
+     - ``test=tlast``
+     - 22nd beat of the long row
+   * - Dropped beats not checked
+     - ``test=tlast``
+     - Real short row in the dropped stripe
+   * - Stripe start neither checked nor starting a row
+     - ``test=tlast``
+     - Stripe start with the row open
+   * - Stripe start with the row open not a mismatch
+     - ``test=tlast``
+     - Stripe start with the row open
+   * - Stripe start not starting a row
+     - ``test=tlast``
+     - First row of the stripe after the open row
+   * - STATUS bits 15:12 in reverse order
+     - ``test=tlast``
+     - Short row of TDEST 0 shows in bit 15
+   * - Clear bit of the next partition
+     - ``test=tlast``
+     - COUNTER_CLEAR of TDEST 0
+   * - Clear ignored
+     - ``test=tlast``
+     - COUNTER_CLEAR of TDEST 0
+   * - Error not sticky
+     - ``test=tlast``
+     - Short row of TDEST 0
+   * - Count not reset
+     - ``test=reset_core``, ``test=reset_both``, ``test=tlast``
+     - Legal stripes after a core reset
+   * - Error not reset
+     - ``test=tlast``
+     - STATUS after a core reset
+   * - ID left at 0x56420001
+     - ``test=ahb``, ``test=reset_fabric``, ``test=tlast``
+     - ID read
