@@ -24,7 +24,8 @@ model:
 bench:
 	signoff run signoff/vbe_top.toml --only lock,design,bench --out build/signoff/bench
 
-# both levels to GDS, the sign-off command and our own checks
+# release 1.0 rebuilt to GDS, ECO 1 on its top, the sign-off command on the
+# partition and the ECO'd top, and our own checks
 # make signoff [SIGNOFF_ARGS="--release --record"] for a release
 signoff:
 	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff.sh
@@ -51,4 +52,5 @@ test ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf build/vbe_part build/vbe_top build/signoff build/sram_views build/handoff
+	rm -rf build/vbe_part build/vbe_top build/signoff build/sram_views build/handoff \
+	  build/vbe_top_eco1 build/handoff_eco1

@@ -732,3 +732,36 @@ every clock gate. The top has 11 chains, where ``scan_in[2p+k]`` to
 ``scan_out[2p+k]`` is chain k of partition p (p = 0 to 3, k = 0 or 1), bits
 8 and 9 are the top's core_clk chains and bit 10 its hclk chain. Scan ports
 are timed with 3 ns of input and output delay in the 10 ns shift cycle.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Bits
+     - Clock
+     - Flops in release 1.0
+     - Flops from release 1.1
+     - Out against in, release 1.1
+   * - 0 to 7
+     - ``core_clk``
+     - 5,168
+     - 5,168
+     - true
+   * - 8
+     - ``core_clk``
+     - 4,440
+     - 4,454
+     - true
+   * - 9
+     - ``core_clk``
+     - 4,439
+     - 4,453
+     - inverted
+   * - 10
+     - ``hclk``
+     - 670
+     - 674
+     - true
+
+ECO 1 adds 14 flops to each of chains 8 and 9 and 4 to chain 10. Every
+scan flop inverts, so a chain with an odd number of flops returns its
+pattern inverted. A full load is still 5,168 shift cycles.

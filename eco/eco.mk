@@ -70,7 +70,8 @@ eco1-logic:
 ECO1_IN = $(TOP_ECO_IN) $(ECO1_LOGIC_IN) eco/vbe_top_eco1.tcl eco/vbe_top_eco1_route.tcl constraints/vbe_top.sdc
 top-eco1: top-eco3 eco1-logic
 	$(call eco1_stage,eco,$(ECO1_IN) $(TOP_WORK)/eco3.stamp $(ECO1_WORK)/logic.stamp,\
-	  rm -rf $(ECO1_RESULTS) $(ECO1_SIGNOFF) && mkdir -p $(ECO1_RESULTS) && \
+	  rm -rf $(ECO1_RESULTS) $(ECO1_SIGNOFF) $(TOP_WORK)/logs/asap7/vbe_top/eco1 \
+	    $(TOP_WORK)/reports/asap7/vbe_top/eco1 && mkdir -p $(ECO1_RESULTS) && \
 	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath eco/vbe_top_eco1.tcl) \
 	    VBE_ECO_ODB=$(TOP_ECO3)/6_final.odb VBE_ECO_SPEF=$(TOP_ECO3)/6_final.spef \
 	    VBE_ECO1_SDC=$(abspath constraints/vbe_top.sdc) \

@@ -346,10 +346,12 @@ dict for {bit entry} $output_bits {
 }
 
 # first places
-# A cell starts at the mean of the release pins that it joins, or of the
-# new cells beside it, found over a few passes. An input joins the release
-# net's driver alone and an output the release loads, so that a long net's
-# far loads do not pull the cell away from its source.
+# A cell starts at the mean of the release loads on its nets, the logic
+# that it joins, or of the new cells beside it, found over a few passes. A
+# net with no release load counts its driver. Pulled to the drivers, the
+# address decode went to the AHB input buffers at the west edge, 250 um
+# from the slave (run T18), and pulled to every pin of a net, to a long
+# net's far loads (run T15).
 set release_pins [dict create]
 foreach inst $new_insts {
   set xs {}
@@ -357,9 +359,13 @@ foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} { continue }
+    set loads {}
+    set drivers {}
     foreach other [$net getITerms] {
       if {![dict exists $release_insts [[$other getInst] getName]] || [[$other getInst] getPlacementStatus] eq "NONE"} { continue }
-      if {[$iterm isInputSignal] ? ![$other isOutputSignal] : ![$other isInputSignal]} { continue }
+      if {[$other isOutputSignal]} { lappend drivers $other } else { lappend loads $other }
+    }
+    foreach other [expr {[llength $loads] > 0 ? $loads : $drivers}] {
       lassign [pin_xy $other] x y
       lappend xs $x
       lappend ys $y
@@ -536,36 +542,84 @@ dict for {name bit} $new_flops {
 }
 
 # scan
-# Each group of new flops is spliced into the top's chain of its clock in
-# front of a chain flop of that clock, and takes scan enable from a release
+# The new flops join the top's own chains: the hclk snapshot chain 10, and
+# the 28 core_clk flops chains 8 and 9, 14 each, so that the two stay within
+# one flop of each other (4,440 and 4,439 in release 1.0). Each part is
+# spliced in front of a chain flop and takes scan enable from a release
 # scan flop's net. Every release net that gains or loses a pin is routed
-# again whole, so within 15 um of the group the flop whose scan input net
-# has the fewest pins is taken, and likewise the scan enable net.
-proc chain_flop {inst} {
-  set master [$inst getMaster]
-  if {![string match SDFH* [$master getName]]} { return 0 }
-  if {[[$inst findITerm SI] getNet] eq "NULL"} { return 0 }
-  return 1
+# again whole, so within 15 um of the part the chain flop whose scan input
+# net has the fewest pins is taken, and likewise the scan enable net.
+
+# A chain's flops in order, from its scan_in port through buffers and
+# inverters to each next scan input.
+proc chain_members {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  while {1} {
+    set found {}
+    set frontier [list $net]
+    set seen [dict create]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach current $frontier {
+        if {[dict exists $seen [$current getName]]} { continue }
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$index\]"} { lappend found port }
+        }
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} { continue }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            lappend next [pin_net $inst Y]
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {[llength $found] != 1} { eco_error "chain $index: [llength $found] next stops after [llength $members] flops" }
+    set stop [lindex $found 0]
+    if {$stop eq "port"} { return $members }
+    lappend members $stop
+    if {[llength $members] > 10000} { eco_error "chain $index does not reach scan_out\[$index\]" }
+    set net [pin_net $stop QN]
+  }
 }
-set groups [dict create \
-  receiver [list core_clk {u_rx.row_beat* u_rx.length_error*}] \
-  core_snapshot [list core_clk {u_cfg_sync.status_core_q*}] \
-  hclk_snapshot [list hclk {u_cfg_sync.h_status*}]]
-set chain_flops [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $release_insts [$inst getName]] || ![chain_flop $inst]} { continue }
-  lassign [clock_source [pin_net $inst CLK]] port gate
-  dict lappend chain_flops $port $inst
+set chain_of [dict create]
+foreach index {8 9 10} {
+  set members [chain_members $index]
+  foreach inst $members { dict set chain_of [$inst getName] $index }
+  utl::info FLW 957 "eco1: chain $index holds [llength $members] flops in release 1.0"
 }
-dict for {group entry} $groups {
-  lassign $entry clock patterns
+
+proc new_members {new_flops patterns} {
   set members {}
   dict for {name bit} $new_flops {
     foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend members [$block findInst $name] }
+      if {[string match $pattern $name]} { lappend members [[ord::get_db_block] findInst $name] }
     }
   }
-  if {[llength $members] == 0} { eco_error "scan group $group is empty" }
+  return [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $members]
+}
+set receiver [new_members $new_flops {u_rx.row_beat* u_rx.length_error*}]
+set core_snapshot [new_members $new_flops {u_cfg_sync.status_core_q*}]
+set hclk_snapshot [new_members $new_flops {u_cfg_sync.h_status*}]
+if {[llength $receiver] != 24 || [llength $core_snapshot] != 4 || [llength $hclk_snapshot] != 4} {
+  eco_error "new flops: [llength $receiver] in the receiver, [llength $core_snapshot] and [llength $hclk_snapshot] in the snapshots"
+}
+# the receiver's west half and the core snapshot's west pair on chain 8
+set parts [list \
+  receiver_west 8 [lrange $receiver 0 11] \
+  receiver_east 9 [lrange $receiver 12 end] \
+  core_snapshot_west 8 [lrange $core_snapshot 0 1] \
+  core_snapshot_east 9 [lrange $core_snapshot 2 end] \
+  hclk_snapshot 10 $hclk_snapshot]
+
+foreach {part chain members} $parts {
   set xs {}
   set ys {}
   foreach inst $members {
@@ -581,17 +635,10 @@ dict for {group entry} $groups {
   set scan_enable ""
   set enable_pins 0
   set reach [expr {15 * $dbu}]
-  foreach inst [dict get $chain_flops $clock] {
+  dict for {name index} $chain_of {
+    set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    set pins [llength [[pin_net $inst SI] getITerms]]
-    if {$next eq "" ||
-        ($distance <= $reach && ($best_distance > $reach || $pins < $best_pins || ($pins == $best_pins && $distance < $best_distance))) ||
-        ($distance > $reach && $best_distance > $reach && $distance < $best_distance)} {
-      set next $inst
-      set best_distance $distance
-      set best_pins $pins
-    }
     if {$distance <= $reach} {
       set enable [pin_net $inst SE]
       set pins [llength [$enable getITerms]]
@@ -600,9 +647,19 @@ dict for {group entry} $groups {
         set enable_pins $pins
       }
     }
+    if {$index != $chain} { continue }
+    set pins [llength [[pin_net $inst SI] getITerms]]
+    if {$next eq "" ||
+        ($distance <= $reach && ($best_distance > $reach || $pins < $best_pins || ($pins == $best_pins && $distance < $best_distance))) ||
+        ($distance > $reach && $best_distance > $reach && $distance < $best_distance)} {
+      set next $inst
+      set best_distance $distance
+      set best_pins $pins
+    }
   }
+  if {$next eq ""} { eco_error "no flop of chain $chain" }
   if {$scan_enable eq ""} { set scan_enable [pin_net $next SE] }
-  # the group in a nearest-neighbour order, ending next to the chain flop
+  # the part in a nearest-neighbour order, ending next to the chain flop
   set order {}
   set left $members
   lassign [$next getLocation] px py
@@ -631,8 +688,11 @@ dict for {group entry} $groups {
   set next_si [$next findITerm SI]
   $next_si disconnect
   $next_si connect $scan_in
-  puts [format "eco1: scan group %s, %d flops in front of %s (%.1f um from their centre), scan enable from %s (%d pins)" \
-    $group [llength $order] [$next getName] [expr {$best_distance / double($dbu)}] [$scan_enable getName] $enable_pins]
+  puts [format "eco1: scan part %s, %d flops into chain %d in front of %s (%.1f um from their centre), scan enable from %s (%d pins)" \
+    $part [llength $order] $chain [$next getName] [expr {$best_distance / double($dbu)}] [$scan_enable getName] $enable_pins]
+}
+foreach index {8 9 10} {
+  utl::info FLW 958 "eco1: chain $index holds [llength [chain_members $index]] flops with ECO 1"
 }
 
 # supplies of the new cells

@@ -2,27 +2,37 @@
 
 .PHONY: xcheck scan-shift scan-shift-selftest
 
-xcheck:
-	python3 scripts/xcheck.py
+# make xcheck [XCHECK_RTL=folder] [XCHECK_WORK=folder]
+# The RTL folder stands in for rtl/ in the design files, such as the ECO's
+# patched copy. Only a folder other than the default is passed on.
+XCHECK_RTL ?= rtl
+XCHECK_WORK ?= build/xcheck
+xcheck_args = $(if $(filter-out rtl,$(patsubst %/,%,$(XCHECK_RTL))), --rtl $(XCHECK_RTL))$(if \
+  $(filter-out build/xcheck,$(patsubst %/,%,$(XCHECK_WORK))), --work $(XCHECK_WORK))
 
-# make scan-shift NETLIST=<stitched netlist> LEVEL=vbe_part|vbe_top
+xcheck:
+	python3 scripts/xcheck.py$(xcheck_args)
+
+# make scan-shift NETLIST=<stitched netlist> LEVEL=vbe_part|vbe_top [SCAN_SHIFT_WORK=folder]
 # A vbe_top netlist holds the partitions as instances, so their own stitched
 # netlist is read as well (PART_NETLIST).
 PART_NETLIST ?= build/vbe_part/signoff/final.v
+SCAN_SHIFT_WORK ?= build/scan_shift/$(LEVEL)
 
 scan-shift:
 	@test -n "$(NETLIST)" || { echo "scan-shift: set NETLIST=<stitched netlist>"; exit 1; }
 	@test -n "$(LEVEL)" || { echo "scan-shift: set LEVEL=vbe_part or LEVEL=vbe_top"; exit 1; }
 	python3 scripts/scan_shift.py $(NETLIST) --level $(LEVEL) \
 	  $(if $(filter vbe_top,$(LEVEL)),--part-netlist $(PART_NETLIST)) \
-	  --work build/scan_shift/$(LEVEL)
+	  --work $(SCAN_SHIFT_WORK)
 
 # Targets that signoff does not measure: flat timing and skew across the
 # hierarchy, Vt share, partition utilization and top channels. Each level's
-# final files are named by their stem (.odb, .v and .spef beside it).
+# final files are named by their stem (.odb, .v and .spef beside it), and
+# the reports go to OWN_CHECKS.
 .PHONY: flat-timing flat-timing-estimate layout-targets own-checks own-checks-selftest
 
-OWN_CHECKS = build/own_checks
+OWN_CHECKS ?= build/own_checks
 TOP_FINAL ?= build/vbe_top/signoff/final
 PART_FINAL ?= build/vbe_part/signoff/final
 
@@ -114,14 +124,16 @@ scan-shift-selftest:
 
 # Flat static IR drop from the bumps to every cell pin: the top's drop at
 # each partition's supply pins added to the partition's own map, placed into
-# every instance. The maps are those of the two sign-off runs.
+# every instance. The maps are those of the two sign-off runs, and the top's
+# are in the output folder that sign-off names after its configuration.
 .PHONY: ir-flat ir-flat-selftest
 
-TOP_IR ?= build/signoff/vbe_top/ir
+TOP_CONFIG ?= signoff/vbe_top.toml
+TOP_IR ?= build/signoff/$(basename $(notdir $(TOP_CONFIG)))/ir
 PART_IR ?= build/signoff/vbe_part/ir
 IR_FLAT = $(OWN_CHECKS)/ir_flat
 
-# make ir-flat [TOP_IR=dir] [PART_IR=dir] [TOP_FINAL=stem] [PART_FINAL=stem]
+# make ir-flat [TOP_CONFIG=toml | TOP_IR=dir] [PART_IR=dir] [TOP_FINAL=stem] [PART_FINAL=stem]
 ir-flat:
 	openroad -exit -no_splash -no_init -python scripts/ir_flat_layout.py -- \
 	  --top $(TOP_FINAL).odb --part $(PART_FINAL).odb --out $(IR_FLAT)/layout.json
@@ -181,11 +193,14 @@ reset-bypass-selftest:
 
 # The top's IR sources follow its floorplan's supply straps, so sign-off's
 # configuration must carry the lines that the floorplan wrote.
+# make bump-sources [TOP_CONFIG=toml] [TOP_BUMPS=toml]
 .PHONY: bump-sources bump-sources-selftest
+TOP_BUMPS ?= build/vbe_top/bumps.toml
+
 bump-sources:
-	python3 scripts/bump_sources.py signoff/vbe_top.toml build/vbe_top/bumps.toml
+	python3 scripts/bump_sources.py $(TOP_CONFIG) $(TOP_BUMPS)
 
 bump-sources-selftest:
 	@mkdir -p $(SELFTEST)
-	@sed 's/"M9", \([0-9.]*\)/"M9", 1\1/' build/vbe_top/bumps.toml > $(SELFTEST)/bumps_moved.toml
-	@$(call expect_failure,bump_sources_moved,python3 scripts/bump_sources.py signoff/vbe_top.toml $(SELFTEST)/bumps_moved.toml,FAIL bump sources VDD: differ)
+	@sed 's/"M9", \([0-9.]*\)/"M9", 1\1/' $(TOP_BUMPS) > $(SELFTEST)/bumps_moved.toml
+	@$(call expect_failure,bump_sources_moved,python3 scripts/bump_sources.py $(TOP_CONFIG) $(SELFTEST)/bumps_moved.toml,FAIL bump sources VDD: differ)

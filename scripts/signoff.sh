@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels to GDS, the sign-off command at each level, then
-# our own checks on the final data. Every step runs, and the summary lists
-# the ones that failed.
+# Release 1.1 sign-off: release 1.0 rebuilt to GDS, ECO 1 on its top, the
+# sign-off command on the partition and the ECO'd top, then our own checks
+# on the final data. Every step runs, and the summary lists the ones that failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,7 +81,8 @@ join_branches() {
 # its views and sign-off beside the top's detailed routing, so that the two
 # detailed routers (about 20 and 24 GB) never run at once. The top is laid
 # out on the views of the partition before its ECO and is timed on the
-# views after it from its own ECO on.
+# views after it from its own ECO on. Release 1.0's stages run exactly as
+# in its release run, so that they give the same databases.
 step "vbe_part to GDS" make part-final NUM_THREADS=$threads
 step "vbe_part views for the top's layout" make part-build-views NUM_THREADS=$threads
 
@@ -89,6 +90,14 @@ partition_eco() {
   step "vbe_part ECO" make part-eco NUM_THREADS=$threads
 }
 branch partition_eco partition_eco
+
+# ECO 1 sources, logic and synthesis, which need no layout
+eco1_sources() {
+  step "ECO 1 sources" make eco1-sources
+  step "ECO 1 logic" make eco1-logic
+  step "ECO 1 synthesis" make eco1-synth TOP_THREADS=$threads NUM_THREADS=$threads
+}
+branch eco1_sources eco1_sources
 step "vbe_top to global route" make top-grt TOP_THREADS=$threads NUM_THREADS=$threads
 join_branches
 
@@ -103,27 +112,37 @@ join_branches
 
 step "vbe_top ECO, three rounds" make top-eco3 TOP_THREADS=$threads NUM_THREADS=$threads
 
-# the top's sign-off, and beside it the own checks that do not read it
-step "top IR sources as floorplanned" make bump-sources
-top_signoff() {
-  step "signoff vbe_top" verdict vbe_top
+# ECO 1 on release 1.0's final top, into build/vbe_top_eco1/signoff
+step "vbe_top ECO 1" make top-eco1 TOP_THREADS=$threads NUM_THREADS=$threads
+
+# The ECO'd top's sign-off, and beside it the own checks that do not read
+# it. Their reports go to folders of their own, so that release 1.0's stay.
+eco1_final=build/vbe_top_eco1/signoff/final
+eco1_config=signoff/vbe_top_eco1.toml
+eco1_checks=build/own_checks_eco1
+step "top IR sources as floorplanned" make bump-sources TOP_CONFIG=$eco1_config
+eco1_signoff() {
+  step "signoff vbe_top_eco1" verdict vbe_top_eco1
 }
-branch top_signoff top_signoff
-step "four-state reset check" make xcheck
+branch eco1_signoff eco1_signoff
+step "four-state reset check, patched RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl \
+  XCHECK_WORK=$eco1_checks/xcheck
 step "scan shift, vbe_part" make scan-shift LEVEL=vbe_part NETLIST=build/vbe_part/signoff/final.v
-step "scan shift, vbe_top" make scan-shift LEVEL=vbe_top NETLIST=build/vbe_top/signoff/final.v \
-  PART_NETLIST=build/vbe_part/signoff/final.v
-step "flat timing and skew" make flat-timing
-step "layout targets" make layout-targets
-step "reset bypass proof" make reset-bypass
-step "hand-off views" make handoff
+
+step "scan shift, vbe_top ECO 1" make scan-shift LEVEL=vbe_top NETLIST=$eco1_final.v \
+  PART_NETLIST=build/vbe_part/signoff/final.v SCAN_SHIFT_WORK=$eco1_checks/scan_shift/vbe_top
+step "flat timing and skew" make flat-timing TOP_FINAL=$eco1_final OWN_CHECKS=$eco1_checks
+step "layout targets" make layout-targets TOP_FINAL=$eco1_final OWN_CHECKS=$eco1_checks
+step "reset bypass proof" make reset-bypass TOP_FINAL=$eco1_final OWN_CHECKS=$eco1_checks
+step "hand-off views" make handoff TOP_FINAL=$eco1_final HANDOFF=build/handoff_eco1
 join_branches
 
 # flat IR reads both levels' sign-off maps
-step "flat IR drop" make ir-flat
+step "flat IR drop" make ir-flat TOP_FINAL=$eco1_final TOP_CONFIG=$eco1_config OWN_CHECKS=$eco1_checks
 
 if [ $failed -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
 fi
 echo "$passed passed, $failed failed"
+printf 'total time %d h %02d min (%d s)\n' $((SECONDS / 3600)) $((SECONDS % 3600 / 60)) $SECONDS
 [ $failed -eq 0 ]

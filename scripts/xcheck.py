@@ -18,9 +18,12 @@ LEVELS = {
 }
 
 
-def source_list(level, replacements):
+def source_list(level, rtl, replacements):
     design = json.loads((ROOT / LEVELS[level][0]).read_text())
-    files = [ROOT / name for name in design["files"]]
+    files = []
+    for name in design["files"]:
+        path = Path(name)
+        files.append(rtl / path.relative_to("rtl") if path.parts[0] == "rtl" else ROOT / path)
     for replacement in replacements:
         for i, path in enumerate(files):
             if path.name == replacement.name:
@@ -30,11 +33,16 @@ def source_list(level, replacements):
     return files + [path for path in macros if path.is_file()]
 
 
-def run_level(level, replacements, work, cell_model):
+def run_level(level, rtl, replacements, work, cell_model):
     work.mkdir(parents=True, exist_ok=True)
     bench = LEVELS[level][1]
     image = work / f"{level}.vvp"
-    sources = source_list(level, replacements)
+    sources = source_list(level, rtl, replacements)
+    missing = [path for path in sources if not path.is_file()]
+    if missing:
+        for path in missing[:10]:
+            print(f"  no RTL file {path}")
+        return False
     compile_log = work / f"{level}_compile.log"
     sim_log = work / f"{level}_sim.log"
 
@@ -73,14 +81,19 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="vbe_top, vbe_part (default both)")
     parser.add_argument("--replace", action="append", default=[], type=Path,
                         help="simulate this file in place of the RTL file of the same name")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl",
+                        help="folder read in place of rtl/ for the design files' RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "xcheck")
     args = parser.parse_args()
     levels = args.levels or list(LEVELS)
     for level in levels:
         if level not in LEVELS:
             parser.error(f"unknown level {level}")
+    rtl = args.rtl.resolve()
+    if not rtl.is_dir():
+        parser.error(f"no RTL folder {args.rtl}")
     for replacement in args.replace:
-        if not (ROOT / "rtl" / replacement.name).is_file():
+        if not (rtl / replacement.name).is_file():
             parser.error(f"{replacement.name} replaces no RTL file")
 
     # The ICG wrapper instantiates the kit cell, whose model is read in place.
@@ -95,7 +108,7 @@ def main():
             print(f"  no ASAP7 sequential cell model at {cell_model}")
             ok = False
         else:
-            ok = run_level(level, [path.resolve() for path in args.replace], args.work, cell_model)
+            ok = run_level(level, rtl, [path.resolve() for path in args.replace], args.work, cell_model)
         print(f"xcheck {level}: {'PASS' if ok else 'FAIL'} ({time.monotonic() - start:.1f} s)")
         passed += ok
         failed += not ok

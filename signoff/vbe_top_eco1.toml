@@ -14,8 +14,6 @@ gds = "build/vbe_top_eco1/signoff/final.gds"
 [frozen]
 start = "build/vbe_top/signoff/final.odb"
 keep = ["pins", "outline"]
-except = ["FILLER_*"]
-reason = "filler cells where the new cells are legalized come out, and the gaps beside the new cells are filled again; every other filler is put back under its own name"
 
 [[goal]]
 figure = "cells_moved"
