@@ -26,6 +26,16 @@ netlists, DEF and SPEF; GDS equal by ``strmcmp``), and both ended in
 SIGNOFF PASS under the release bars with the same figures, with every own
 check passing. The figures in these notes, which name P11 and T14, are
 therefore the release's. What is open is listed under Open items.
+Release 1.1 is to add ECO 1 to the top (interface specification, sections
+Row length check, Registers and Scan and test): STATUS bits 15:12 report a
+row of the wrong length on each TDEST, ID reads 0x56420002, and chains 8, 9
+and 10 hold 4,454, 4,453 and 674 flops. No port, pin, outline, supply or
+clock input changes. The ECO'd top (``make top-eco1``, files in
+``build/vbe_top_eco1/signoff/``) is not signed off yet: run T20 misses setup
+on the ECO's AHB read paths and the clock slew limit on 10 new clock pins
+(README, section Open items). Until release 1.1 is declared, the views to
+hand off are release 1.0's, and the figures below are release 1.0's.
+
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the
 specification assumes or on estimated wires is marked as an estimate.

@@ -67,7 +67,8 @@ eco1-logic:
 # at most four attempts, each from the edited database), the final report and
 # the GDS. Its results go to
 # build/vbe_top_eco1/signoff, and release 1.0's files stay as they are.
-ECO1_IN = $(TOP_ECO_IN) $(ECO1_LOGIC_IN) eco/vbe_top_eco1.tcl eco/vbe_top_eco1_route.tcl constraints/vbe_top.sdc
+ECO1_IN = $(TOP_ECO_IN) $(ECO1_LOGIC_IN) eco/vbe_top_eco1.tcl eco/vbe_top_eco1_route.tcl \
+	eco/vbe_top_eco1_route_pins.txt constraints/vbe_top.sdc
 top-eco1: top-eco3 eco1-logic
 	$(call eco1_stage,eco,$(ECO1_IN) $(TOP_WORK)/eco3.stamp $(ECO1_WORK)/logic.stamp,\
 	  rm -rf $(ECO1_RESULTS) $(ECO1_SIGNOFF) $(TOP_WORK)/logs/asap7/vbe_top/eco1 \
@@ -80,7 +81,8 @@ top-eco1: top-eco3 eco1-logic
 	  test -s $(ECO1_RESULTS)/6_0_eco.odb && \
 	  for attempt in 1 2 3 4; do \
 	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath eco/vbe_top_eco1_route.tcl) \
-	      VBE_ECO1_ROUTE_PASSES=8 RUN_LOG_NAME_STEM=eco1_route_$$attempt && break; \
+	      VBE_ECO1_ROUTE_PASSES=8 VBE_ECO1_ROUTE_SEED=$(abspath eco/vbe_top_eco1_route_pins.txt) \
+	      RUN_LOG_NAME_STEM=eco1_route_$$attempt && break; \
 	    grep -qs . $(ECO1_RESULTS)/eco1_route_pins.txt || exit 1; \
 	    test $$(wc -l < $(ECO1_RESULTS)/eco1_route_pins.txt) -eq $$attempt || exit 1; \
 	  done && \

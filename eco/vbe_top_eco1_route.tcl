@@ -35,11 +35,17 @@ foreach net [$block getNets] {
 utl::info FLW 960 "eco1: non-default rule taken off $ndr_nets nets before detailed route"
 
 # pins without access in earlier attempts
+# The route is repeatable, so the pins that run T20's attempts met are
+# listed in VBE_ECO1_ROUTE_SEED and taken first, and the stage needs one
+# attempt where it needed three.
 set pins_file $::env(RESULTS_DIR)/eco1_route_pins.txt
 set failed_pins {}
-if {[file exists $pins_file]} {
-  set channel [open $pins_file]
-  set failed_pins [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+foreach file [list $::env(VBE_ECO1_ROUTE_SEED) $pins_file] {
+  if {![file exists $file]} { continue }
+  set channel [open $file]
+  foreach pin [split [read $channel] "\n"] {
+    if {$pin ne "" && ![string match "#*" $pin] && $pin ni $failed_pins} { lappend failed_pins $pin }
+  }
   close $channel
 }
 if {[llength $failed_pins] > 0} {

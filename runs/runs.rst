@@ -291,3 +291,53 @@ the run did not reach the stage that gives the figure.
      - both decks pass, routers 0 markers
      - .
      - `R1 <r1_release.rst>`_
+   * - T15
+     - vbe_top
+     - ECO 1 on T14: core reset tapped at its root, new cells abutting; DRT-1231 on ``u_rx.skid_entries[440]/SE``, same-session retry left 133 markers
+     - .
+     - .
+     - .
+     - .
+     - 133 router markers
+     - .
+     - `T15 <t15_top_eco1.rst>`_
+   * - T16
+     - vbe_top
+     - ECO 1 with a buffer on each multiply read release net, nearest copies of the reset and AHB inputs, one free site beside new cells; DRT-1231 on ``status_core_q[211]/SI``, retry left 190 markers
+     - .
+     - .
+     - .
+     - .
+     - 190 router markers
+     - .
+     - `T16 <t15_top_eco1.rst>`_
+   * - T17
+     - vbe_top
+     - ECO 1 with three free sites, five new clock pins a leaf at most, scan nets with the fewest pins; DRT-1231 again, stopped in the retry
+     - .
+     - .
+     - .
+     - .
+     - stopped at 11,350
+     - .
+     - `T17 <t15_top_eco1.rst>`_
+   * - T18
+     - vbe_top
+     - T17's edit with each route attempt from the edited database (clean in the second); whole sign-off run: 28 passed, failed slack, electrical, record
+     - -353.8 (sign-off)
+     - -4,307
+     - +4.1 (fast)
+     - .
+     - router 0 markers, deck passes
+     - 6,565
+     - `T18 <t15_top_eco1.rst>`_
+   * - T20
+     - vbe_top
+     - ECO 1 with first places at the release loads and chains 8 and 9 balanced; clean in the third route attempt; whole sign-off run with --record: failed slack, electrical, clocks (in ``signoff/pending``)
+     - -599.2 (sign-off)
+     - -11,435
+     - +2.4 (fast)
+     - .
+     - router 0 markers
+     - .
+     - `T20 <t15_top_eco1.rst>`_

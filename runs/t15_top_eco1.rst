@@ -100,3 +100,96 @@ routing among them.
 T19 moved the first places to the release loads of each net and was
 stopped before routing, so that T20 could also split the core_clk flops
 between chains 8 and 9.
+
+T20: loads as anchors, chains 8 and 9 balanced
+----------------------------------------------
+
+T20 started each new cell at the mean of the release loads on its nets and
+split the 28 core_clk flops 14 and 14 between chains 8 and 9 (4,454 and
+4,453 flops; chain 10 674). Its route met DRT-1231 on
+``u_cfg_sync.status_core_q[219]/SI`` in the first attempt and on
+``status_core_q[211]/SI`` in the second, and the third routed clean::
+
+    [INFO DRT-0199]   Number of violations = 2970.
+    [INFO DRT-0199]   Number of violations = 170.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0963] eco1: 0 router markers, 0 of them on the 276 nets routed again
+
+Since the route is repeatable, those two pins are now listed in
+``eco/vbe_top_eco1_route_pins.txt`` and taken first, so that the stage needs
+one attempt; that has not been run yet.
+
+T20's sign-off (``signoff run signoff/vbe_top_eco1.toml --record``) fails
+on slack, electrical and clocks::
+
+    FAIL  electrical   1 of 13 items passed, 99 s
+            fail slew/func/SS: 53 pins over; worst eco1_logic_56/C 2.153 ns (at most 0.32), eco1_logic_56/D 1.972 ns (at most 0.32)
+            fail capacitance/func/SS: 10 pins over; worst input246/Y 81.29 fF (at most 23.04), input256/Y 72.55 fF (at most 23.04)
+    FAIL  slack        40 of 42 items passed, 106 s
+            fail setup/func/SS: -0.59922 ns (at least 0), hsel to u_regs.hrdata[0]$_SDFFE_PN0P_/D; 38 of 20262 endpoints miss, by 11.44 ns in all
+            fail setup/func/TT: -0.144 ns (at least 0), haddr[10] to u_regs.hrdata[0]$_SDFFE_PN0P_/D; 6 of 20262 endpoints miss, by 0.3023 ns in all
+    FAIL  clocks       14 of 16 items passed, 369 s
+            fail slew/func/TT: 71.849 ps (at most 60), u_rx.row_beat[3]$_SDFFE_PN0P_/CLK; 10 of 9587 pins over
+
+The AHB inputs are buffered at the west edge, and the release decodes
+several address bits there (``_32452_`` beside ``input247``). Those bits have
+no copy near the slave, so the ECO's decode (``eco1_logic_56`` at x 358 um,
+reading ``net246`` from ``input247`` at x 1.8 um) hangs a 357 um branch on
+the weak HB3 input buffers. The ECO's repairs time the new nets without
+wires, so neither the load nor the setup miss showed in the edit session.
+The clock slew comes from leaves that took five new pins, some 20 um from
+their sinks.
+
+Next: decode the address next to the release's own decode at the west edge
+and send the two read terms east through repeaters; join at most two new
+clock pins to a leaf, and only within a few um of its sinks, or give each
+group a leaf buffer of its own; and add a second ECO round on the extracted
+result, restricted to the ECO's own nets, for what the edit session cannot
+see.
+
+Figures
+-------
+
+.. list-table:: Release 1.0 (T14 with P11) and ECO 1 (T20 with P11)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1, T20
+   * - Setup, func SS / TT / FF
+     - +10.6 / +175.1 / +243.3 ps
+     - -599.2 / -144.0 / +94.1 ps
+   * - Hold, func SS / TT / FF
+     - +9.0 / +6.4 / +1.9 ps
+     - +9.0 / +6.4 / +2.4 ps
+   * - Setup, shift SS / TT / FF
+     - +3.05 / +3.24 / +3.35 ns
+     - +3.01 / +3.20 / +3.31 ns
+   * - Hold, shift SS / TT / FF
+     - +9.0 / +6.4 / +1.9 ps
+     - +9.0 / +6.4 / +2.4 ps
+   * - Flat setup, func SS / FF
+     - +10.0 / +232.8 ps
+     - -599.2 / +94.1 ps
+   * - Flat hold, func SS / FF
+     - +8.8 / +1.1 ps
+     - +8.9 / +1.1 ps
+   * - Flat hold, shift SS / FF
+     - +25.7 / +4.1 ps
+     - +25.7 / +2.4 ps
+   * - Flat core_clk skew, SS / FF
+     - 89.1 / 64.9 ps over 50,226 registers
+     - 92.3 / 67.2 ps over 50,254 registers
+   * - Clock slew at TT (limit 60 ps)
+     - 48.4 ps
+     - 71.8 ps on 10 new clock pins
+   * - Chains 8 / 9 / 10
+     - 4,440 / 4,439 / 670
+     - 4,454 / 4,453 / 674
+   * - Cells added / removed / resized / moved
+     - .
+     - 208 / 0 / 0 / 0 (estimate 224, goal at most 336)
+   * - Hold buffers added
+     - .
+     - 15, on new nets

@@ -35,7 +35,12 @@ mkdir -p build/ci
 
 step "reference model" make model
 step "four-state reset check" make xcheck
-step "bench on the RTL" signoff_step build/ci/bench.log run signoff/vbe_top.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench
+# Release 1.0's RTL and bench are frozen, and its coverage and mutants were
+# signed off in run R1. Coverage and mutants follow the patched RTL of ECO 1.
+step "bench on the RTL" signoff_step build/ci/bench.log run signoff/vbe_top.toml --only lock,design,bench -j ${CI_THREADS:-8} --out build/signoff/ci_bench
+step "ECO 1 sources" make eco1-sources
+step "four-state reset check, ECO 1 RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl XCHECK_WORK=build/ci/xcheck_eco1
+step "bench on the ECO 1 RTL" signoff_step build/ci/bench_eco1.log run signoff/vbe_top_eco1.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_eco1
 step "partition through placement" make part-place NUM_THREADS=${CI_THREADS:-8}
 step "partition floorplan and scan targets" make part-check
 step "partition legal placement and supplies" make part-check-legal
@@ -45,6 +50,8 @@ step "partition views" make part-views PART_VIEWS_STAGE=place NUM_THREADS=${CI_T
 step "top synthesis" make top-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "top size" signoff_step build/ci/size_top.log run signoff/vbe_top.toml --only size --out build/signoff/ci_size_top
 step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_top.toml --early build/vbe_top/synth.v --out build/signoff/ci_early_top
+step "ECO 1 synthesis" make eco1-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
+step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run signoff/vbe_top_eco1.toml --early build/vbe_top_eco1/synth.v --out build/signoff/ci_early_top_eco1
 
 if [ $failed -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

@@ -10,6 +10,33 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
+Release 1.1 is to be release 1.0 with ECO 1, a functional change on the
+released top: the top checks every input row's length against
+`s_axis_tlast` and reports a bad row in STATUS bits 15:12, cleared with the
+partition's counters, and ID reads 0x56420002 (interface specification,
+sections Row length check and Registers). **Release 1.1 is not declared and
+ECO 1 is not signed off.** Its specification, design review, RTL and bench
+patches (`eco/`), the ECO script on release 1.0's final database and its
+sign-off configuration (`signoff/vbe_top_eco1.toml`) have landed. The
+latest ECO'd top, run T20 (record `runs/t15_top_eco1.rst`), routed with 0
+router markers and passes 28 of the sign-off's checks, bench, gatesim,
+coverage, mutants, equivalence and RTL among them, but misses setup by
+599 ps at the slow corner on the ECO's AHB read paths, with slew and load
+misses on the same nets, and clock slew by 11.8 ps on 10 new clock pins.
+These stand in `signoff/pending` until the next ECO run fixes them. The
+release run, one `make signoff` from a clean checkout, has not been made
+for 1.1.
+
+ECO 1 adds 206 cells (estimate 224, goal at most 336) and moves, removes
+or resizes no release cell; no port, pin or outline changes. The frozen
+design's RTL and scripts are unchanged, so `make` still rebuilds release
+1.0's databases. The RTL and bench changes are patches that `make
+eco1-sources` applies to a copy under `build/vbe_top_eco1/src`, and `make
+top-eco1` runs the ECO on the top's final database of release 1.0 (after
+`make top-eco3`) into `build/vbe_top_eco1/signoff/`. In release 1.1's `make
+signoff` the base top's own sign-off is no longer run: the command runs on
+`vbe_part` and on the ECO'd top, and our own checks run on the ECO'd top.
+
 Release 1.0 is commit 791cf65. One `make signoff` run from a clean clone
 of that commit, run R1 (`make signoff NUM_THREADS=8
 SIGNOFF_ARGS=--release`, record in `runs/r1_release.rst`), rebuilt both
@@ -70,6 +97,20 @@ on their typical-only views and are estimates.
 | Cells | about 22,000 per partition, 11,000 in the top | 48,246 per partition, 29,014 in the top at synthesis | P11, T14 |
 
 ## Open items
+
+- ECO 1 is not signed off (run T20, `signoff/pending`): setup misses by
+  599.2 ps at the slow corner and 144.0 ps at the typical corner on the
+  ECO's ID and STATUS read paths, whose address decode hangs 357 um
+  branches on the AHB input buffers at the west edge (53 slew and 10 load
+  misses on them); clock slew is 71.8 ps against 60 ps on 10 new clock pins;
+  flat timing misses setup by the same 599.2 ps. Bench, gatesim, coverage,
+  mutants, equivalence, RTL, crossings, frozen, LVS, IR and routing pass on
+  T20 (T18 for DRC and the rest of the list in its record). The fixes are in
+  the run record `runs/t15_top_eco1.rst`.
+- Release 1.1's `make signoff` has not been run. With the partition and top
+  flows of release 1.0 at 5 h 47 min in run R1, the ECO stage (about 40 min
+  with one route attempt) and the ECO's sign-off (about 50 min, beside our
+  own checks), it is expected to take about 7 h 20 min on 8 threads.
 
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
