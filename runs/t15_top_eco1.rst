@@ -120,8 +120,11 @@ Since the route is repeatable, those two pins are now listed in
 ``eco/vbe_top_eco1_route_pins.txt`` and taken first, so that the stage needs
 one attempt; that has not been run yet.
 
-T20's sign-off (``signoff run signoff/vbe_top_eco1.toml --record``) fails
-on slack, electrical and clocks::
+T20's sign-off (``signoff run signoff/vbe_top_eco1.toml --record``, lines
+in ``runs/reports/signoff_vbe_top_eco1_t20.txt``) passes 27 checks, DRC,
+LVS, equiv, rtl, gatesim, mutants and frozen among them, and fails on slack,
+electrical and clocks. The layout is ``runs/vbe_top_eco1_t20.png``, with
+the ECO's cells in red (``runs/vbe_top_eco1_t20_centre.png`` around them)::
 
     FAIL  electrical   1 of 13 items passed, 99 s
             fail slew/func/SS: 53 pins over; worst eco1_logic_56/C 2.153 ns (at most 0.32), eco1_logic_56/D 1.972 ns (at most 0.32)
@@ -190,6 +193,12 @@ Figures
    * - Cells added / removed / resized / moved
      - .
      - 208 / 0 / 0 / 0 (estimate 224, goal at most 336)
+   * - Nets routed again (sign-off's figure)
+     - .
+     - 348
+   * - Port skew at SS (limit 42.1 ps)
+     - 41.1 ps
+     - 40.7 ps
    * - Hold buffers added
      - .
      - 15, on new nets

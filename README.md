@@ -18,8 +18,9 @@ sections Row length check and Registers). **Release 1.1 is not declared and
 ECO 1 is not signed off.** Its specification, design review, RTL and bench
 patches (`eco/`), the ECO script on release 1.0's final database and its
 sign-off configuration (`signoff/vbe_top_eco1.toml`) have landed. The
-latest ECO'd top, run T20 (record `runs/t15_top_eco1.rst`), routed with 0
-router markers and passes 28 of the sign-off's checks, bench, gatesim,
+latest ECO'd top, run T20 (record `runs/t15_top_eco1.rst`, layout
+`runs/vbe_top_eco1_t20.png` with the ECO's cells in red), routed with 0
+router markers and passes 27 of the sign-off's checks, bench, gatesim,
 coverage, mutants, equivalence and RTL among them, but misses setup by
 599 ps at the slow corner on the ECO's AHB read paths, with slew and load
 misses on the same nets, and clock slew by 11.8 ps on 10 new clock pins.
@@ -27,8 +28,8 @@ These stand in `signoff/pending` until the next ECO run fixes them. The
 release run, one `make signoff` from a clean checkout, has not been made
 for 1.1.
 
-ECO 1 adds 206 cells (estimate 224, goal at most 336) and moves, removes
-or resizes no release cell; no port, pin or outline changes. The frozen
+ECO 1 adds 208 cells in T20 (estimate 224, goal at most 336) and moves,
+removes or resizes no release cell; no port, pin or outline changes. The frozen
 design's RTL and scripts are unchanged, so `make` still rebuilds release
 1.0's databases. The RTL and bench changes are patches that `make
 eco1-sources` applies to a copy under `build/vbe_top_eco1/src`, and `make
@@ -76,6 +77,10 @@ on their typical-only views and are estimates.
 |---|---|---|---|
 | Core clock, partition | 1.188 GHz at SS and FF | setup +23.5 ps (SS); hold +9.2 ps (SS), +3.4 ps (TT), +2.2 ps (FF); shift the same hold (P8: hold -1.0 ps at FF) | P11, sign-off |
 | Core clock, top | 1.188 GHz at SS and FF | setup +10.6 ps (SS), 0 of 20,198 endpoints under 0; hold +9.0 ps (SS), +6.4 ps (TT), +1.9 ps (FF); shift the same hold (T7: setup -31.6 ps, hold -15.6 ps; T10: setup -2.7 ps) | T14, sign-off |
+| Core clock, top with ECO 1 | 1.188 GHz at SS and FF | **missed** (pending): setup -599.2 ps (SS), -144.0 ps (TT), +94.1 ps (FF) on the ECO's AHB read paths; hold +9.0 ps (SS), +6.4 ps (TT), +2.4 ps (FF); port skew 40.7 ps; clock slew 71.8 ps on 10 new clock pins (limit 60) | T20, sign-off |
+| Flat timing with ECO 1 | no negative slack | **missed** (pending): setup -599.2 ps (SS); hold +8.9 ps (SS), +1.1 ps (FF); skew 92.3 ps (SS), 67.2 ps (FF); shift passes | T20 with P11, `make flat-timing` |
+| Function, coverage and mutants with ECO 1 | as for release 1.0 | 12 of 12 bench runs on the patched RTL and the ECO netlist; 99.6% of lines, 99.0% of branches; mutants 30 of 30 and 19 of 20 (survivor 95, equivalent); 20 hand mutants of the new logic caught | T20, sign-off |
+| Scan with ECO 1 | every chain shifts | 11 chains pass; chains 8, 9, 10 of 4,454, 4,453 and 674 flops | T20, `make scan-shift` |
 | Flat timing across the hierarchy | no negative slack | setup +10.0 ps (SS); hold +8.8 ps (SS) and +1.1 ps (FF) in func; shift passes (hold +25.7 ps SS, +4.1 ps FF) (T7 with P8: setup -32.2 ps, hold -16.3 ps; T10 with P11: setup -3.4 ps) | T14 with P11, `make flat-timing` |
 | Core clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 64.9 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T14 with P11, `make flat-timing` |
 | Port skew | 5% of the period (42.1 ps) | partition 22.0 ps; top 41.1 ps (T3: 59.4 ps) | P11, T14 |
@@ -104,13 +109,15 @@ on their typical-only views and are estimates.
   branches on the AHB input buffers at the west edge (53 slew and 10 load
   misses on them); clock slew is 71.8 ps against 60 ps on 10 new clock pins;
   flat timing misses setup by the same 599.2 ps. Bench, gatesim, coverage,
-  mutants, equivalence, RTL, crossings, frozen, LVS, IR and routing pass on
-  T20 (T18 for DRC and the rest of the list in its record). The fixes are in
-  the run record `runs/t15_top_eco1.rst`.
-- Release 1.1's `make signoff` has not been run. With the partition and top
-  flows of release 1.0 at 5 h 47 min in run R1, the ECO stage (about 40 min
-  with one route attempt) and the ECO's sign-off (about 50 min, beside our
-  own checks), it is expected to take about 7 h 20 min on 8 threads.
+  mutants, equivalence, RTL, crossings, LVS, IR and routing pass on
+  T20, as do DRC, lock, frozen (208 cells added, none removed, resized or
+  moved; 348 nets routed again) and the goals; port skew is 40.7 ps (limit
+  42.1). The fixes are in the run record `runs/t15_top_eco1.rst`.
+- Release 1.1's `make signoff` has not been run. Release 1.0's steps up to
+  the top's third ECO round took 5 h 48 min in run R1. The ECO stage takes
+  about 45 min with one route attempt (T20 needed three, about 70 min), and
+  the ECO's sign-off about 50 min beside our own checks, so the run is
+  expected to take about 7 h 25 min on 8 threads, estimated, not run.
 
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
   fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
