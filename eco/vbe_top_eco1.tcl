@@ -191,13 +191,34 @@ foreach flop [lrange $rdata_flops 2 end] {
 if {[llength $common] != 1} { eco_error "no single reset shared by the read data gates of bits 15:12" }
 set h_rst_n [lindex $common 0]
 
-# AHB inputs, each from the copy in its port's buffer chain nearest to the
-# slave
+# AHB inputs, each from the first copy in its port's buffer chain, the one
+# nearest to the port: every AHB input enters at the west edge, and only
+# some reach the slave in the centre. From the copies nearest to the slave,
+# the decode took some bits in the centre and some at the west edge, and its
+# cells strung out between the two (run T21's first edit).
 lassign [pin_xy [$ready findITerm CLK]] slave_x slave_y
-proc port_input {name x y} {
+proc port_input {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { eco_error "no port $name" }
-  return [nearest_copy [$bterm getNet] $x $y]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root [$bterm getNet]
+  set best ""
+  set best_distance -1
+  foreach net [buffer_tree $root] {
+    if {$net eq $root} { continue }
+    set driver [net_driver $net]
+    if {$driver eq ""} { continue }
+    lassign [pin_xy $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { eco_error "port $name has no input buffer" }
+  return $best
 }
 
 set inputs [dict create \
@@ -211,16 +232,16 @@ set inputs [dict create \
   core_rst_q_n [list [pin_net $core_rst_q QN]] \
   h_reset [list $h_reset] \
   h_rst_n [list $h_rst_n] \
-  hsel [list [port_input hsel $slave_x $slave_y]] \
-  hready [list [port_input hready $slave_x $slave_y]] \
-  htrans_1 [list [port_input {htrans[1]} $slave_x $slave_y]] \
-  hwrite [list [port_input hwrite $slave_x $slave_y]] \
+  hsel [list [port_input hsel]] \
+  hready [list [port_input hready]] \
+  htrans_1 [list [port_input {htrans[1]}]] \
+  hwrite [list [port_input hwrite]] \
   ready_q_n [list [pin_net $ready QN]]]
 dict set inputs data_clear_n [lmap p {0 1 2 3} {
   pin_net [release_inst "u_cfg_sync.data_clear\\\[$p\\\]\$_SDFF_PN0_"] QN
 }]
-dict set inputs hsize [lmap k {0 1 2} { port_input "hsize\[$k\]" $slave_x $slave_y }]
-dict set inputs haddr [lmap k {0 1 2 3 4 5 6 7 8 9 10 11} { port_input "haddr\[$k\]" $slave_x $slave_y }]
+dict set inputs hsize [lmap k {0 1 2} { port_input "hsize\[$k\]" }]
+dict set inputs haddr [lmap k {0 1 2 3 4 5 6 7 8 9 10 11} { port_input "haddr\[$k\]" }]
 dict set inputs rdata_id_d [list [pin_net [lindex $rdata_flops 0] D] [pin_net [lindex $rdata_flops 1] D]]
 dict set inputs rdata_status_d [lmap flop [lrange $rdata_flops 2 end] { pin_net $flop D }]
 
@@ -268,12 +289,18 @@ set scan_flop [$db findMaster SDFHx1_ASAP7_75t_L]
 set new_insts {}
 set new_flops [dict create]
 set cell_count 0
+set decode_count 0
+set decode_names [dict create]
 dict for {name cell} [dict get $module cells] {
   set type [dict get $cell type]
   if {$type eq "DFFHQNx1_ASAP7_75t_L"} {
     set inst_name [register_name $name]
     set master $scan_flop
     dict set new_flops $inst_name [lindex [dict get $module cells $name connections CLK] 0]
+  } elseif {[string match {*u_decode.*} $name]} {
+    set inst_name "eco1_decode_[incr decode_count]"
+    set master [$db findMaster $type]
+    dict set decode_names $inst_name 1
   } else {
     set inst_name "eco1_logic_[incr cell_count]"
     set master [$db findMaster $type]
@@ -305,7 +332,7 @@ dict for {name cell} [dict get $module cells] {
     }
   }
 }
-utl::info FLW 950 "eco1: [llength $new_insts] cells of the ECO logic, [dict size $new_flops] of them flops"
+utl::info FLW 950 "eco1: [llength $new_insts] cells of the ECO logic, [dict size $new_flops] of them flops, $decode_count in the address decode"
 
 # A release net that the ECO logic reads in several places gets one buffer,
 # so that it gains one pin and keeps its wires but for one branch.
@@ -323,6 +350,9 @@ dict for {name nets} $inputs {
     if {[llength $loads] < 2} { continue }
     incr buffered
     set inst [odb::dbInst_create $block [expr {[llength $loads] > 8 ? $wide_buffer : $input_buffer}] "eco1_input_$buffered"]
+    foreach iterm $loads {
+      if {[dict exists $decode_names [[$iterm getInst] getName]]} { dict set decode_names [$inst getName] 1 }
+    }
     set out [odb::dbNet_create $block "eco1_input_net_$buffered"]
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
@@ -347,11 +377,15 @@ dict for {bit entry} $output_bits {
 
 # first places
 # A cell starts at the mean of the release loads on its nets, the logic
-# that it joins, or of the new cells beside it, found over a few passes. A
-# net with no release load counts its driver. Pulled to the drivers, the
-# address decode went to the AHB input buffers at the west edge, 250 um
-# from the slave (run T18), and pulled to every pin of a net, to a long
-# net's far loads (run T15).
+# that it joins, or of the new cells of its own group beside it, found over
+# a few passes. A net with no release load counts its driver. Pulled to
+# every pin of a net, cells went to a long net's far loads (run T15).
+# The groups are the address decode with its input buffers, which reads
+# AHB inputs that reach the slave only from their input buffers at the west
+# edge, and the rest. The decode sits beside the release's own first decode
+# there, and its two selects run to the slave in the centre on wires that
+# the repairs below buffer. Placed between the two, the decode hung 357 um
+# branches on the input buffers (run T20, 599 ps short of setup).
 set release_pins [dict create]
 foreach inst $new_insts {
   set xs {}
@@ -382,6 +416,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       if {$net eq "NULL" || [$net isSpecial]} { continue }
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
+        if {[dict exists $decode_names $other_name] != [dict exists $decode_names [$inst getName]]} { continue }
         if {$other_name ne [$inst getName] && [dict exists $places $other_name]} {
           lassign [dict get $places $other_name] x y
           lappend xs $x
@@ -488,6 +523,7 @@ set leaf_kinds [dict create \
   core_load_clk [list core_clk {u_cfg_sync.u_core_gate.u_icg}] \
   h_load_clk [list hclk {u_cfg_sync.u_h_gate.u_icg}]]
 set leaves [dict create]
+set port_leaves [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![dict exists $release_nets [$net getName]]} { continue }
   set sinks {}
@@ -500,6 +536,7 @@ foreach net [$block getNets] {
     lappend sinks $iterm
     if {[port_register $inst]} { set port_leaf 1 }
   }
+  if {$port_leaf} { dict set port_leaves [$net getName] 1 }
   if {[llength $sinks] == 0 || $port_leaf} { continue }
   set source [clock_source $net]
   dict for {kind wanted} $leaf_kinds {
@@ -511,13 +548,72 @@ dict for {kind wanted} $leaf_kinds {
   utl::info FLW 951 "eco1: [llength [dict get $leaves $kind]] leaves of $kind"
 }
 
-# Each new clock pin joins the leaf whose nearest sink is nearest to it, at
-# most five new pins a leaf. Every leaf that gains a pin is routed again
-# whole, so the new flops share as few leaves as their slew allows.
+# The receiver's 24 core_clk flops get a leaf of their own: a copy of the
+# release leaf buffer nearest to them, on that buffer's input net, at their
+# centre. Joined to the release leaves nearby, five new pins on one leaf
+# took its far sinks from about 55 to 72 ps of slew at TT (run T20; limit
+# 60). A parent net whose leaves clock a port register is passed over, so
+# that the ports' skew stays as released.
+set receiver_flops {}
+dict for {name bit} $new_flops {
+  if {[dict get $clock_bits $bit] eq "core_clk"} { lappend receiver_flops [$block findInst $name] }
+}
+set xs {}
+set ys {}
+foreach inst $receiver_flops {
+  lassign [pin_xy [$inst findITerm CLK]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set rx_cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set rx_cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set sibling ""
+set sibling_distance 0
+foreach entry [dict get $leaves core_clk] {
+  lassign $entry net sinks
+  set driver [net_driver $net]
+  if {$driver eq ""} { continue }
+  set driver_inst [$driver getInst]
+  if {![regexp {^(BUF|CLKBUF)} [[$driver_inst getMaster] getName]]} { continue }
+  set parent [pin_net $driver_inst A]
+  set clean 1
+  foreach load [$parent getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set out [[$load getInst] findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [dict exists $port_leaves [[$out getNet] getName]]} { set clean 0 }
+  }
+  if {!$clean} { continue }
+  lassign [pin_xy $driver] dx dy
+  set distance [expr {abs($dx - $rx_cx) + abs($dy - $rx_cy)}]
+  if {$sibling eq "" || $distance < $sibling_distance} {
+    set sibling $driver_inst
+    set sibling_distance $distance
+  }
+}
+if {$sibling eq ""} { eco_error "no leaf buffer to copy for the receiver's flops" }
+set leaf_buffer [odb::dbInst_create $block [$sibling getMaster] eco1_clkbuf_receiver]
+set leaf_net [odb::dbNet_create $block eco1_clknet_receiver]
+$leaf_net setSigType CLOCK
+[$leaf_buffer findITerm A] connect [pin_net $sibling A]
+[$leaf_buffer findITerm Y] connect $leaf_net
+set leaf_master_box [[$sibling getMaster] getWidth]
+$leaf_buffer setLocation [expr {$rx_cx - $leaf_master_box / 2}] $rx_cy
+$leaf_buffer setPlacementStatus PLACED
+lappend new_insts $leaf_buffer
+foreach inst $receiver_flops { [$inst findITerm CLK] connect $leaf_net }
+puts [format "eco1: %d receiver flops on eco1_clkbuf_receiver (%s), a copy of %s on %s, %.1f um from their centre" \
+  [llength $receiver_flops] [[$sibling getMaster] getName] [$sibling getName] [[pin_net $sibling A] getName] \
+  [expr {$sibling_distance / double($dbu)}]]
+
+# Each snapshot flop joins the leaf of its gated clock whose nearest sink
+# is nearest to it, at most five new pins a leaf. Every leaf that gains a
+# pin is routed again whole, so the new flops share as few leaves as their
+# slew allows.
 set leaf_added [dict create]
 dict for {name bit} $new_flops {
   set inst [$block findInst $name]
   set kind [dict get $clock_bits $bit]
+  if {$kind eq "core_clk"} { continue }
   set clock_pin [$inst findITerm CLK]
   lassign [pin_xy $clock_pin] x y
   set best ""
@@ -543,13 +639,21 @@ dict for {name bit} $new_flops {
 
 # scan
 # The new flops join the top's own chains: the hclk snapshot chain 10, and
-# the 28 core_clk flops chains 8 and 9, 14 each, so that the two stay within
-# one flop of each other (4,440 and 4,439 in release 1.0). Each part is
-# spliced in front of a chain flop and takes scan enable from a release
-# scan flop's net. Every release net that gains or loses a pin is routed
-# again whole, so within 15 um of the part the chain flop whose scan input
-# net has the fewest pins is taken, and likewise the scan enable net.
-
+# the core_clk flops chains 8 and 9 (4,440 and 4,439 flops in release 1.0),
+# 14 each, so that the two stay within one flop of each other as the scan
+# shift check wants (run T18 put all 28 into chain 9 and failed it). The
+# core_clk flops come in four parts, the receiver's west and east halves
+# and the core snapshot's west and east pairs; each chain takes one half
+# and one pair, whichever way is nearest. Each part is spliced in front of
+# a chain flop and takes scan enable from a release scan flop's net. Every
+# release net that gains or loses a pin is routed again whole, so within
+# 15 um of the part the chain flop whose scan input net has the fewest pins
+# is taken, and likewise the scan enable net. Chain 8 has no flop within
+# 15 um of the new flops, so a part 83 um from its chain flop took that
+# flop's scan input net, and its driver over the slew limit (run T20):
+# where no chain flop is in reach, the part's first scan input is taken
+# through a buffer of its own at the chain flop, so that the release net
+# keeps its length, and its last flop drives a buffer beside it.
 # A chain's flops in order, from its scan_in port through buffers and
 # inverters to each next scan input.
 proc chain_members {index} {
@@ -590,9 +694,11 @@ proc chain_members {index} {
   }
 }
 set chain_of [dict create]
+set chain_length [dict create]
 foreach index {8 9 10} {
   set members [chain_members $index]
   foreach inst $members { dict set chain_of [$inst getName] $index }
+  dict set chain_length $index [llength $members]
   utl::info FLW 957 "eco1: chain $index holds [llength $members] flops in release 1.0"
 }
 
@@ -611,43 +717,22 @@ set hclk_snapshot [new_members $new_flops {u_cfg_sync.h_status*}]
 if {[llength $receiver] != 24 || [llength $core_snapshot] != 4 || [llength $hclk_snapshot] != 4} {
   eco_error "new flops: [llength $receiver] in the receiver, [llength $core_snapshot] and [llength $hclk_snapshot] in the snapshots"
 }
-# the receiver's west half and the core snapshot's west pair on chain 8
-set parts [list \
-  receiver_west 8 [lrange $receiver 0 11] \
-  receiver_east 9 [lrange $receiver 12 end] \
-  core_snapshot_west 8 [lrange $core_snapshot 0 1] \
-  core_snapshot_east 9 [lrange $core_snapshot 2 end] \
-  hclk_snapshot 10 $hclk_snapshot]
+set reach [expr {15 * $dbu}]
+set scan_buffers 0
 
-foreach {part chain members} $parts {
-  set xs {}
-  set ys {}
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+# The chain flop in front of which a part goes: within reach, the one
+# whose scan input net has the fewest pins, then the nearest; else the
+# nearest.
+proc splice_point {chain_of chain cx cy reach} {
+  set block [ord::get_db_block]
   set next ""
   set best_distance 0
   set best_pins 0
-  set scan_enable ""
-  set enable_pins 0
-  set reach [expr {15 * $dbu}]
   dict for {name index} $chain_of {
+    if {$index != $chain} { continue }
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance <= $reach} {
-      set enable [pin_net $inst SE]
-      set pins [llength [$enable getITerms]]
-      if {$scan_enable eq "" || $pins < $enable_pins} {
-        set scan_enable $enable
-        set enable_pins $pins
-      }
-    }
-    if {$index != $chain} { continue }
     set pins [llength [[pin_net $inst SI] getITerms]]
     if {$next eq "" ||
         ($distance <= $reach && ($best_distance > $reach || $pins < $best_pins || ($pins == $best_pins && $distance < $best_distance))) ||
@@ -657,7 +742,71 @@ foreach {part chain members} $parts {
       set best_pins $pins
     }
   }
-  if {$next eq ""} { eco_error "no flop of chain $chain" }
+  return [list $next $best_distance]
+}
+proc centre {members} {
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Chains 8 and 9 each take one receiver half and one core snapshot pair,
+# whichever of the four ways puts the parts nearest to their chain flops.
+set core_parts [dict create \
+  receiver_west [lrange $receiver 0 11] \
+  receiver_east [lrange $receiver 12 end] \
+  core_snapshot_west [lrange $core_snapshot 0 1] \
+  core_snapshot_east [lrange $core_snapshot 2 end]]
+set splice_distance [dict create]
+dict for {part members} $core_parts {
+  lassign [centre $members] cx cy
+  foreach chain {8 9} {
+    dict set splice_distance $part $chain [lindex [splice_point $chain_of $chain $cx $cy $reach] 1]
+  }
+}
+set best_cost -1
+foreach rx {receiver_west receiver_east} {
+  foreach snapshot {core_snapshot_west core_snapshot_east} {
+    set cost 0
+    dict for {part members} $core_parts {
+      set chain [expr {$part in [list $rx $snapshot] ? 8 : 9}]
+      set cost [expr {$cost + [dict get $splice_distance $part $chain]}]
+    }
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best_cost $cost
+      set chain8 [list $rx $snapshot]
+    }
+  }
+}
+set parts {}
+dict for {part members} $core_parts {
+  lappend parts $part [expr {$part in $chain8 ? 8 : 9}] $members
+}
+lappend parts hclk_snapshot 10 $hclk_snapshot
+
+foreach {part chain members} $parts {
+  lassign [centre $members] cx cy
+  lassign [splice_point $chain_of $chain $cx $cy $reach] next best_distance
+  if {$next eq ""} { eco_error "no chain flop for $part" }
+  dict incr chain_length $chain [llength $members]
+  set scan_enable ""
+  set enable_pins 0
+  dict for {name index} $chain_of {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    if {abs($x - $cx) + abs($y - $cy) > $reach} { continue }
+    set enable [pin_net $inst SE]
+    set pins [llength [$enable getITerms]]
+    if {$scan_enable eq "" || $pins < $enable_pins} {
+      set scan_enable $enable
+      set enable_pins $pins
+    }
+  }
   if {$scan_enable eq ""} { set scan_enable [pin_net $next SE] }
   # the part in a nearest-neighbour order, ending next to the chain flop
   set order {}
@@ -680,16 +829,42 @@ foreach {part chain members} $parts {
     lassign [$inst getLocation] px py
   }
   set scan_in [[$next findITerm SI] getNet]
+  set through ""
+  if {$best_distance > $reach} {
+    set buffer [odb::dbInst_create $block $input_buffer "eco1_scan_buffer_[incr scan_buffers]"]
+    set buffered_net [odb::dbNet_create $block "eco1_scan_net_$scan_buffers"]
+    [$buffer findITerm A] connect $scan_in
+    [$buffer findITerm Y] connect $buffered_net
+    $buffer setLocation {*}[$next getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    set scan_in $buffered_net
+    set through ", through [$buffer getName]"
+  }
   foreach inst $order {
     [$inst findITerm SI] connect $scan_in
     [$inst findITerm SE] connect $scan_enable
     set scan_in [pin_net $inst QN]
   }
+  # and the way back through a buffer beside the part's last flop, so that
+  # its QN drives no long wire (run T21: 0.351 ns of slew at SS on the QN
+  # of u_cfg_sync.status_core_q[399], 96 um from its chain flop)
+  if {$best_distance > $reach} {
+    set buffer [odb::dbInst_create $block $input_buffer "eco1_scan_buffer_[incr scan_buffers]"]
+    set buffered_net [odb::dbNet_create $block "eco1_scan_net_$scan_buffers"]
+    [$buffer findITerm A] connect $scan_in
+    [$buffer findITerm Y] connect $buffered_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    set scan_in $buffered_net
+    append through " and [$buffer getName]"
+  }
   set next_si [$next findITerm SI]
   $next_si disconnect
   $next_si connect $scan_in
-  puts [format "eco1: scan part %s, %d flops into chain %d in front of %s (%.1f um from their centre), scan enable from %s (%d pins)" \
-    $part [llength $order] $chain [$next getName] [expr {$best_distance / double($dbu)}] [$scan_enable getName] $enable_pins]
+  puts [format "eco1: scan part %s, %d flops into chain %d in front of %s (%.1f um from their centre%s), scan enable from %s (%d pins)" \
+    $part [llength $order] $chain [$next getName] [expr {$best_distance / double($dbu)}] $through [$scan_enable getName] $enable_pins]
 }
 foreach index {8 9 10} {
   utl::info FLW 958 "eco1: chain $index holds [llength [chain_members $index]] flops with ECO 1"
@@ -707,8 +882,59 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Parasitics for the repairs: the release's own extraction for every
+# release net whose pins are as released, and placement estimates for the
+# new nets and for the release nets that gained or lost a pin. Timed with
+# the extraction alone, the new nets had no wires, so the repairs saw none
+# of their slew or delay (run T20).
+proc spef_name {name} { string map {\\ {}} $name }
+proc eco_parasitics {release_nets} {
+  set block [ord::get_db_block]
+  set drop [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {[dict exists $release_nets $name] && [dict get $release_nets $name] ne [net_pins $net]} {
+      dict set drop [spef_name $name] 1
+    }
+  }
+  set in [open $::env(VBE_ECO_SPEF)]
+  set path $::env(RESULTS_DIR)/eco1_edit.spef
+  set out [open $path w]
+  set names [dict create]
+  set section ""
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} { set section map }
+    if {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> index name]} {
+      dict set names $index [spef_name $name]
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> key]} {
+      set section nets
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [spef_name $key]}]
+      set skip [dict exists $drop $name]
+      if {$skip} { incr dropped }
+    }
+    if {!$skip} { puts $out $line }
+    if {$skip && [string match {\*END*} $line]} { set skip 0 }
+  }
+  close $in
+  close $out
+  if {$dropped != [dict size $drop]} {
+    utl::warn FLW 960 "eco1: [dict size $drop] release nets changed, only $dropped of them found in the extraction"
+  }
+  estimate_parasitics -placement
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $path
+  }
+  utl::info FLW 959 "eco1: $dropped changed release nets and the new nets estimated from placement"
+}
+
 # Repairs touch the ECO's nets alone: every release cell keeps its master,
-# and setup and hold repair keep off every release net.
+# and no repair buffers a release net. Free to, repair_design hung 6 to 10
+# repeaters on each of the release's AHB input nets, which the estimate
+# timed over the slew limit along their routes (run T21's first edit).
 set held_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $release_insts [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -716,7 +942,6 @@ foreach inst [$block getInsts] {
     lappend held_insts $inst
   }
 }
-repair_design -verbose
 set held_nets {}
 foreach net [$block getNets] {
   if {[dict exists $release_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
@@ -724,14 +949,80 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+eco_parasitics $release_nets
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# The delay cells (HB*) serve hold repair alone, as in release 1.0's ECO
+# rounds: they make poor repeaters.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
+# A margin of 20% on slew and load: the placement estimate read the
+# routed slew of a long new net 12% low (run T21, 0.351 against 0.32 ns).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco_legalize $release_insts
+eco_parasitics $release_nets
 repair_timing -setup -setup_margin $::env(VBE_ECO_SETUP_MARGIN) -verbose
+eco_legalize $release_insts
+eco_parasitics $release_nets
 # Hold buffers go on new nets in front of release pins too (a spliced scan
 # input), so the release cells are free here. Hold repair only inserts
 # buffers, and any release cell that changed would stop the script below.
 foreach inst $held_insts { $inst setDoNotTouch 0 }
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(VBE_ECO_HOLD_MARGIN) -verbose
+
+# Hold repair stops at the release's own endpoints below the margin, whose
+# nets it may not touch, and then leaves the ECO's own (RSZ-0064 with no
+# buffer in run T21's edit: -24.8 ps at a spliced scan input). Each
+# endpoint below the margin on a new net or a new cell gets delay cells at
+# its pin, one at a time while setup keeps 100 ps; the release's own
+# endpoints stay as released and are listed.
+proc eco_hold_mend {release_nets margin_ps} {
+  set delay_cell HB4xp67_ASAP7_75t_R
+  set inserted 0
+  set left [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set mended 0
+    # A path end is gone once a buffer goes in, so the ends are read first.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+      lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach end $ends {
+      lassign $end pin slack
+      set name [get_full_name $pin]
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set iterm [sta::sta_to_db_pin $pin]
+      set new_pin [expr {$iterm ne "NULL" && ![dict exists $::release_insts [[$iterm getInst] getName]]}]
+      if {$net eq "NULL" || ([dict exists $release_nets [$net getName]] && !$new_pin)} {
+        dict set left $name [format "%.1f ps, release net" $slack]
+        continue
+      }
+      set setup [find_timing_paths -path_delay max -to $pin]
+      set setup_slack [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e6}]
+      if {$setup_slack < 100} {
+        dict set left $name [format "%.1f ps, setup %.1f ps" $slack $setup_slack]
+        continue
+      }
+      lassign [pin_xy $iterm] x y
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco1_hold_ -net_name eco1_hold_net_
+      dict unset left $name
+      incr mended
+      incr inserted
+    }
+    if {$mended == 0} { break }
+  }
+  utl::info FLW 961 "eco1: $inserted delay cells at the ECO's hold endpoints"
+  dict for {name text} $left { puts "eco1: hold endpoint below the margin, not mended: $name ($text)" }
+}
+eco_legalize $release_insts
+eco_parasitics $release_nets
+eco_hold_mend $release_nets $::env(VBE_ECO_HOLD_MARGIN)
 foreach net $held_nets { $net setDoNotTouch 0 }
 eco_legalize $release_insts
+eco_parasitics $release_nets
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -801,6 +1092,15 @@ foreach net [dict values $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 953 "eco1: [llength $changed_insts] new cells, [dict size $touched] nets to route again"
+set masters [dict create]
+foreach name $changed_insts {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+  regsub {_?[0-9]+$} $name {} kind
+  regsub {^(u_rx|u_cfg_sync)\..*} $kind {flop} kind
+  dict incr masters "$kind [[$inst getMaster] getName]"
+}
+dict for {key count} $masters { puts "eco1: new cells $key: $count" }
 
 global_route -end_incremental
 

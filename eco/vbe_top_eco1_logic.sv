@@ -98,16 +98,47 @@ module vbe_top_eco1_logic (
   end
 
   // ID and STATUS reads
-  logic word_read;
+  // The address decode reads the AHB inputs alone, in a module of its own
+  // that synthesis keeps apart, so that it sits beside the release's own
+  // decode at the input buffers on the west edge. Its two selects are
+  // carried to the slave, where the reset and the slave's ready flop join
+  // them.
+  logic status_select;
+  logic id_select;
   logic status_read;
   logic id_read;
 
-  assign word_read = h_rst_n && hsel && hready && htrans_1 && !ready_q_n && !hwrite
-                  && (hsize == 3'b010) && (haddr[11:4] == 8'h00) && (haddr[2:0] == 3'b000);
-  assign status_read = word_read && haddr[3];
-  assign id_read = word_read && !haddr[3];
+  vbe_top_eco1_decode u_decode (
+    .hsel, .hready, .htrans_1, .hwrite, .hsize, .haddr,
+    .status_select, .id_select
+  );
+
+  assign status_read = status_select && h_rst_n && !ready_q_n;
+  assign id_read = id_select && h_rst_n && !ready_q_n;
 
   assign rdata_id_next = {rdata_id_d[1] || id_read, rdata_id_d[0] && !id_read};
   assign rdata_status_next = rdata_status_d | (status_read ? status_h : 4'h0);
+
+endmodule
+
+// AHB address phase decode of the two words that ECO 1 changes: STATUS
+// (offset 0x008) and ID (offset 0x000), word reads only
+module vbe_top_eco1_decode (
+  input  logic        hsel,
+  input  logic        hready,
+  input  logic        htrans_1,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [11:0] haddr,
+  output logic        status_select,
+  output logic        id_select
+);
+
+  logic address_word;
+
+  assign address_word = hsel && hready && htrans_1 && !hwrite
+                     && (hsize == 3'b010) && (haddr[11:4] == 8'h00) && (haddr[2:0] == 3'b000);
+  assign status_select = address_word && haddr[3];
+  assign id_select = address_word && !haddr[3];
 
 endmodule
