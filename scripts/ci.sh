@@ -39,6 +39,7 @@ step "four-state reset check" make xcheck
 # signed off in run R1. Coverage and mutants follow the patched RTL of ECO 1.
 step "bench on the RTL" signoff_step build/ci/bench.log run signoff/vbe_top.toml --only lock,design,bench -j ${CI_THREADS:-8} --out build/signoff/ci_bench
 step "ECO 1 sources" make eco1-sources
+step "ECO 1 logic mapped to cells" make eco1-logic
 step "four-state reset check, ECO 1 RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl XCHECK_WORK=build/ci/xcheck_eco1
 step "bench on the ECO 1 RTL" signoff_step build/ci/bench_eco1.log run signoff/vbe_top_eco1.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_eco1
 step "partition through placement" make part-place NUM_THREADS=${CI_THREADS:-8}

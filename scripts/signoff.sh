@@ -30,10 +30,17 @@ step() {
 }
 
 # SIGNOFF OPEN exits 0 but is not signed off, so the verdict line decides
+# The sign-off checks' results do not depend on their number of cores (the
+# flow's stages do, and keep NUM_THREADS). The ECO'd top's sign-off runs
+# when nothing but the light own checks runs beside it, so it takes
+# ECO_SIGNOFF_JOBS cores (default 14 of this machine's 15): its DRC windows
+# are single-threaded jobs, and they are most of its time.
+eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-14}
 verdict() {
   local level=$1
+  local jobs=${2:-$threads}
   local log=build/signoff_logs/$level.log
-  signoff run signoff/$level.toml -j $threads "${signoff_args[@]}" 2>&1 | tee "$log"
+  signoff run signoff/$level.toml -j $jobs "${signoff_args[@]}" 2>&1 | tee "$log"
   tail -1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
@@ -122,7 +129,7 @@ eco1_config=signoff/vbe_top_eco1.toml
 eco1_checks=build/own_checks_eco1
 step "top IR sources as floorplanned" make bump-sources TOP_CONFIG=$eco1_config
 eco1_signoff() {
-  step "signoff vbe_top_eco1" verdict vbe_top_eco1
+  step "signoff vbe_top_eco1" verdict vbe_top_eco1 $eco_signoff_jobs
 }
 branch eco1_signoff eco1_signoff
 step "four-state reset check, patched RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl \
