@@ -26,15 +26,20 @@ netlists, DEF and SPEF; GDS equal by ``strmcmp``), and both ended in
 SIGNOFF PASS under the release bars with the same figures, with every own
 check passing. The figures in these notes, which name P11 and T14, are
 therefore the release's. What is open is listed under Open items.
-Release 1.1 is to add ECO 1 to the top (interface specification, sections
-Row length check, Registers and Scan and test): STATUS bits 15:12 report a
-row of the wrong length on each TDEST, ID reads 0x56420002, and chains 8, 9
-and 10 hold 4,454, 4,453 and 674 flops. No port, pin, outline, supply or
-clock input changes. The ECO'd top (``make top-eco1``, files in
-``build/vbe_top_eco1/signoff/``) is not signed off yet: run T20 misses setup
-on the ECO's AHB read paths and the clock slew limit on 10 new clock pins
-(README, section Open items). Until release 1.1 is declared, the views to
-hand off are release 1.0's, and the figures below are release 1.0's.
+Release 1.1 adds ECO 1 to the top (interface specification, sections
+Row length check, Registers and Scan and test; these notes, section
+Registers): STATUS bits 15:12 report a row of the wrong length on each
+TDEST, ID reads 0x56420002, and chains 8, 9 and 10 hold 4,454, 4,453 and
+674 flops. No port, pin, outline, supply or clock input changes. The ECO'd
+top (``make top-eco1``, files in ``build/vbe_top_eco1/signoff/``), run
+T22 with P11, is SIGNOFF PASS stage by stage and passes every own check
+(README, section Targets and results). Release 1.1 is declared only once
+one ``make signoff`` run from a clean checkout gives that with the release
+bars, which has not been run yet; until then the views to hand off are
+release 1.0's, and the ECO'd top's views (``make handoff
+TOP_FINAL=build/vbe_top_eco1/signoff/final HANDOFF=build/handoff_eco1``)
+are the candidates. Figures below name their runs: T14 is release 1.0's
+top and T22 the ECO'd top.
 
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the
@@ -264,12 +269,55 @@ clock-to-output delays at the lightest load.
      - 626.4
      - T14
 
+Release 1.1 hands off the ECO'd top's views, built the same way from
+``build/vbe_top_eco1/signoff/`` into ``build/handoff_eco1/``; the
+partition's views are release 1.0's. On run T22 all 43 read-back checks
+passed, and the top's timing models give a worst clock to output of 980.1,
+765.9 and 642.5 ps at the slow, typical and fast corners, 5.6 to 18.3 ps
+more than release 1.0's (T14, in the table above). Which outputs moved has
+not been traced; the top's own output timing still meets its budgets at
+sign-off (output setup +114.2 ps at SS at ``s_axis_tready``, +132.4 ps in
+T14).
+
 Sign-off times each mode from its constraints, ``constraints/vbe_top.sdc``
 and ``constraints/vbe_top_shift.sdc``, and chip-level timing should do the
 same. The top's figures in these notes come from sign-off, which times
 the top with the partitions as hard macros read through their timing
 views, or, where a row says so, from the block read flat with the
 partitions' netlist and parasitics.
+
+
+Registers
+=========
+
+The register map is in the interface specification, section Registers.
+Release 1.1 changes three of its words:
+
+.. list-table:: Registers changed by ECO 1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Release 1.0
+     - Release 1.1
+   * - 0x000
+     - ID
+     - 0x56420001
+     - 0x56420002
+   * - 0x008
+     - STATUS
+     - bits 15:12 read 0
+     - bit 12 + p is partition p's length error, sticky, set by a row of
+       the wrong length on TDEST p
+   * - 0x00C
+     - COUNTER_CLEAR
+     - bit p clears partition p's three counters
+     - bit p also clears its length error; a row error in the same cycle
+       wins over the clear
+
+A core reset clears the length errors too. Software that reads ID to tell
+the releases apart can rely on bits 31:2 being the same in both. Nothing
+else in the map, the AHB timing or the stream timing at the ports changes.
 
 
 Clocks
@@ -584,43 +632,45 @@ chains 8 to 10 in layout. The ASAP7 scan flop has only a QN output, so each
 flop in a chain inverts and a chain with an odd number of flops returns its
 pattern inverted.
 
-.. list-table:: Scan chains (final netlists of runs T14 and P11)
+.. list-table:: Scan chains (final netlists of runs P11, T14 and T22)
    :header-rows: 1
 
    * - Bit
      - Chain
      - Clock
-     - Flops
+     - Flops, release 1.0 (T14)
+     - Flops, release 1.1 (T22)
      - Out against in
-     - Run
    * - 0 to 7
      - chains 0 and 1 of partitions 0, 1, 2, 3
      - ``core_clk``
-     - 5,168
+     - 5,168 (P11)
+     - 5,168 (P11)
      - true
-     - P11
    * - 8
      - top chain
      - ``core_clk``
      - 4,440
+     - 4,454
      - true
-     - T14
    * - 9
      - top chain
      - ``core_clk``
      - 4,439
+     - 4,453
      - inverted
-     - T14
    * - 10
      - top chain
      - ``hclk``
      - 670
+     - 674
      - true
-     - T14
 
-A full load is 5,168 shift cycles, 51.7 us at 100 MHz. The shift check
-(``make scan-shift``) passes a pattern through both chains of the P11
-partition netlist and through all 11 chains of the T14 netlist. Its
+A full load is 5,168 shift cycles, 51.7 us at 100 MHz, in both releases:
+ECO 1's 32 new flops lengthen only the top's own chains, and each keeps its
+polarity. The shift check (``make scan-shift``) passes a pattern through
+both chains of the P11 partition netlist and through all 11 chains of the
+T14 netlist and of the T22 netlist. Its
 simulation gives every flip-flop model a 10 ps clock-to-output, because
 with the kit's zero-delay models a flop behind more clock buffers than
 its neighbour took the neighbour's new value, and two of T7's top chains

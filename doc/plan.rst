@@ -1384,3 +1384,31 @@ nets alone, with every release net held, and no release cell changes its
 master. Fillers that a new cell does not cover are put back under their own
 names, and only the nets with a new or changed pin lose their wires, so
 global and detailed routing redo just those.
+
+The runs changed four parts of this plan (record of runs T15 to T21):
+
+- The AHB inputs reach the slave's area only for some address bits; every
+  one of them is buffered at the west edge, where the release makes its
+  own first decode. The ID and STATUS address decode (12 cells) is
+  therefore kept apart in synthesis and placed there, beside the release's
+  decode, and its two selects run to the slave in the centre through
+  repeaters. Placed in the centre, the decode hung 357 um branches on the
+  AHB input buffers and missed setup by 599 ps (run T20).
+- The repairs time the new nets, and the release nets that gain a pin,
+  with placement estimates, and every other net with the release's
+  extraction; no repair buffers a release net. With the extraction alone
+  the new nets had no wires and the repairs saw nothing to do (run T20).
+- The receiver's 24 core_clk flops get a leaf buffer of their own, a copy
+  of the nearest release leaf buffer on the same parent net. Joined to the
+  release leaves beside them, five new pins took one leaf's far sinks to
+  72 ps of slew against the 60 ps limit (run T20). The snapshot flops join
+  their gated clocks' leaves as planned.
+- Chain 8 has no flop within 15 um of the new core_clk flops, so the two
+  parts that it takes join it through a buffer at its chain flop, about
+  90 um away, and the chain flop's own scan input net keeps its length.
+  Chains 8 and 9 take 14 flops each and stay within one flop of each
+  other; run T18 put all 28 into chain 9.
+
+With these, the ECO adds 223 cells against the estimate of 224 (run T22):
+the 184 of the logic, 10 input buffers, 18 repeaters on the two selects,
+the leaf buffer, 4 buffers at the far scan splices and 6 hold buffers.

@@ -341,3 +341,23 @@ the run did not reach the stage that gives the figure.
      - router 0 markers
      - .
      - `T20 <t15_top_eco1.rst>`_
+   * - T21
+     - vbe_top
+     - ECO 1 with the decode at the west edge, estimated wires for the repairs, a leaf buffer for the receiver's flops and delay cells at the ECO's hold endpoints (four edit sessions, then one routed stage, clean in one attempt); whole sign-off run: failed electrical on 3 pins (0.359 ns) and two stale pending rows
+     - +10.6 (sign-off)
+     - 0
+     - +4.1 (fast)
+     - .
+     - router 0 markers, deck passes
+     - 6,567
+     - `T21 <t15_top_eco1.rst>`_
+   * - T22
+     - vbe_top
+     - T21 with a buffer on the way back from far scan splices and 20% of margin on the repairs' slew and load; clean in one route attempt; whole sign-off run with --record: SIGNOFF PASS, 30 passed; own checks pass
+     - +10.6 (sign-off)
+     - 0
+     - +2.5 (fast)
+     - .
+     - router 0 markers, deck passes
+     - 6,567
+     - `T22 <t15_top_eco1.rst>`_

@@ -33,16 +33,16 @@ vbe_top,wire_length_um,342253
 vbe_top_eco1,bench_pixels_per_cycle,4
 vbe_top_eco1,bench_window_end_ns,7973.1
 vbe_top_eco1,bench_window_start_ns,1123.2
-vbe_top_eco1,cell_area_um2,6565.53
+vbe_top_eco1,cell_area_um2,6567.12
 vbe_top_eco1,core_area_um2,172568
 vbe_top_eco1,die_area_um2,175115
 vbe_top_eco1,excepted_endpoints,3698
 vbe_top_eco1,exceptions,19
-vbe_top_eco1,hold_slack_ns,0.00243
+vbe_top_eco1,hold_slack_ns,0.002487
 vbe_top_eco1,max_delays_ns,13.3417
 vbe_top_eco1,period_ns,0.8417
-vbe_top_eco1,power_mw,268.647
-vbe_top_eco1,setup_slack_ns,-0.599218
+vbe_top_eco1,power_mw,268.646
+vbe_top_eco1,setup_slack_ns,0.010596
 vbe_top_eco1,synth_cells,28598
 vbe_top_eco1,timed_endpoints,40963
-vbe_top_eco1,wire_length_um,349763
+vbe_top_eco1,wire_length_um,346163

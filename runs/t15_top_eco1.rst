@@ -1,4 +1,4 @@
-T15 to T20: ECO 1 on the released top
+T15 to T22: ECO 1 on the released top
 =====================================
 
 Flow code: the commit of this record (``eco/vbe_top_eco1.tcl``,
@@ -151,54 +151,191 @@ group a leaf buffer of its own; and add a second ECO round on the extracted
 result, restricted to the ECO's own nets, for what the edit session cannot
 see.
 
+T21: the decode at the west edge, estimated wires, a leaf of its own
+--------------------------------------------------------------------
+
+Four edit sessions came first, each read and not routed
+(``build/vbe_top/results/asap7/vbe_top/eco1dev``):
+
+- The edit now times the new nets, and the 53 release nets that gain or
+  lose a pin, with placement estimates (``estimate_parasitics
+  -placement``), and every other net with the release's extraction, read
+  again from a copy without those 53 nets. Before, every new net had no
+  wire (EST-0027, "Using wire load models"), which is why T18 and T20 saw
+  no slew, load or setup problem in the edit.
+- The address decode is a module of its own in the ECO logic, which
+  synthesis keeps apart (``read_slang --keep-hierarchy``, flattened after
+  mapping), so that its two selects stay nets: 12 cells. Placed by the
+  release loads of the AHB copies nearest to the slave, its cells strung
+  out from x 40 to 385 um, since some address bits have copies in the
+  centre and others only at the west edge. It now reads each AHB input
+  from the first copy after its port, all at the west edge.
+- With the estimates, ``repair_design`` hung 6 to 10 repeaters on each of
+  ten release AHB input nets (68 buffers in 14 nets). Every release net
+  is now held for all repairs, and the repairs buffered only the two
+  selects (14 repeaters in 2 nets).
+- Hold repair stopped at release endpoints below its 4 ps margin, whose
+  nets it may not touch, and inserted nothing (RSZ-0064), which left
+  -24.8 ps at a spliced scan input and -15.2 ps at ``u_regs.hrdata[14]``
+  at the fast corner. Each ECO endpoint below the margin now gets a delay
+  cell at its pin, one at a time, while its setup keeps 100 ps (6 cells).
+  Eight release endpoints stay below the margin in the estimate (the
+  worst -3.8 ps, at ``u_rx.skid_entries[563]/SI``, on the release net
+  ``u_rx.in_valid`` QN that gained an ECO load); they are listed and left
+  as released.
+- The receiver's 24 core_clk flops are on a leaf of their own,
+  ``eco1_clkbuf_receiver``, a BUFx12 copied from the nearest release leaf
+  buffer on its parent net ``clknet_1_1__leaf_clock_tap_u_counters_7_net``.
+- One edit put all 28 core_clk flops into chain 9, which the scan shift
+  check fails, as in T18. Chains 8 and 9 now take one receiver half and one
+  core snapshot pair each, chosen by distance. Chain 8 has no flop within
+  15 um of them, so its two parts join it at 88 and 96 um through a buffer
+  at the chain flop.
+
+The stage (``make top-eco1``) then added 218 cells and routed 271 nets
+again in one attempt, with the two seeded pins taken first::
+
+    [INFO FLW-0953] eco1: 218 new cells, 271 nets to route again
+    [INFO DRT-0199]   Number of violations = 1323.
+    [INFO DRT-0199]   Number of violations = 201.
+    [INFO DRT-0199]   Number of violations = 177.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0963] eco1: 0 router markers, 0 of them on the 281 nets routed again
+
+T21's sign-off passed setup, hold, port skew and clock slew at every
+corner; the slack and clocks checks failed only on their pending rows,
+which had nothing left to hold. Electrical failed on three pins::
+
+    OPEN  electrical   11 of 13 items passed, 120 s
+            fail slew/func/SS: 3 pins over; worst eco1_hold_13572/A 0.359 ns (at most 0.32), eco1_logic_89/A 0.351 ns (at most 0.32)
+
+All three are on the QN net of ``u_cfg_sync.status_core_q[399]``, the
+last flop of the core snapshot pair that joins chain 8: its QN drove the
+96 um wire back to the chain flop, and the estimate had read that net's
+slew under the limit. Flat timing, the layout targets, scan shift (11
+chains, 4,454, 4,453 and 674 flops in chains 8 to 10), the reset bypass
+proof and the hand-off (43 passed) passed on T21.
+
+T22: a buffer on the way back, a margin on the estimate
+-------------------------------------------------------
+
+A part that joins a chain far away now also drives the way back through a
+buffer beside its last flop, and ``repair_design`` keeps 20% of margin on
+slew and load, since the estimate read that routed net 12% low. The stage
+(``make top-eco1``, 44 minutes, 25.5 of them in the route beside T21's
+sign-off) added 223 cells, 18 repeaters on the two selects among them, and
+routed in one attempt::
+
+    eco1: scan part receiver_east, 12 flops into chain 8 in front of gen_lane\[1\].u_gather.receive_read_ptr\[0\]$_SDFFE_PN0P_ (87.7 um from their centre, through eco1_scan_buffer_1 and eco1_scan_buffer_2), scan enable from net5977 (6 pins)
+    [INFO RSZ-0038] Inserted 18 buffers in 2 nets.
+    [INFO FLW-0961] eco1: 5 delay cells at the ECO's hold endpoints
+    [INFO FLW-0953] eco1: 223 new cells, 276 nets to route again
+    [INFO DRT-0199]   Number of violations = 1126.
+    [INFO DRT-0199]   Number of violations = 192.
+    [INFO DRT-0199]   Number of violations = 172.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0963] eco1: 0 router markers, 0 of them on the 286 nets routed again
+
+Its sign-off (``signoff run signoff/vbe_top_eco1.toml -j 14 --record``,
+2,240 s, with ``signoff/pending`` empty) passes every check; the lines
+are in ``runs/reports/signoff_vbe_top_eco1_t22.txt``::
+
+    PASS  electrical   13 of 13 items passed, 121 s
+    PASS  slack        42 of 42 items passed, 133 s
+    PASS  frozen       2 of 2 items passed, 191 s
+    PASS  clocks       16 of 16 items passed, 547 s
+    PASS  drc          3 of 3 items passed, 2240 s
+    SIGNOFF PASS vbe_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Our own checks on T22 pass (``runs/reports/own_checks_eco1_t22.txt``):
+flat timing and skew with P11, scan shift through all 11 chains, flat IR,
+the layout targets, the reset bypass proof, the four-state check on the
+patched RTL and the hand-off (43 passed). The layout is
+``runs/vbe_top_eco1_t22.png``, with the ECO's cells in red
+(``runs/vbe_top_eco1_t22_centre.png`` around the centre): the decode at
+the west edge, the repeaters along the north channel, and the receiver's
+and the snapshot's cells beside the logic that they join.
+
+This was the stage-by-stage sign-off of the ECO; the release run, one
+``make signoff`` from a clean checkout, has not been made.
+
 Figures
 -------
 
-.. list-table:: Release 1.0 (T14 with P11) and ECO 1 (T20 with P11)
+.. list-table:: Release 1.0 (T14 with P11) and ECO 1 (T20 and T22 with P11), from sign-off and ``make flat-timing``
    :header-rows: 1
 
    * - Figure
      - Release 1.0
      - ECO 1, T20
+     - ECO 1, T22
    * - Setup, func SS / TT / FF
      - +10.6 / +175.1 / +243.3 ps
      - -599.2 / -144.0 / +94.1 ps
+     - +10.6 / +173.0 / +243.4 ps
    * - Hold, func SS / TT / FF
      - +9.0 / +6.4 / +1.9 ps
      - +9.0 / +6.4 / +2.4 ps
+     - +9.0 / +6.4 / +2.5 ps
    * - Setup, shift SS / TT / FF
      - +3.05 / +3.24 / +3.35 ns
      - +3.01 / +3.20 / +3.31 ns
+     - +3.04 / +3.23 / +3.34 ns
    * - Hold, shift SS / TT / FF
      - +9.0 / +6.4 / +1.9 ps
      - +9.0 / +6.4 / +2.4 ps
+     - +9.0 / +6.4 / +2.5 ps
+   * - Output setup, func SS (``s_axis_tready``)
+     - +132.4 ps
+     - .
+     - +114.2 ps
    * - Flat setup, func SS / FF
      - +10.0 / +232.8 ps
      - -599.2 / +94.1 ps
+     - +10.0 / +232.0 ps
    * - Flat hold, func SS / FF
      - +8.8 / +1.1 ps
      - +8.9 / +1.1 ps
+     - +8.8 / +1.1 ps
    * - Flat hold, shift SS / FF
      - +25.7 / +4.1 ps
      - +25.7 / +2.4 ps
+     - +25.7 / +4.1 ps
    * - Flat core_clk skew, SS / FF
      - 89.1 / 64.9 ps over 50,226 registers
      - 92.3 / 67.2 ps over 50,254 registers
+     - 89.6 / 65.2 ps over 50,254 registers
    * - Clock slew at TT (limit 60 ps)
      - 48.4 ps
      - 71.8 ps on 10 new clock pins
+     - 49.0 ps
+   * - Data slew at SS (limit 0.32 ns)
+     - 0.302 ns, 0 pins over
+     - 2.153 ns, 53 pins over
+     - 0.305 ns, 0 pins over
    * - Chains 8 / 9 / 10
      - 4,440 / 4,439 / 670
+     - 4,454 / 4,453 / 674
      - 4,454 / 4,453 / 674
    * - Cells added / removed / resized / moved
      - .
      - 208 / 0 / 0 / 0 (estimate 224, goal at most 336)
+     - 223 / 0 / 0 / 0 (estimate 224, goal at most 336)
    * - Nets routed again (sign-off's figure)
      - .
      - 348
-   * - Port skew at SS (limit 42.1 ps)
-     - 41.1 ps
-     - 40.7 ps
+     - 361
+   * - Port skew, core_clk, func SS / shift SS (limit 42.1 ps)
+     - 41.1 / 41.5 ps
+     - 40.7 ps (shift)
+     - 40.7 / 41.4 ps
    * - Hold buffers added
      - .
      - 15, on new nets
+     - 6, on new nets or at new cells' pins
+   * - Static IR, top VDD / VSS; flat VDD
+     - 0.884% / 0.694%; 1.359%
+     - .
+     - 0.884% / 0.694%; 1.359%

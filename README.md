@@ -14,29 +14,30 @@ Release 1.1 is to be release 1.0 with ECO 1, a functional change on the
 released top: the top checks every input row's length against
 `s_axis_tlast` and reports a bad row in STATUS bits 15:12, cleared with the
 partition's counters, and ID reads 0x56420002 (interface specification,
-sections Row length check and Registers). **Release 1.1 is not declared and
-ECO 1 is not signed off.** Its specification, design review, RTL and bench
-patches (`eco/`), the ECO script on release 1.0's final database and its
-sign-off configuration (`signoff/vbe_top_eco1.toml`) have landed. The
-latest ECO'd top, run T20 (record `runs/t15_top_eco1.rst`, layout
-`runs/vbe_top_eco1_t20.png` with the ECO's cells in red), routed with 0
-router markers and passes 27 of the sign-off's checks, bench, gatesim,
-coverage, mutants, equivalence and RTL among them, but misses setup by
-599 ps at the slow corner on the ECO's AHB read paths, with slew and load
-misses on the same nets, and clock slew by 11.8 ps on 10 new clock pins.
-These stand in `signoff/pending` until the next ECO run fixes them. The
-release run, one `make signoff` from a clean checkout, has not been made
-for 1.1.
+sections Row length check and Registers). **ECO 1 is SIGNOFF PASS stage by
+stage; release 1.1 is not declared,** because its release run, one `make
+signoff` from a clean checkout with the release bars, has not been made.
+The ECO'd top of run T22 (record `runs/t15_top_eco1.rst`, layout
+`runs/vbe_top_eco1_t22.png` with the ECO's cells in red) is SIGNOFF PASS
+with 30 checks passed (`signoff run signoff/vbe_top_eco1.toml --record`,
+lines in `runs/reports/signoff_vbe_top_eco1_t22.txt`), and every own check
+passes on it (`runs/reports/own_checks_eco1_t22.txt`). `signoff/pending`
+holds no row.
 
-ECO 1 adds 208 cells in T20 (estimate 224, goal at most 336) and moves,
-removes or resizes no release cell; no port, pin or outline changes. The frozen
-design's RTL and scripts are unchanged, so `make` still rebuilds release
-1.0's databases. The RTL and bench changes are patches that `make
-eco1-sources` applies to a copy under `build/vbe_top_eco1/src`, and `make
-top-eco1` runs the ECO on the top's final database of release 1.0 (after
-`make top-eco3`) into `build/vbe_top_eco1/signoff/`. In release 1.1's `make
-signoff` the base top's own sign-off is no longer run: the command runs on
-`vbe_part` and on the ECO'd top, and our own checks run on the ECO'd top.
+ECO 1 adds 223 cells in T22 (estimate 224, goal at most 336) and moves,
+removes or resizes no release cell; no port, pin or outline changes, and
+361 nets are routed again. Its timing equals release 1.0's where release
+1.0 binds (setup +10.6 ps at SS, flat +10.0 ps; hold +2.5 ps at FF against
++1.9 ps), and the port skew stays within its limit (40.7 ps against 41.1
+ps in release 1.0, limit 42.1). The frozen design's RTL and scripts are
+unchanged, so `make` still rebuilds release 1.0's databases. The RTL and
+bench changes are patches that `make eco1-sources` applies to a copy under
+`build/vbe_top_eco1/src`, and `make top-eco1` runs the ECO on the top's
+final database of release 1.0 (after `make top-eco3`) into
+`build/vbe_top_eco1/signoff/`. In release 1.1's `make signoff` the base
+top's own sign-off is no longer run: the command runs on `vbe_part` and on
+the ECO'd top, and our own checks run on the ECO'd top, whose views are
+the ones that release 1.1 hands off.
 
 Release 1.0 is commit 791cf65. One `make signoff` run from a clean clone
 of that commit, run R1 (`make signoff NUM_THREADS=8
@@ -77,10 +78,10 @@ on their typical-only views and are estimates.
 |---|---|---|---|
 | Core clock, partition | 1.188 GHz at SS and FF | setup +23.5 ps (SS); hold +9.2 ps (SS), +3.4 ps (TT), +2.2 ps (FF); shift the same hold (P8: hold -1.0 ps at FF) | P11, sign-off |
 | Core clock, top | 1.188 GHz at SS and FF | setup +10.6 ps (SS), 0 of 20,198 endpoints under 0; hold +9.0 ps (SS), +6.4 ps (TT), +1.9 ps (FF); shift the same hold (T7: setup -31.6 ps, hold -15.6 ps; T10: setup -2.7 ps) | T14, sign-off |
-| Core clock, top with ECO 1 | 1.188 GHz at SS and FF | **missed** (pending): setup -599.2 ps (SS), -144.0 ps (TT), +94.1 ps (FF) on the ECO's AHB read paths; hold +9.0 ps (SS), +6.4 ps (TT), +2.4 ps (FF); port skew 40.7 ps; clock slew 71.8 ps on 10 new clock pins (limit 60) | T20, sign-off |
-| Flat timing with ECO 1 | no negative slack | **missed** (pending): setup -599.2 ps (SS); hold +8.9 ps (SS), +1.1 ps (FF); skew 92.3 ps (SS), 67.2 ps (FF); shift passes | T20 with P11, `make flat-timing` |
-| Function, coverage and mutants with ECO 1 | as for release 1.0 | 12 of 12 bench runs on the patched RTL and the ECO netlist; 99.6% of lines, 99.0% of branches; mutants 30 of 30 and 19 of 20 (survivor 95, equivalent); 20 hand mutants of the new logic caught | T20, sign-off |
-| Scan with ECO 1 | every chain shifts | 11 chains pass; chains 8, 9, 10 of 4,454, 4,453 and 674 flops | T20, `make scan-shift` |
+| Core clock, top with ECO 1 | 1.188 GHz at SS and FF | setup +10.6 ps (SS), +173.0 ps (TT), +243.4 ps (FF); hold +9.0 ps (SS), +6.4 ps (TT), +2.5 ps (FF); shift the same hold; port skew 40.7 ps (func), 41.4 ps (shift); clock slew 49.0 ps; data slew 0 pins over (T20: setup -599.2 ps, clock slew 71.8 ps; T21: 3 slew misses) | T22, sign-off |
+| Flat timing with ECO 1 | no negative slack, skew 100 ps | setup +10.0 ps (SS); hold +8.8 ps (SS), +1.1 ps (FF); shift hold +25.7 ps (SS), +4.1 ps (FF); skew 89.6 ps (SS), 65.2 ps (FF) over 50,254 registers (T20: setup -599.2 ps) | T22 with P11, `make flat-timing` |
+| Function, coverage and mutants with ECO 1 | as for release 1.0 | 12 of 12 bench runs on the patched RTL and the ECO netlist; 99.6% of lines, 99.0% of branches; mutants 30 of 30 and 19 of 20 (survivor 95, equivalent); 20 hand mutants of the new logic caught; equiv and rtl prove the ECO netlist against the patched RTL | T22, sign-off |
+| Scan with ECO 1 | every chain shifts | 11 chains pass; chains 8, 9, 10 of 4,454, 4,453 and 674 flops | T22, `make scan-shift` |
 | Flat timing across the hierarchy | no negative slack | setup +10.0 ps (SS); hold +8.8 ps (SS) and +1.1 ps (FF) in func; shift passes (hold +25.7 ps SS, +4.1 ps FF) (T7 with P8: setup -32.2 ps, hold -16.3 ps; T10 with P11: setup -3.4 ps) | T14 with P11, `make flat-timing` |
 | Core clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 64.9 ps (FF) over 50,226 registers (T3: 194 and 158 ps) | T14 with P11, `make flat-timing` |
 | Port skew | 5% of the period (42.1 ps) | partition 22.0 ps; top 41.1 ps (T3: 59.4 ps) | P11, T14 |
@@ -103,25 +104,29 @@ on their typical-only views and are estimates.
 
 ## Open items
 
-- ECO 1 is not signed off (run T20, `signoff/pending`): setup misses by
-  599.2 ps at the slow corner and 144.0 ps at the typical corner on the
-  ECO's ID and STATUS read paths, whose address decode hangs 357 um
-  branches on the AHB input buffers at the west edge (53 slew and 10 load
-  misses on them); clock slew is 71.8 ps against 60 ps on 10 new clock pins;
-  flat timing misses setup by the same 599.2 ps. Bench, gatesim, coverage,
-  mutants, equivalence, RTL, crossings, LVS, IR and routing pass on
-  T20, as do DRC, lock, frozen (208 cells added, none removed, resized or
-  moved; 348 nets routed again) and the goals; port skew is 40.7 ps (limit
-  42.1). The fixes are in the run record `runs/t15_top_eco1.rst`.
-- Release 1.1's `make signoff` has not been run. Release 1.0's steps up to
-  the top's third ECO round took 5 h 48 min in run R1. The ECO stage takes
-  about 45 min with one route attempt (T20 needed three, about 70 min), and
-  the ECO's sign-off about 50 min beside our own checks, so the run is
-  expected to take about 7 h 25 min on 8 threads, estimated, not run.
-
-- Thin margins: the top's port skew is 41.1 ps against 42.1 ps; hold at the
-  fast corner is +1.9 ps at the top, +2.2 ps in the partition and +1.1 ps
-  flat.
+- Release 1.1's `make signoff` has not been run, so release 1.1 is not
+  declared. Release 1.0's steps up to the top's third ECO round took
+  5 h 48 min in run R1 (about 5 h 20 min without the CI run that shared
+  the machine with it). The ECO stage took 44 min in T22 with one route
+  attempt, and the ECO'd top's sign-off 37 min at 14 cores beside our own
+  checks, so the run is expected to take about 6 h 50 min to 7 h 10 min on
+  8 threads, estimated, not run. It has to start at the beginning of a
+  session with nothing else on the machine.
+- The ECO's edit times its new nets with placement estimates; the routed
+  slew of a long new net came out 12% over its estimate in T21, so the
+  repairs keep 20% of margin. Eight release endpoints read below the
+  hold margin in that estimate (worst -3.8 ps); they are release nets the
+  ECO may not repair. Sign-off's worst hold at each corner is at or above
+  release 1.0's (T22).
+- The ECO'd top's hand-off timing models give up to 18.3 ps more clock to
+  output than release 1.0's (980.1, 765.9 and 642.5 ps at the slow, typical
+  and fast corners); which outputs moved has not been traced. The output
+  setup at `s_axis_tready` is +114.2 ps at SS against +132.4 ps in
+  release 1.0; that path starts at the core reset synchronizer, whose
+  buffer tree the ECO taps, and has not been traced further.
+- Thin margins: the top's port skew is 41.1 ps against 42.1 ps (ECO 1:
+  40.7 ps); hold at the fast corner is +1.9 ps at the top (ECO 1: +2.5 ps),
+  +2.2 ps in the partition and +1.1 ps flat.
 - The ECO stages route with the clock tree's non-default rule (double
   spacing) taken off, and the final databases carry no such rule; the few
   clock nets that the ECOs routed again are at the normal spacing (see
@@ -136,23 +141,35 @@ on their typical-only views and are estimates.
 
 ## Build and sign-off
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and
-through their ECO stages, writes the SRAM power views (`make sram-views`),
-runs `signoff run` on `vbe_part` and `vbe_top`, and runs our own checks:
-the four-state reset check, the scan shift through every chain of both
-final netlists, flat timing and skew (`make flat-timing`), the layout
-targets (`make layout-targets`), flat IR drop per partition instance
-(`make ir-flat`), the proof behind the shift mode's reset exception (`make
-reset-bypass`), the top's IR sources against its floorplan (`make
-bump-sources`) and the hand-off views of both levels, each read back once
-(`make handoff`). The partition's ECO runs beside the top's flow up to
-global route, the partition's views and sign-off beside the top's detailed
-route (so that two detailed routers never run at once), and the top's
-sign-off beside the own checks that do not read it; each branch writes its
-own log under `build/signoff_logs/`. `make signoff
-SIGNOFF_ARGS=--release` applies the release bars to both sign-off runs.
-Run R1, the release run from a clean checkout, took 6 hours 42 minutes
-on 8 threads; its record gives each step's time. The self-tests of our own checks, each on a bad input,
+`make signoff` (`scripts/signoff.sh`) is release 1.1's run. It rebuilds
+release 1.0 from a clean checkout, both levels to GDS and through their
+ECO stages, exactly as release 1.0's own run did, then runs ECO 1 on the
+top's final database (`make top-eco1`), writes the SRAM power views (`make
+sram-views`), runs `signoff run` on `vbe_part` and on the ECO'd top
+(`signoff/vbe_top_eco1.toml`), and runs our own checks on the ECO'd top:
+the four-state reset check on the patched RTL, the scan shift through
+every chain of both final netlists, flat timing and skew (`make
+flat-timing`), the layout targets (`make layout-targets`), flat IR drop per
+partition instance (`make ir-flat`), the proof behind the shift mode's
+reset exception (`make reset-bypass`), the top's IR sources against its
+floorplan (`make bump-sources`) and the hand-off views, each read back
+once (`make handoff`). The base top's own sign-off and own checks are no
+longer part of the run: release 1.0's were made in run R1, and the top
+that release 1.1 hands off is the ECO'd one.
+
+Steps run side by side where one does not feed the other: the partition's
+ECO beside the top's flow up to global route; ECO 1's patched sources, its
+mapped logic and the synthesis of the patched RTL beside them too; the
+partition's views and sign-off beside the top's detailed route (so that
+two detailed routers never run at once); and the ECO'd top's sign-off
+beside the own checks that do not read it. Each branch writes its own log
+under `build/signoff_logs/`. The flow's stages take `NUM_THREADS` (8, the
+count that the release runs pinned); the ECO'd top's sign-off takes
+`ECO_SIGNOFF_JOBS` cores (default 14), since its DRC windows are
+single-threaded jobs and only the light own checks run beside it. `make
+signoff SIGNOFF_ARGS=--release` applies the release bars to both sign-off
+runs. Run R1, release 1.0's run from a clean checkout, took 6 hours 42
+minutes on 8 threads; its record gives each step's time. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest` and `make
