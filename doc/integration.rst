@@ -274,10 +274,12 @@ Release 1.1 hands off the ECO'd top's views, built the same way from
 partition's views are release 1.0's. On run T22 all 43 read-back checks
 passed, and the top's timing models give a worst clock to output of 980.1,
 765.9 and 642.5 ps at the slow, typical and fast corners, 5.6 to 18.3 ps
-more than release 1.0's (T14, in the table above). Which outputs moved has
-not been traced; the top's own output timing still meets its budgets at
-sign-off (output setup +114.2 ps at SS at ``s_axis_tready``, +132.4 ps in
-T14).
+more than release 1.0's (T14, in the table above). The AHB outputs,
+``hresp``, ``hreadyout`` and ``s_axis_tready`` arrive up to 20.2 ps later
+at TT; the stream outputs stay within 0.1 ps. The top's output timing
+still meets its budgets at sign-off (output setup +114.2 ps at SS at
+``s_axis_tready``, +132.4 ps in T14); README, section Open items, gives
+the causes found.
 
 Sign-off times each mode from its constraints, ``constraints/vbe_top.sdc``
 and ``constraints/vbe_top_shift.sdc``, and chip-level timing should do the

@@ -550,9 +550,9 @@ dict for {kind wanted} $leaf_kinds {
 
 # The receiver's 24 core_clk flops get a leaf of their own: a copy of the
 # release leaf buffer nearest to them, on that buffer's input net, at their
-# centre. Joined to the release leaves nearby, five new pins on one leaf
-# took its far sinks from about 55 to 72 ps of slew at TT (run T20; limit
-# 60). A parent net whose leaves clock a port register is passed over, so
+# centre. Joined to the release leaves nearby, five new pins 8 to 15 um
+# from one leaf's sinks took it from 37.6 to 71.8 ps of slew at TT (run
+# T20; limit 60). A parent net whose leaves clock a port register is passed over, so
 # that the ports' skew stays as released.
 set receiver_flops {}
 dict for {name bit} $new_flops {

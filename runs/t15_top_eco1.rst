@@ -258,6 +258,24 @@ patched RTL and the hand-off (43 passed). The layout is
 the west edge, the repeaters along the north channel, and the receiver's
 and the snapshot's cells beside the logic that they join.
 
+Outputs. The ECO'd top's hand-off timing models give up to 18.3 ps more
+clock to output than release 1.0's (980.1, 765.9 and 642.5 ps). Read at TT
+on both final databases with sign-off's parasitics (``report_checks -to
+[all_outputs]``), the AHB outputs, ``hresp``, ``hreadyout`` and
+``s_axis_tready`` arrive up to 20.2 ps later, and the stream outputs within
+0.1 ps. Two paths, side by side:
+
+- ``s_axis_tready`` (+10.9 ps): the core reset copy that the ECO reads,
+  ``place4932/Y``, carries 23.6 fF against 20.5; output setup at SS is
+  +114.2 ps against +132.4 ps.
+- ``hrdata[8]`` (+18.2 ps): hclk reaches ``u_regs.hrdata[8]`` 6.4 ps later,
+  since the hclk spine's last net ``clock_spine8_8/Y`` carries 30.5 fF
+  against 26.6 (+5.2 ps at the tap after it), and the port net after
+  ``wire1017`` carries 47.5 fF against 43.3. Neither net has an ECO pin:
+  the detailed router changed release wires beside the nets that it
+  routed again, which is why sign-off counts 361 nets rerouted against the
+  286 that the ECO routed again.
+
 This was the stage-by-stage sign-off of the ECO; the release run, one
 ``make signoff`` from a clean checkout, has not been made.
 

@@ -112,6 +112,14 @@ on their typical-only views and are estimates.
   checks, so the run is expected to take about 6 h 50 min to 7 h 10 min on
   8 threads, estimated, not run. It has to start at the beginning of a
   session with nothing else on the machine.
+- The change request asks that every new clock pin join the leaf nearest
+  to it. The 8 snapshot flops do; the receiver's 24 core_clk flops instead
+  hang on a leaf buffer of their own, a copy of the nearest release leaf
+  buffer on the same parent net, because joined to the nearest leaves
+  they took one leaf from 37.6 to 71.8 ps of clock slew against the 60 ps
+  limit (T20), five new pins 8 to 15 um from its sinks. Flat skew (89.6 ps
+  at SS against 89.1) and port skew (40.7 ps against 41.1) stay within
+  their limits.
 - The ECO's edit times its new nets with placement estimates; the routed
   slew of a long new net came out 12% over its estimate in T21, so the
   repairs keep 20% of margin. Eight release endpoints read below the
@@ -120,10 +128,19 @@ on their typical-only views and are estimates.
   release 1.0's (T22).
 - The ECO'd top's hand-off timing models give up to 18.3 ps more clock to
   output than release 1.0's (980.1, 765.9 and 642.5 ps at the slow, typical
-  and fast corners); which outputs moved has not been traced. The output
-  setup at `s_axis_tready` is +114.2 ps at SS against +132.4 ps in
-  release 1.0; that path starts at the core reset synchronizer, whose
-  buffer tree the ECO taps, and has not been traced further.
+  and fast corners). Read at TT on both final databases with sign-off's
+  parasitics, the AHB outputs, `hresp`, `hreadyout` and `s_axis_tready`
+  arrive up to 20.2 ps later (`hrdata[14]`); every stream output stays
+  within 0.1 ps. On `hrdata[8]` (+18.2 ps) hclk reaches the read data flop
+  6.4 ps later and the router's new wires took its port net from 43.3 to
+  47.5 fF; on `s_axis_tready` (+10.9 ps at TT, output setup +114.2 ps at
+  SS against +132.4 ps) the core reset copy that the ECO reads,
+  `place4932/Y`, went from 20.5 to 23.6 fF. hclk arrives later because the
+  detailed router also changed release wires beside the nets that it
+  routed again, the hclk spine among them (`clock_spine8_8/Y` from 26.6 to
+  30.5 fF, +5.2 ps at the next tap): sign-off counts 361 nets rerouted
+  against the 286 that the ECO routed again. Every output keeps its budget
+  at sign-off.
 - Thin margins: the top's port skew is 41.1 ps against 42.1 ps (ECO 1:
   40.7 ps); hold at the fast corner is +1.9 ps at the top (ECO 1: +2.5 ps),
   +2.2 ps in the partition and +1.1 ps flat.
