@@ -26,7 +26,7 @@ holds no row.
 
 ECO 1 adds 223 cells in T22 (estimate 224, goal at most 336) and moves,
 removes or resizes no release cell; no port, pin or outline changes, and
-361 nets are routed again. Its timing equals release 1.0's where release
+361 nets are routed again. Its timing matches or betters release 1.0's where release
 1.0 binds (setup +10.6 ps at SS, flat +10.0 ps; hold +2.5 ps at FF against
 +1.9 ps), and the port skew stays within its limit (40.7 ps against 41.1
 ps in release 1.0, limit 42.1). The frozen design's RTL and scripts are
