@@ -361,3 +361,13 @@ the run did not reach the stage that gives the figure.
      - router 0 markers, deck passes
      - 6,567
      - `T22 <t15_top_eco1.rst>`_
+   * - RH1
+     - vbe_top
+     - rehearsal of ``make signoff --release``'s ECO 1 steps in a fresh clone on copies of release 1.0's databases: ECO'd top byte-equal to T22's (odb, netlist), SIGNOFF PASS for vbe_part (28) and the ECO'd top (30, record equal to T22's rows), own checks pass, 23 steps passed in 1 h 50 min
+     - +10.6 (sign-off)
+     - 0
+     - +2.5 (fast)
+     - .
+     - router 0 markers, deck passes
+     - 6,567
+     - `RH1 <t15_top_eco1.rst>`_

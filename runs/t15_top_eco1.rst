@@ -279,6 +279,35 @@ on both final databases with sign-off's parasitics (``report_checks -to
 This was the stage-by-stage sign-off of the ECO; the release run, one
 ``make signoff`` from a clean checkout, has not been made.
 
+RH1: rehearsal of the release run's ECO steps
+---------------------------------------------
+
+A fresh clone of commit 7017ba8, its ``build/`` a link to a folder under
+/var/cache holding copies of ``build/vbe_part`` and ``build/vbe_top`` of
+this checkout (release 1.0's databases, T14 and P11, without ECO 1's
+folders), ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release``. Every
+release 1.0 stage reported itself up to date, so the run did the rest as
+the release run will: ECO 1's sources, logic and synthesis, the
+partition's sign-off, ``make top-eco1``, the ECO'd top's sign-off and the
+own checks. It is no release run, since release 1.0 was not rebuilt.
+
+- ``vbe_part`` under the release bars: SIGNOFF PASS, 28 passed, the record
+  check equal to its 17 rows (1,094 s).
+- ``make top-eco1``: 2,920 s on 8 threads with nothing beside it, one
+  route attempt with the same router passes as T22 (1,126, 192, 172, 26,
+  0 violations). Its ``final.odb`` and ``final.v`` are byte-equal to T22's,
+  ``final.spef`` and ``final.sdc`` equal but for their date lines, and
+  ``final.gds`` equal by ``strmcmp``.
+- The ECO'd top under the release bars: SIGNOFF PASS, 30 passed, the
+  record check equal to its 18 rows written by T22 (2,503 s at 14 cores,
+  beside the own checks).
+- The own checks on the ECO'd top all pass; the script ended with 23
+  passed, 0 failed, in 1 h 50 min. From the ECO stage on, the release run
+  needs about 1 h 33 min (48.7 min for the stage, 41.7 for the sign-off,
+  then flat IR).
+
+
+
 Figures
 -------
 

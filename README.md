@@ -111,7 +111,11 @@ on their typical-only views and are estimates.
   attempt, and the ECO'd top's sign-off 37 min at 14 cores beside our own
   checks, so the run is expected to take about 6 h 50 min to 7 h 10 min on
   8 threads, estimated, not run. It has to start at the beginning of a
-  session with nothing else on the machine.
+  session with nothing else on the machine. A rehearsal of its ECO 1
+  steps in a fresh clone, on copies of release 1.0's databases (run RH1,
+  record `runs/t15_top_eco1.rst`), gave an ECO'd top byte-equal to T22's,
+  SIGNOFF PASS under the release bars for both levels, and every own check
+  passing; from the ECO stage on it took 1 h 33 min.
 - The change request asks that every new clock pin join the leaf nearest
   to it. The 8 snapshot flops do; the receiver's 24 core_clk flops instead
   hang on a leaf buffer of their own, a copy of the nearest release leaf
