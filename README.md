@@ -107,9 +107,8 @@ on their typical-only views and are estimates.
 - Release 1.1's `make signoff` has not been run, so release 1.1 is not
   declared. Release 1.0's steps up to the top's third ECO round took
   5 h 48 min in run R1 (about 5 h 20 min without the CI run that shared
-  the machine with it). The ECO stage took 44 min in T22 with one route
-  attempt, and the ECO'd top's sign-off 37 min at 14 cores beside our own
-  checks, so the run is expected to take about 6 h 50 min to 7 h 10 min on
+  the machine with it). From the ECO stage on, run RH1 took 1 h 33 min
+  (next sentences), so the run is expected to take about 6 h 55 min to 7 h 20 min on
   8 threads, estimated, not run. It has to start at the beginning of a
   session with nothing else on the machine. A rehearsal of its ECO 1
   steps in a fresh clone, on copies of release 1.0's databases (run RH1,
