@@ -33,13 +33,15 @@ TDEST, ID reads 0x56420002, and chains 8, 9 and 10 hold 4,454, 4,453 and
 674 flops. No port, pin, outline, supply or clock input changes. The ECO'd
 top (``make top-eco1``, files in ``build/vbe_top_eco1/signoff/``), run
 T22 with P11, is SIGNOFF PASS stage by stage and passes every own check
-(README, section Targets and results). Release 1.1 is declared only once
-one ``make signoff`` run from a clean checkout gives that with the release
-bars, which has not been run yet; until then the views to hand off are
-release 1.0's, and the ECO'd top's views (``make handoff
-TOP_FINAL=build/vbe_top_eco1/signoff/final HANDOFF=build/handoff_eco1``)
-are the candidates. Figures below name their runs: T14 is release 1.0's
-top and T22 the ECO'd top.
+(README, section Targets and results). Release 1.1 is signed off: run R2,
+one ``make signoff`` from a clean clone of commit a1e3f82 with the release
+bars, rebuilt release 1.0 equal to R1, ran ECO 1 on its top (equal to T22's: the same database and netlist, SPEF and SDC but for their dates, GDS by ``strmcmp``),
+and gave SIGNOFF PASS on ``vbe_part`` (28 passed) and on the ECO'd top (30
+passed), with every own check passing. The views that release 1.1 hands
+off are the ECO'd top's (``make handoff
+TOP_FINAL=build/vbe_top_eco1/signoff/final HANDOFF=build/handoff_eco1``,
+which ``make signoff`` runs) and the partition's of release 1.0. Figures
+below name their runs: T14 is release 1.0's top and T22 the ECO'd top.
 
 Each figure in these notes names the run that made it. A figure that
 rests on the typical-only SRAM timing models, on the SRAM power that the

@@ -371,3 +371,13 @@ the run did not reach the stage that gives the figure.
      - router 0 markers, deck passes
      - 6,567
      - `RH1 <t15_top_eco1.rst>`_
+   * - R2
+     - both
+     - release 1.1: clean ``make signoff`` of commit a1e3f82 with the release bars (7 h 08 min (25,710 s), 23 steps passed, 0 failed); release 1.0 equal to R1, the ECO'd top equal to T22's, release sign-off SIGNOFF PASS on vbe_part (28 passed) and the ECO'd top (30 passed), own checks pass
+     - +23.5 (vbe_part), +10.6 (ECO'd top), +10.0 (flat)
+     - 0
+     - +2.2 (vbe_part, fast), +2.5 (ECO'd top, fast)
+     - .
+     - both decks pass, routers 0 markers
+     - .
+     - `R2 <r2_release.rst>`_

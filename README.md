@@ -10,19 +10,30 @@ at one pixel per 1.188 GHz core cycle each, and the top (`vbe_top`, 4 staging
 SRAMs) holds the stream ports, the frame-edge clamp and the registers. The
 target is ASAP7.
 
-Release 1.1 is to be release 1.0 with ECO 1, a functional change on the
+Release 1.1 is release 1.0 with ECO 1, a functional change on the
 released top: the top checks every input row's length against
 `s_axis_tlast` and reports a bad row in STATUS bits 15:12, cleared with the
 partition's counters, and ID reads 0x56420002 (interface specification,
-sections Row length check and Registers). **ECO 1 is SIGNOFF PASS stage by
-stage; release 1.1 is not declared,** because its release run, one `make
-signoff` from a clean checkout with the release bars, has not been made.
-The ECO'd top of run T22 (record `runs/t15_top_eco1.rst`, layout
-`runs/vbe_top_eco1_t22.png` with the ECO's cells in red) is SIGNOFF PASS
-with 30 checks passed (`signoff run signoff/vbe_top_eco1.toml --record`,
-lines in `runs/reports/signoff_vbe_top_eco1_t22.txt`), and every own check
-passes on it (`runs/reports/own_checks_eco1_t22.txt`). `signoff/pending`
-holds no row.
+sections Row length check and Registers). **Release 1.1 is signed off.**
+Its flow code is commit a1e3f82. One `make signoff` run from a clean clone
+of that commit, run R2 (`make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--release`, record `runs/r2_release.rst`), rebuilt release
+1.0 from the committed files, the same databases as release 1.0's run R1,
+ran ECO 1 on its top and signed off both levels under the release bars of
+the installed `signoff` command: vbe_part SIGNOFF PASS with 28 passed, the
+ECO'd top (`signoff/vbe_top_eco1.toml`) SIGNOFF PASS with 30 passed. Our
+own checks on the ECO'd top pass in the same run: the four-state reset
+check on the patched RTL, scan shift through every chain of both final
+netlists, flat timing and skew, layout targets, the reset bypass proof,
+the hand-off views read back, and flat IR. The run took 7 h 08 min (25,710 s) on 8
+threads (`runs/r2_release.rst`). `signoff/pending` holds no row.
+
+The ECO'd top that R2 built is the one that was first signed off stage by
+stage in run T22 (record `runs/t15_top_eco1.rst`, layout
+`runs/vbe_top_eco1_t22.png` with the ECO's cells in red, sign-off lines in
+`runs/reports/signoff_vbe_top_eco1_t22.txt`, own checks in
+`runs/reports/own_checks_eco1_t22.txt`): R2's ECO'd top equals it (`final.odb` and `final.v` byte-equal, SPEF and SDC equal but for their date lines, GDS equal by `strmcmp`), and its own-check reports and hand-off views equal T22's. So the figures
+below that name T22 are release 1.1's.
 
 ECO 1 adds 223 cells in T22 (estimate 224, goal at most 336) and moves,
 removes or resizes no release cell; no port, pin or outline changes, and
@@ -30,10 +41,10 @@ removes or resizes no release cell; no port, pin or outline changes, and
 1.0 binds (setup +10.6 ps at SS, flat +10.0 ps; hold +2.5 ps at FF against
 +1.9 ps), and the port skew stays within its limit (40.7 ps against 41.1
 ps in release 1.0, limit 42.1). The frozen design's RTL and scripts are
-unchanged, so `make` still rebuilds release 1.0's databases. The RTL and
-bench changes are patches that `make eco1-sources` applies to a copy under
-`build/vbe_top_eco1/src`, and `make top-eco1` runs the ECO on the top's
-final database of release 1.0 (after `make top-eco3`) into
+unchanged, so `make` still rebuilds release 1.0's databases (shown by R2).
+The RTL and bench changes are patches that `make eco1-sources` applies to
+a copy under `build/vbe_top_eco1/src`, and `make top-eco1` runs the ECO
+on the top's final database of release 1.0 (after `make top-eco3`) into
 `build/vbe_top_eco1/signoff/`. In release 1.1's `make signoff` the base
 top's own sign-off is no longer run: the command runs on `vbe_part` and on
 the ECO'd top, and our own checks run on the ECO'd top, whose views are
@@ -70,7 +81,8 @@ and are estimates.
 
 Each figure names the run that made it, and each run record in `runs/`
 names its commit. Release run R1 rebuilt P11 and T14 and gave the same
-figures (record R1). Sign-off figures are on extracted parasitics, setup at
+figures (record R1); release run R2 rebuilt them again and gave T22's
+ECO'd top (record R2). Sign-off figures are on extracted parasitics, setup at
 the slow corner and hold at the corner named. Paths through the SRAMs rest
 on their typical-only views and are estimates.
 
@@ -104,17 +116,14 @@ on their typical-only views and are estimates.
 
 ## Open items
 
-- Release 1.1's `make signoff` has not been run, so release 1.1 is not
-  declared. Release 1.0's steps up to the top's third ECO round took
-  5 h 48 min in run R1 (about 5 h 20 min without the CI run that shared
-  the machine with it). From the ECO stage on, run RH1 took 1 h 33 min
-  (next sentences), so the run is expected to take about 6 h 55 min to 7 h 20 min on
-  8 threads, estimated, not run. It has to start at the beginning of a
-  session with nothing else on the machine. A rehearsal of its ECO 1
-  steps in a fresh clone, on copies of release 1.0's databases (run RH1,
-  record `runs/t15_top_eco1.rst`), gave an ECO'd top byte-equal to T22's,
-  SIGNOFF PASS under the release bars for both levels, and every own check
-  passing; from the ECO stage on it took 1 h 33 min.
+- Run time: the release run R2 took 7 h 08 min (25,710 s) on 8 threads, close to the end
+  of a session of eight hours: not the wide margin inside one session
+  that the change request asks for. Its critical path is release 1.0's own
+  rebuild, the top's flow and its three ECO rounds (5 h 36 min in R2), which
+  must run with the 8 threads that release 1.0 pinned to give the same
+  databases; ECO 1's own steps add 1 h 33 min after it (the ECO stage, then the
+  ECO'd top's sign-off beside the own checks). Everything that does not
+  feed the ECO already runs beside it (README, section Build and sign-off).
 - The change request asks that every new clock pin join the leaf nearest
   to it. The 8 snapshot flops do; the receiver's 24 core_clk flops instead
   hang on a leaf buffer of their own, a copy of the nearest release leaf
@@ -189,7 +198,8 @@ count that the release runs pinned); the ECO'd top's sign-off takes
 single-threaded jobs and only the light own checks run beside it. `make
 signoff SIGNOFF_ARGS=--release` applies the release bars to both sign-off
 runs. Run R1, release 1.0's run from a clean checkout, took 6 hours 42
-minutes on 8 threads; its record gives each step's time. The self-tests of our own checks, each on a bad input,
+minutes on 8 threads, and run R2, release 1.1's, 7 h 08 min (25,710 s); their records
+give each step's time. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest` and `make
