@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
 
-.PHONY: all test ci model bench early signoff clean
+.PHONY: all test ci model bench early signoff signoff-r11 clean
 
 all: signoff
 
@@ -14,6 +14,8 @@ include flow/vbe_top/top.mk
 include scripts/checks.mk
 include scripts/sram_views.mk
 include eco/eco.mk
+include flow/vbe_part_r2/part.mk
+include flow/vbe_top_r2/top.mk
 
 # reference model
 model:
@@ -24,10 +26,16 @@ model:
 bench:
 	signoff run signoff/vbe_top.toml --only lock,design,bench --out build/signoff/bench
 
-# release 1.0 rebuilt to GDS, ECO 1 on its top, the sign-off command on the
-# partition and the ECO'd top, and our own checks
+# release 2.0: both levels to GDS through their ECO stages, the sign-off
+# command on both, and our own checks
 # make signoff [SIGNOFF_ARGS="--release --record"] for a release
 signoff:
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_r2.sh
+
+# release 1.1, as run R2 made it: release 1.0 rebuilt to GDS, ECO 1 on its
+# top, the sign-off command on the partition and the ECO'd top, and our own
+# checks
+signoff-r11:
 	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff.sh
 
 # hand-off views of both levels, each read back once
@@ -53,4 +61,4 @@ test ci:
 
 clean:
 	rm -rf build/vbe_part build/vbe_top build/signoff build/sram_views build/handoff \
-	  build/vbe_top_eco1 build/handoff_eco1
+	  build/vbe_top_eco1 build/handoff_eco1 build/r2

@@ -1412,3 +1412,303 @@ The runs changed four parts of this plan (record of runs T15 to T21):
 With these, the ECO adds 223 cells against the estimate of 224 (run T22):
 the 184 of the logic, 10 input buffers, 18 repeaters on the two selects,
 the leaf buffer, 4 buffers at the far scan splices and 6 hold buffers.
+
+
+Release 2.0
+===========
+
+Release 2.0 implements the whole block again from release 1.1's function,
+the RTL that ``make eco1-sources`` writes and the patched bench, to win back
+the power and area that release 1.0's implementation spent on hold repair,
+and to carry spare cells so that the next functional change can be made in
+metal alone. Its partition is still module ``vbe_part``. Both levels are
+built under ``build/r2/`` with flow settings of their own
+(``flow/vbe_part_r2``, ``flow/vbe_top_r2``) that include release 1.1's and
+change only what this section names, so that release 1.1 still rebuilds.
+
+Diagnosis
+---------
+
+In release 1.1 most hold cells sit on scan links, between one flop's QN and
+the next flop's SI. We read the links on the tree databases of run R2 (the
+same databases as P8 and T7) at the fast corner, with placement parasitics
+and the delay cells and buffers of every link taken off, as hold repair saw
+them (``scripts/scan_link_hold.tcl``). Each link is sorted by the level of
+the clock tree at which its launch and capture clock paths part: level 0 is
+one leaf net, level 1 two leaves on one parent net, level 2 and up further
+toward the root. A link between a partition and the top is a level
+crossing. The partition repairs hold to 10 ps beyond its constraints and the
+top to 10 ps after the tree.
+
+.. list-table:: Scan links of release 1.1 before hold repair, fast corner
+   :header-rows: 1
+
+   * - Level where the clock paths part
+     - Partition links
+     - Under 10 ps
+     - Worst (ps)
+     - Top links
+     - Under 10 ps
+     - Worst (ps)
+   * - 0, one leaf
+     - 2,905
+     - 0
+     - +13.8
+     - 2,293
+     - 0
+     - +13.0
+   * - 1, between leaves
+     - 2,241
+     - 7
+     - +7.6
+     - 976
+     - 4
+     - -0.3
+   * - 2 and up, between branches
+     - 5,188
+     - 3,415
+     - -51.9
+     - 6,277
+     - 3,922
+     - -48.3
+   * - Between levels
+     - 4
+     - 0
+     - +47.3
+     - 22
+     - 0
+     - +34.0
+
+A link fails where its clock paths part high in the tree. Clock to QN of
+an SDFH is 28 to 38 ps at the fast corner, against an SI hold time of 5 to
+10 ps and 8 ps of hold uncertainty. On one leaf the two clock paths share
+all but the last few picoseconds, the common path pessimism removal credits
+back 22 to 24 ps (the partition) or 37 to 50 ps (the top's longer tree) of
+the 5% derate, and the link keeps 13 to 19 ps. Where the paths part at the
+root the credit is 0 to 8 ps, and what is left is the late capture clock
+against the early launch clock, 40 to 69 ps apart on the unshared
+branches. The worst partition link, into ``u_in/pin_data[0]``, is launched
+through a clock-gated subtree at 184.9 ps and captured from the ungated
+register tree at 249.8 ps, with no credit, and misses by 51.6 ps. The chains
+of release 1.0 were stitched by location after global placement, before any
+tree existed, and the tree builder clusters by location without regard to
+the chains, so half of all links in the partition and two thirds at the top
+part two or more levels up. We read 20 such paths in the partition and 45 at
+the top, two or more for each level (``runs/reports/scan_links_r11.txt``).
+
+The same script that counts 2.0's cells counts 1.1's by class
+(``scripts/cell_classes.tcl``). A scan-link cell is every cell between a
+flop's output and the next scan input, whatever its kind.
+
+.. list-table:: Cells of release 1.1 by class (final databases of R2)
+   :header-rows: 1
+
+   * - Class
+     - Partition
+     - Top (ECO 1)
+   * - Logic (flops, gates, repair buffers)
+     - 45,998
+     - 30,119
+   * - Scan link
+     - 3,840
+     - 5,882
+   * - Hold at SRAM inputs
+     - 3
+     - 0
+   * - Other hold
+     - 513
+     - 822
+   * - Clock tree
+     - 2,096
+     - 2,037
+   * - Taps and ties
+     - 3,429
+     - 10,626
+
+Chain order
+-----------
+
+The chains are stitched by location after global placement as before, and
+ordered again once the tree is built (``flow/common/scan_order.tcl``, run in
+each level's step after the tree, before hold repair). A walk of each
+clock's tree from its port takes, at every net, the flops on that net and
+the subtrees below it nearest first from where the chain stands, so the
+flops of one leaf follow each other and the chain moves on to the nearest
+sibling leaf before it climbs. The flops are then cut into the same number
+of equal chains as before, on the same ports (two per partition, 8, 9 and
+10 at the top). A link whose clock paths still part two or more levels up
+and whose hold slack stays under 0 ps gets a lockup latch (DLLx1,
+transparent while its clock is low), clocked from the launch flop's leaf,
+so that the capture flop sees the shifted bit half a cycle after the launch
+edge. Links that part one level up, and the few below the margin, are left
+to hold repair. The scan wire grows a little: 2.55 um a link on average in
+the partition against 2.06, and 3.08 against 2.71 at the top.
+
+Run on R2's placed databases, the order left these links (P12 for the
+partition, T23 for the top).
+
+.. list-table:: Scan links in tree order, before hold repair
+   :header-rows: 1
+
+   * - Level where the clock paths part
+     - Partition
+     - Under 10 ps
+     - Top
+     - Under 10 ps
+   * - 0, one leaf
+     - 9,334
+     - 0
+     - 8,673
+     - 0
+   * - 1, between leaves
+     - 804
+     - 2
+     - 620
+     - 28
+   * - 2 and up, between branches
+     - 196
+     - 73
+     - 253
+     - 120
+   * - Lockup latches (under 0 ps, two or more levels)
+     - 4
+     -
+     - 13
+     -
+
+Hold repair then put 85 cells on the partition's links (74 delay cells, 10
+buffers and the lockup latches, P12 at the tree) against 3,615 in release
+1.1 at the same step, and 254 at the top (T23) against 5,658. The target is
+a tenth of release 1.1's final count at each level, at most 384 in the
+partition and 588 at the top. The lockups stay far below the branch
+crossings that the order leaves (196 and 253), and the links that cross
+between levels keep their ports and need none (worst +47.3 and +34.0 ps).
+
+Outlines
+--------
+
+With the hold cells gone, the partition at release 1.1's outline would sit
+near 49%, under the 52% target. Its outline is derived again from the cell
+area that release 2.0 places (``flow/vbe_part_r2/outline.tcl``). Run P15,
+the first of release 2.0 at the outline of the first estimate, had 7,716.7
+um2 of standard cells at global route (logic, scan, lockup, tree, hold,
+tap, tie and spare cells), and release 1.1's partition grew by under 1 um2
+from there to its final database. With 3 um2 allowed for the partition's
+ECO, the outline is sized for 7,720 um2 at 52.0% of the placeable rows. The
+first estimate (7,715 um2 without taps, and taps counted from the rows as in
+release 1.1) had overcounted the taps by 48 um2 and came to 51.0% at global
+route, which misses the target.
+
+We keep the partition's height of 153.63 um and take the width out of the
+macro rows' gaps. The height sets the strip's rows, the north and south
+channels that carry the links, and the rows of the bump array, none of
+which needs to move. A shorter strip also shortens the top's clock trunk
+to the far partitions, where the top's port skew is its thinnest margin.
+The central band keeps its height, and the horizontal stages along it keep
+their room. The macro rows keep their order and orientation, which follow
+the data flow (the three vertical stages west to east, each with its
+register file and two pairs of banks, and their pin edges facing short
+channels), and the pins stay on the east edge in the same order, which
+pins.tcl spaces over the band as before. The grid keeps its pitches, which
+pdngen repeats over the new width.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+     - Release 2.0 without spare cells
+   * - Die (um)
+     - 190.512 x 153.630
+     - 184.788 x 153.630
+     - 184.194 x 153.630
+   * - Die area (um2)
+     - 29,268
+     - 28,389
+     - 28,298
+   * - Placeable rows (um2)
+     - 15,715
+     - 14,851
+     - .
+
+The top's outline follows from the partition's abstract as before: the west
+channel (12 um), four partitions with two 10 um channels beside the centre
+region (203 um) and a 10 um east channel, and the partition's height plus a
+10 um channel on the north and the south. Release 2.0's top is then 984.204
+by 173.880 um (171,133 um2) against 1,007.100 by 173.880 um (175,115 um2).
+Every channel stays at most 12 um wide, the supply bumps stay a 50 um array
+over the strip, and the IR sources are written from the new floorplan at
+the floorplan stage, as before.
+
+Spare cells
+-----------
+
+Both levels carry spare cells so that a later functional change can be
+made in metal alone (``flow/common/spare_cells.tcl``, run after global
+placement, once the chains are stitched). Each group holds one mix, chosen
+for the gates a small fix most often needs, with one flop and a tie cell.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - INVx2, BUFx2
+     - 2, 1
+   * - NAND2x1, NOR2x1
+     - 2, 2
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+   * - AO21x1, OA21x2
+     - 1 each
+   * - XOR2x2, XNOR2x2
+     - 1 each
+   * - DFFHQNx1 (no scan)
+     - 1
+   * - TIELOx1
+     - 1
+   * - In all
+     - 17 cells, 1.910 um2
+
+The groups start on a square lattice, and each lattice point moves to the
+nearest free two-row site clear of macros, halos and blockages, so a point
+that falls on a macro lands in its channel. A point is dropped when no
+register lies within reach, or when a group already kept lies within half a
+pitch and it reaches no register that is not already covered. Distance is
+Manhattan, from a register's centre to the group's centroid. Every input is
+tied low, including the flop's clock and data, and every output is left
+open. The gates and the tie are held against removal; the flop is left
+free, because a held flop stops the tree builder. The flop is a plain
+DFFHQN, which the chain stitching never takes, so no spare joins a chain.
+An ECO that uses a group must first release the cell and the tie net.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Pitch (um)
+     - Reach (um)
+     - Groups
+     - Area (um2)
+     - Share of the cell area
+   * - Partition
+     - 32
+     - 36
+     - 25
+     - 47.75
+     - 0.66%
+   * - Top
+     - 60
+     - 60
+     - 22
+     - 42.02
+     - 0.79%
+
+The share counts against the level's standard cells without fillers,
+decaps, taps and spares, and may not pass 1%. A pitch of 26 um in the
+partition would take 1.003%. The top's own registers sit in its channels
+and the centre region, so most lattice points there are dropped and the
+pitch is wider. ``scripts/spare_check.tcl`` holds a placed or routed
+database to all of this and writes the list of groups and places that the
+integration notes carry.

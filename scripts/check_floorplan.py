@@ -174,8 +174,9 @@ def main():
     if {b.getSigType() for b in supplies} != {"POWER", "GROUND"}:
         fail("no VDD and VSS block pins")
 
-    # scan: every flop is a scan flop and every chain reaches its port
-    plain = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("DFFHQN")]
+    # scan: every flop but the spare cells is a scan flop and every chain reaches its port
+    plain = [i.getName() for i in block.getInsts()
+             if i.getMaster().getName().startswith("DFFHQN") and not i.getName().startswith("spare_")]
     if plain:
         fail(f"{len(plain)} flops without scan, e.g. {plain[0]}")
     flops = {i.getName(): i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")}

@@ -204,3 +204,29 @@ bump-sources-selftest:
 	@mkdir -p $(SELFTEST)
 	@sed 's/"M9", \([0-9.]*\)/"M9", 1\1/' $(TOP_BUMPS) > $(SELFTEST)/bumps_moved.toml
 	@$(call expect_failure,bump_sources_moved,python3 scripts/bump_sources.py $(TOP_CONFIG) $(SELFTEST)/bumps_moved.toml,FAIL bump sources VDD: differ)
+
+# cells by class and virus power by group of both levels, for release 2.0's
+# comparison with release 1.1 (specification, section Release 2.0)
+# make cell-classes [CLASS_PART=odb] [CLASS_TOP=odb]
+# make power-groups [CLASS_PART=odb] [CLASS_TOP=odb] [PART_SIGNOFF_RUN=dir] [TOP_SIGNOFF_RUN=dir]
+.PHONY: cell-classes power-groups
+CLASS_PART ?= build/r2/vbe_part/signoff/final.odb
+CLASS_TOP ?= build/r2/vbe_top/signoff/final.odb
+PART_SIGNOFF_RUN ?= build/signoff/vbe_part_r2
+TOP_SIGNOFF_RUN ?= build/signoff/vbe_top_r2
+
+cell-classes:
+	@mkdir -p $(OWN_CHECKS)
+	CLASS_ODB=$(CLASS_PART) CLASS_REPORT=$(OWN_CHECKS)/classes_vbe_part.txt \
+	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl
+	CLASS_ODB=$(CLASS_TOP) CLASS_REPORT=$(OWN_CHECKS)/classes_vbe_top.txt \
+	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl
+
+power-groups: cell-classes
+	python3 scripts/power_groups.py --instances $(PART_SIGNOFF_RUN)/power/instances.tsv \
+	  --classes $(OWN_CHECKS)/classes_vbe_part.txt.cells --report $(PART_SIGNOFF_RUN)/report.json \
+	  --config signoff/vbe_part_r2.toml --out $(OWN_CHECKS)/power_vbe_part.txt
+	python3 scripts/power_groups.py --instances $(TOP_SIGNOFF_RUN)/power/instances.tsv \
+	  --classes $(OWN_CHECKS)/classes_vbe_top.txt.cells --report $(TOP_SIGNOFF_RUN)/report.json \
+	  --config signoff/vbe_top_r2.toml --level $(PART_SIGNOFF_RUN)/report.json \
+	  --out $(OWN_CHECKS)/power_vbe_top.txt

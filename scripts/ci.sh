@@ -54,6 +54,17 @@ step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_t
 step "ECO 1 synthesis" make eco1-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run signoff/vbe_top_eco1.toml --early build/vbe_top_eco1/synth.v --out build/signoff/ci_early_top_eco1
 
+# Release 2.0: the partition through placement with its chains and spare
+# cells, then the top's synthesis against the placed partition's views
+step "partition 2.0 through placement" make part2-place NUM_THREADS=${CI_THREADS:-8}
+step "partition 2.0 floorplan and scan targets" make part2-check
+step "partition 2.0 legal placement and supplies" make part2-check-legal
+step "partition 2.0 spare cells" make part2-spares
+step "early sign-off, partition 2.0" signoff_step build/ci/early_part2.log run signoff/vbe_part_r2.toml --early build/r2/vbe_part/placed.odb --out build/signoff/ci_early_part2
+step "partition 2.0 views" make part2-place-views NUM_THREADS=${CI_THREADS:-8}
+step "top 2.0 synthesis" make top2-synth TOP2_PART_VIEWS=build/r2/vbe_part/views_place NUM_THREADS=${CI_THREADS:-8}
+step "early sign-off, top 2.0" signoff_step build/ci/early_top2.log run signoff/vbe_top_r2.toml --early build/r2/vbe_top/synth.v --out build/signoff/ci_early_top2
+
 if [ $failed -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
 fi
