@@ -444,3 +444,140 @@ sign-off configuration.
      - low
      - Corrected in the specification.
      - test=workload measures 4.0 pixels a cycle with the bench's source
+
+Release 2.0
+-----------
+
+The R rows come from the review of the release 2.0 job's definition. The V
+rows come from one fresh reading of the specification's Release 2.0 section
+and the release 2.0 floorplans (the partition routed in run P16, the top
+placed in run T24), with only the requirements beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The area claim had no bar, and spare cells could use up the saving:
+       taking out about 3,500 delay cells frees 357 um2 of P11's 8,036.9
+       um2, and 1,000 spare cells at 0.35 um2 bring it back.
+     - high
+     - Spare cells at most 1% of each level's cell area; die area below
+       release 1.1's at both levels; outlines with and without the spares.
+     - spare_check.tcl on both levels; die_area_um2 goals of
+       vbe_part_r2.toml (28,389) and vbe_top_r2.toml (171,134); run P16
+   * - R2
+     - The scan-link target could be met by moving the delay instead of
+       removing it, with a lockup latch or an upsized driver on every link.
+     - high
+     - Every cell between a flop's output and the next scan input counts;
+       lockups at most the branch and level crossings; 1.1's hold margins
+       kept.
+     - cell_classes.tcl (scan-link class counts every kind); FLW-0942
+       lockup count against FLW-0941's crossings (P16: 3 against 196)
+   * - R3
+     - The power goal could be met by the partitions alone, and some
+       baselines were release 1.0's.
+     - medium
+     - Separate power goals for the partition (59.53 mW) and the top's own
+       cells and SRAMs (30.52 mW), 1.1's figures in each mode as baselines.
+     - power_groups.py on both levels (runs/reports/power_groups_r11.txt
+       for release 1.1); open for release 2.0
+   * - R4
+     - Building 2.0 in 1.1's folders would overwrite the views, GDS and
+       start database that 1.1's configurations read.
+     - high
+     - Release 2.0 builds under build/r2 with flow variants of its own;
+       make signoff-r11 keeps release 1.1's run on its unchanged script.
+     - the files that 1.1's stages hash are unchanged since d6d2665
+       (README, section Build and sign-off)
+   * - R5
+     - The six-hour release run had no budget.
+     - medium
+     - A budget for each stage from measured times (specification, section
+       Release 2.0, Run time), 12 threads, two top ECO rounds.
+     - open: the release run and its rehearsal
+   * - V1
+     - The tree-order walk is cut into equal chains, so a chain's first and
+       last flops are wherever the cut falls. In the partition the port
+       register step ran before the new order, so the flops that now end
+       the chains were not pulled toward the mean arrival, and shift port
+       skew has 0.7 ps to spare at the top.
+     - high
+     - Run the chain order before the port register step in the
+       partition; measure the links that cross between levels again on
+       2.0's databases.
+     - open: in the flow for the next partition run; sign-off's port
+       skew on vbe_part_r2 and vbe_top_r2
+   * - V2
+     - Chains 8 to 10 could join the core_clk and hclk walks in one chain,
+       whose junction link no lockup covers.
+     - high
+     - None needed: scan_order.tcl walks and cuts each clock's chains
+       apart (SCAN_CHAINS gives core_clk 8 and 9, hclk 10), as the
+       section now says.
+     - FLW-0940 lines of T24 (chains 8 and 9 on core_clk, 10 on hclk)
+   * - V3
+     - The utilization figure had no stated definition or stage; counted
+       at placement it would read about 50%.
+     - high
+     - The section states it: standard cells (logic, tap, tie, spare) over
+       the placeable rows less hard blockages, on the final database, as
+       the layout targets measure it.
+     - make layout-targets on the final partition; P16 52.08% at global
+       route
+   * - V4
+     - The spare flop has its clock and data tied, so it is unclocked for
+       the timer, and a metal-only ECO that uses it must bring a clock
+       wire up to 36 um (60 um at the top) from a leaf.
+     - medium
+     - Kept: the change request keeps spares out of the chains; sign-off's
+       constrained check passes with the tied clocks (helper run on the
+       placed partition). The reach to a clock leaf is listed as open.
+     - open: integration notes, section Spare cells
+   * - V5
+     - One TIELO drives all 37 inputs of its group and is held, so a
+       capacitance or fanout limit on it cannot be repaired.
+     - medium
+     - Sign-off's electrical check on both levels decides.
+     - open: signoff electrical on vbe_part_r2 and vbe_top_r2
+   * - V6
+     - The width-only shrink takes 380 um2 from the central band too, and a
+       4.61 um height cut gives a smaller top (170,467 against 171,133 um2)
+       nearer the 6:1 strip (5.95 against 5.66).
+     - medium
+     - The section's reasons are corrected. A height cut is to be tried in
+       the next partition run and the better outline kept.
+     - open
+   * - V7
+     - The power saving was not given a figure; the delay cells on scan
+       links take only 0.33 mW of the partition's 59.53 mW.
+     - medium
+     - The section gives the expected saving by group from release 1.1's
+       breakdown, to be measured in the same window.
+     - open: power_groups.py on release 2.0's sign-off runs
+   * - V8
+     - The top's channels were misdescribed: the 10 um channels lie between
+       partitions 0 and 1 and between 2 and 3, and the centre region holds
+       its own 12 um bands beside the SRAM pairs.
+     - low
+     - Corrected in the section.
+     - none needed, text only
+   * - V9
+     - Figures disagreed: 74 + 10 + 1 lockup is 85 (the text said lockups),
+       the worst link is -51.9 ps (the text named the -51.6 ps one), and
+       the tree-stage counts are from release 1.1's placement.
+     - low
+     - Corrected in the section; the final counts come from release 2.0's
+       final databases.
+     - cell_classes.tcl on the final databases (open)
+   * - V10
+     - The section gave no run-time budget.
+     - low
+     - Section Run time added.
+     - open: the release run

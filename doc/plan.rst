@@ -1487,9 +1487,10 @@ back 22 to 24 ps (the partition) or 37 to 50 ps (the top's longer tree) of
 the 5% derate, and the link keeps 13 to 19 ps. Where the paths part at the
 root the credit is 0 to 8 ps, and what is left is the late capture clock
 against the early launch clock, 40 to 69 ps apart on the unshared
-branches. The worst partition link, into ``u_in/pin_data[0]``, is launched
+branches. The second worst partition link, into ``u_in/pin_data[0]``, is launched
 through a clock-gated subtree at 184.9 ps and captured from the ungated
-register tree at 249.8 ps, with no credit, and misses by 51.6 ps. The chains
+register tree at 249.8 ps, with no credit, and misses by 51.6 ps (the worst
+misses by 51.9 ps). The chains
 of release 1.0 were stitched by location after global placement, before any
 tree existed, and the tree builder clusters by location without regard to
 the chains, so half of all links in the partition and two thirds at the top
@@ -1540,7 +1541,9 @@ of equal chains as before, on the same ports (two per partition, 8, 9 and
 and whose hold slack stays under 0 ps gets a lockup latch (DLLx1,
 transparent while its clock is low), clocked from the launch flop's leaf,
 so that the capture flop sees the shifted bit half a cycle after the launch
-edge. Links that part one level up, and the few below the margin, are left
+edge. Each clock's flops are walked and cut apart (core_clk into chains 8
+and 9, hclk into chain 10 at the top), so no chain joins two trees.
+Links that part one level up, and the few below the margin, are left
 to hold repair. The scan wire grows a little: 2.55 um a link on average in
 the partition against 2.06, and 3.08 against 2.71 at the top.
 
@@ -1577,8 +1580,11 @@ partition, T23 for the top).
      -
 
 Hold repair then put 85 cells on the partition's links (74 delay cells, 10
-buffers and the lockup latches, P12 at the tree) against 3,615 in release
-1.1 at the same step, and 254 at the top (T23) against 5,658. The target is
+buffers and 1 lockup latch, P12 at the tree, with lockups then set under
+-10 ps) against 3,615 in release 1.1 at the same step, and 254 at the top
+(T23) against 5,658. These trials ran on release 1.1's placements; release
+2.0's own runs give 91 cells in the partition at global route (P16) and
+348 at the top (T24). The target is
 a tenth of release 1.1's final count at each level, at most 384 in the
 partition and 588 at the top. The lockups stay far below the branch
 crossings that the order leaves (196 and 253), and the links that cross
@@ -1599,18 +1605,23 @@ first estimate (7,715 um2 without taps, and taps counted from the rows as in
 release 1.1) had overcounted the taps by 48 um2 and came to 51.0% at global
 route, which misses the target.
 
-We keep the partition's height of 153.63 um and take the width out of the
-macro rows' gaps. The height sets the strip's rows, the north and south
-channels that carry the links, and the rows of the bump array, none of
-which needs to move. A shorter strip also shortens the top's clock trunk
-to the far partitions, where the top's port skew is its thinnest margin.
-The central band keeps its height, and the horizontal stages along it keep
-their room. The macro rows keep their order and orientation, which follow
-the data flow (the three vertical stages west to east, each with its
-register file and two pairs of banks, and their pin edges facing short
-channels), and the pins stay on the east edge in the same order, which
-pins.tcl spaces over the band as before. The grid keeps its pitches, which
-pdngen repeats over the new width.
+We keep the partition's height of 153.63 um and take the width out, so
+that the top's strip keeps its rows, its north and south channels and the
+rows of the bump array. The width comes out of the macro rows' gaps and of
+the central band alike, about 380 um2 of the band. The macro rows keep
+their order and orientation, which follow the data flow (the three
+vertical stages west to east, each with its register file and two pairs of
+banks, and their pin edges facing short channels), and the pins stay on
+the east edge in the same order, which pins.tcl spaces over the band as
+before. The grid keeps its pitches, which pdngen repeats over the new
+width. A cut of 4.61 um in height would give the same partition area, a
+smaller top (170,467 against 171,133 um2) and a strip nearer 6:1 (5.95
+against 5.66), and is to be tried in the next partition run.
+
+Utilization is measured as the layout targets measure it on the final
+database: the standard cells (logic, tap, tie and spare cells, fill and
+decap aside) over the placement rows less any hard blockage on them. At
+global route P16 reads 52.08%.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -1633,8 +1644,9 @@ pdngen repeats over the new width.
      - .
 
 The top's outline follows from the partition's abstract as before: the west
-channel (12 um), four partitions with two 10 um channels beside the centre
-region (203 um) and a 10 um east channel, and the partition's height plus a
+channel (12 um), four partitions with 10 um channels between partitions 0
+and 1 and between 2 and 3, the centre region (203 um, with its own 12 um
+bands beside the SRAM pairs) and a 10 um east channel, and the partition's height plus a
 10 um channel on the north and the south. Release 2.0's top is then 984.204
 by 173.880 um (171,133 um2) against 1,007.100 by 173.880 um (175,115 um2).
 Every channel stays at most 12 um wide, the supply bumps stay a 50 um array
@@ -1712,3 +1724,95 @@ and the centre region, so most lattice points there are dropped and the
 pitch is wider. ``scripts/spare_check.tcl`` holds a placed or routed
 database to all of this and writes the list of groups and places that the
 integration notes carry.
+
+Power
+-----
+
+Release 1.1's virus power by group (``scripts/power_groups.py`` on R2's
+sign-off runs, ``runs/reports/power_groups_r11.txt``) shows where a saving
+can come from. The delay cells take little, because a delay cell on a
+scan link switches only with its flop's output. The clock network and the
+registers' clock pins take the most.
+
+.. list-table:: Virus power of release 1.1 by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Partition
+     - Top's own
+   * - Clock network (tree and clock gates)
+     - 11.05
+     - 8.04
+   * - Registers
+     - 15.77
+     - 5.56
+   * - Combinational
+     - 11.20
+     - 4.18
+   * - Delay cells
+     - 0.33
+     - 0.26
+   * - SRAMs (at the specification's figures)
+     - 21.20
+     - 12.48
+   * - In all
+     - 59.53
+     - 30.52
+
+Removing the scan-link delay cells saves about 0.3 mW in the partition. The
+tree builder's dummy loads are a further cause: 796 inverters in the
+partition and 516 at the top that switch every cycle and only even out the
+leaves. Without them the partition's clock network came to 10.0 mW against
+10.9 mW at the tree (P12b, typical corner, clock activity only), with hold
+and setup a little better. We therefore expect about 58.3 mW for the
+partition and about 30.1 mW for the top's own cells and SRAMs, in R2's
+window (1,123.2 to 7,973.1 ns) and with the same SRAM figures. The spare
+cells add leakage only.
+
+Run time
+--------
+
+Release 2.0's stages pin 12 threads, since its databases are new, and the
+top's ECO takes two rounds. Release 1.1 needed its third round for
+threshold-voltage swaps after 10.6 ps of setup margin; release 2.0's top
+carries fewer cells into detailed routing, and a third round can be added
+if the second leaves a miss. The serial path, from measured times where a
+run exists:
+
+.. list-table:: Release run budget (minutes)
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Measured
+   * - Partition to GDS
+     - 65
+     - 61 (P16, detailed route 43)
+   * - Partition views for the top
+     - 4
+     - 3 (P16)
+   * - Top to global route
+     - 30
+     - 25 (T24)
+   * - Top detailed route and final report
+     - 90
+     - R2: 123 on 8 threads
+   * - Top ECO, two rounds
+     - 70
+     - R2: 97 for three rounds on 8 threads
+   * - Top sign-off
+     - 45
+     - R2: 40 on 14 jobs
+   * - Flat IR and power by group
+     - 5
+     -
+   * - In all
+     - 309
+     -
+
+The partition's ECO runs beside the top's flow up to global route on 8
+threads, where the top's stages are mostly single-threaded, and its views
+and sign-off beside the top's detailed route on the cores left over, so
+that two detailed routers never run at once. The own checks run beside the
+top's sign-off, as in release 1.1's run. The release run is rehearsed from the top's ECO on, on
+a clean clone, before it is run.

@@ -1,6 +1,6 @@
-=================================================
-P13 to P16: release 2.0's partition, first passes
-=================================================
+=========================================================
+P13 to P17 and T24: release 2.0's first passes
+=========================================================
 
 Commit: the release 2.0 work on top of d6d2665 (this record's commit).
 Flow: ``make part2-*`` (``flow/vbe_part_r2``), 12 threads, under
@@ -86,3 +86,44 @@ At 184.788 by 153.630 um (28,389 um2):
 The chain order left 9,327 links in one leaf, 811 between leaves and 196
 further up, and put 3 lockup latches on the last. The port registers step
 moved 9 of 63 port registers, with the worst 24.4 ps from the mean.
+
+The scan shift check on P16's final netlist failed::
+
+    FAIL chain 1 broken after scan_in[1]: its net reaches no SI pin and no scan_out[1]
+
+The chain order swept the cells left without a load each time a link
+moved, and chain 1's head net, the buffered copy of ``scan_in[1]``, lost
+its old first flop to chain 0 and was swept before chain 1 was stitched.
+The head nets are now kept. The check also stopped at the lockup latches,
+which it did not yet pass through, and now follows a latch from D to Q.
+P16's database is kept only for its area and routing figures.
+
+P17: the chains stitched again
+==============================
+
+The same outline and flow with the head nets kept, and the chain order
+moved ahead of the port register step, so that the flops that now end the
+chains are the ones pulled toward the mean arrival (design review, V1).
+Global route again had no overflow and 100 more hold buffers, and the scan
+shift check on its netlist passes::
+
+    chain 0: 192 pattern bits seen after 5168 shifts (6555 cells simulated)
+    chain 1: 192 pattern bits seen after 5168 shifts (5988 cells simulated)
+    2 passed, 0 failed
+
+The same netlist with lockup_0's D pin tied low fails it, as it must::
+
+    FAIL 5023 scan flops are on no chain, for example g_hbox[0].u_hbox/chroma_before[0]$_DFF_P_, ...
+    1 passed, 2 failed
+
+T24: release 2.0's top to global route
+======================================
+
+The top at 984.204 by 173.880 um, built on P16's views, reached global
+route without overflow, with setup repaired to +0.5 ps and hold to +10.1
+ps on placement and route estimates. Its links carry 348 cells (11
+lockups) against 5,658 at release 1.1's tree step, and its other delay
+cells are 1,310 against 822 in release 1.1's final top; the tree has 1,468
+cells against 2,037. T24's chains 8 and 9 share core_clk and so had the
+same head-net fault; it was stopped in detailed routing and is to be run
+again on P17's views.

@@ -381,3 +381,93 @@ the run did not reach the stage that gives the figure.
      - both decks pass, routers 0 markers
      - .
      - `R2 <r2_release.rst>`_
+   * - D1
+     - both
+     - release 1.1's scan links read on R2's tree databases at the fast corner with their delay cells taken off: 3,415 of 10,338 partition links and 3,922 of 9,568 top links under the 10 ps repair margin, all parting two or more tree levels up
+     - .
+     - .
+     - -51.9 (partition link), -48.3 (top link), before repair
+     - .
+     - .
+     - .
+     - `D1 <d1_scan_links.rst>`_
+   * - P12
+     - vbe_part
+     - tree stage on R2's placement with the chains in tree order: 85 scan-link cells against 3,615, 508 hold buffers against 3,887
+     - 0
+     - .
+     - +10.0 (placement estimate)
+     - .
+     - .
+     - 7,735
+     - `D1 <d1_scan_links.rst>`_
+   * - P12b
+     - vbe_part
+     - P12 without dummy loads: clock network 10.0 against 10.9 mW at the tree, 360 hold buffers
+     - +165.8 (placement estimate)
+     - .
+     - +11.4 (placement estimate)
+     - .
+     - .
+     - .
+     - `D1 <d1_scan_links.rst>`_
+   * - T23
+     - vbe_top
+     - tree stage on R2's placement with the chains in tree order: 254 scan-link cells against 5,658, 13 lockups
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 6,165
+     - `D1 <d1_scan_links.rst>`_
+   * - P13
+     - vbe_part
+     - release 2.0, first pass: detailed placement failed (DPL-0036) at 187.056 um wide
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `P13 <p13_part_r2.rst>`_
+   * - P14
+     - vbe_part
+     - release 2.0: tree stage with the mean register arrival at -inf (spare flops), port registers not moved; stopped
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `P13 <p13_part_r2.rst>`_
+   * - P15
+     - vbe_part
+     - release 2.0: global route, 51.01% of the placeable rows, under the 52% target; detailed route stopped
+     - 0
+     - .
+     - +10.0 (global route estimate)
+     - 0
+     - .
+     - 7,717
+     - `P13 <p13_part_r2.rst>`_
+   * - P16
+     - vbe_part
+     - release 2.0 at 184.788 by 153.630 um: detailed route 0 violations in 43 min on 12 threads, 52.08% at global route, 91 scan-link cells; chain 1 broken by a swept head net (scan shift check), ECO stopped
+     - 0 (global route estimate)
+     - .
+     - +10.0 (global route estimate)
+     - 0
+     - router 0
+     - 7,729
+     - `P13 <p13_part_r2.rst>`_
+   * - T24
+     - vbe_top
+     - release 2.0 at 984.204 by 173.880 um on P16's views: global route, 348 scan-link cells, 11 lockups, 1,028 hold buffers at the tree; same chain fault as P16, detailed route stopped
+     - +0.5 (global route estimate)
+     - .
+     - +10.1 (global route estimate)
+     - 0
+     - .
+     - 6,297
+     - `P13 <p13_part_r2.rst>`_

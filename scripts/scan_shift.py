@@ -482,6 +482,9 @@ def trace_chains(flat, models, count):
                 function = (models.get(cell_base(cell)) or models.get(cell))[1]
                 if index in scan_flops and pin == "SI":
                     stops.append(("flop", index, inverted))
+                elif re.match(r"D[HL]Lx", cell) and pin == "D":
+                    # a lockup latch passes the bit on, half a cycle later
+                    frontier.append((flat.find(pins["Q"][0]), inverted))
                 elif function is not None:
                     output = [p for p in pins if p != pin]
                     if output:

@@ -95,14 +95,14 @@ step "vbe_part 2.0 to GDS" make part2-final NUM_THREADS=$threads
 step "vbe_part 2.0 views for the top's layout" make part2-build-views NUM_THREADS=$threads
 
 partition_eco() {
-  step "vbe_part 2.0 ECO" make part2-eco NUM_THREADS=3
+  step "vbe_part 2.0 ECO" make part2-eco NUM_THREADS=8
 }
 branch partition_eco partition_eco
 step "vbe_top 2.0 to global route" make top2-grt NUM_THREADS=$threads
 join_branches
 
 partition_signoff() {
-  step "vbe_part 2.0 final views" make part2-views NUM_THREADS=3
+  step "vbe_part 2.0 final views" make part2-views NUM_THREADS=8
   step "SRAM power views" make sram-views
   step "signoff vbe_part_r2" verdict vbe_part_r2 2
 }

@@ -230,6 +230,11 @@ dict for {clock indices} $chains {
 
   set ends {}
   foreach index $indices { lappend ends [scan_order_ends $block $index] }
+
+  # A chain's head net may lose its old first flop to an earlier chain, and
+  # must not be swept then.
+  set heads {}
+  foreach end $ends { lappend heads [[lindex $end 0] getName] }
   set start [scan_order_centre [[lindex [[lindex [lindex $ends 0] 0] getITerms] 0] getInst]]
   set flops [scan_order_walk $root $start on_chain]
   if {[llength $flops] != [dict size $on_chain]} {
@@ -251,7 +256,7 @@ dict for {clock indices} $chains {
       set old [$si getNet]
       $si disconnect
       $si connect $previous
-      if {$old ne "NULL" && $old ne $previous} { scan_order_sweep $old }
+      if {$old ne "NULL" && $old ne $previous && [$old getName] ni $heads} { scan_order_sweep $old }
       if {$launch ne ""} { lappend links [list $launch $inst] }
       set launch $inst
       set qn [$inst findITerm QN]
@@ -266,7 +271,7 @@ dict for {clock indices} $chains {
     if {$old ne $previous} {
       $pin disconnect
       $pin connect $previous
-      scan_order_sweep $old
+      if {[$old getName] ni $heads} { scan_order_sweep $old }
     }
     utl::info FLW 940 "scan_order: chain $index on $clock, [llength $chain] flops in tree order."
   }

@@ -19,9 +19,10 @@ foreach entry $::vbe_sram_clk {
     $name $arrival [expr {$register_mean - $arrival}] $register_mean]
 }
 
-# port registers near the mean arrival, then the chains in tree order
-source $::env(COMMON_FLOW_DIR)/port_clock.tcl
+# Chains in tree order, then port registers near the mean arrival: the new
+# order brings new flops to the ends of the chains, at the scan ports.
 source $::env(COMMON_FLOW_DIR)/scan_order.tcl
+source $::env(COMMON_FLOW_DIR)/port_clock.tcl
 
 repair_timing_helper
 detailed_placement

@@ -50,6 +50,37 @@ top's own sign-off is no longer run: the command runs on `vbe_part` and on
 the ECO'd top, and our own checks run on the ECO'd top, whose views are
 the ones that release 1.1 hands off.
 
+Release 2.0 is under way and is **not signed off**; release 1.1 above
+stays the release that is handed off. Release 2.0 implements both levels
+again from release 1.1's function (the RTL and bench that `make
+eco1-sources` writes) to remove the hold cells that release 1.0's scan
+chains needed, to shrink both outlines, and to carry spare cells
+(specification, section Release 2.0). It is built under `build/r2/` with
+flow settings of its own (`flow/vbe_part_r2`, `flow/vbe_top_r2`) and
+checked by `signoff/vbe_part_r2.toml` and `signoff/vbe_top_r2.toml`. `make
+signoff` is now release 2.0's run (`scripts/signoff_r2.sh`), and `make
+signoff-r11` runs release 1.1's unchanged script. Closed so far:
+
+- The diagnosis (record `runs/d1_scan_links.rst`). Release 1.1's scan links
+  fail hold where their clock paths part two or more levels up the tree,
+  because the chains were stitched by location before the tree existed.
+  Counted by `scripts/cell_classes.tcl`, release 1.1 has 3,840 scan-link
+  cells in the partition and 5,882 at the top
+  (`runs/reports/cell_classes_r11.txt`).
+- The chains are ordered again after the tree by a walk of it, with lockup
+  latches where a link parts two or more levels up with negative hold
+  slack (`flow/common/scan_order.tcl`). The trees are built without dummy
+  loads.
+- The partition's outline is derived again at 52%: 184.788 by 153.630 um
+  (28,389 um2, release 1.1 29,268 um2), and the top's follows at 984.204
+  by 173.880 um (171,133 um2, release 1.1 175,115 um2).
+- Spare cells at both levels (`flow/common/spare_cells.tcl`, checked by
+  `scripts/spare_check.tcl`).
+- Virus power by group (`scripts/power_groups.py`), for release 1.1 in
+  `runs/reports/power_groups_r11.txt`.
+
+Open: see Open items, section Release 2.0, open.
+
 Release 1.0 is commit 791cf65. One `make signoff` run from a clean clone
 of that commit, run R1 (`make signoff NUM_THREADS=8
 SIGNOFF_ARGS=--release`, record in `runs/r1_release.rst`), rebuilt both
@@ -168,9 +199,39 @@ on their typical-only views and are estimates.
 - The RTL is frozen at commit 545b246, with one change since for the top's
   scan wiring (see the specification, section RTL freeze).
 
+### Release 2.0, open
+
+- Not yet run: the top's detailed route, its ECO rounds and its sign-off
+  on release 2.0's partition; the release run and its rehearsal; the own
+  checks on release 2.0's final databases; the power by group of release
+  2.0 (expected about 58.3 mW for the partition and 30.1 mW for the top's
+  own cells, specification, section Release 2.0, Power).
+- Run P16's chains were broken by a fault of the chain order (a chain's
+  head net swept); the scan shift check found it, and P17 passes it at
+  global route (record `runs/p13_part_r2.rst`). T24, the top on P16's
+  views, had the same fault and is to be run again.
+- A height cut of the partition instead of the width cut would give a
+  smaller top nearer the 6:1 strip (design review, row V6); it is to be
+  tried in the next partition run.
+- Each spare group's TIELO drives all 37 of the group's inputs, and
+  whether sign-off's electrical check accepts it is not yet known (row V5).
+- At the top, the delay cells off the scan links rose from 822 to 1,310 in
+  T24 (trees without dummy loads, new outline); not yet explained.
+- The figures of release 2.0 above come from development runs, not from a
+  release run.
+
 ## Build and sign-off
 
-`make signoff` (`scripts/signoff.sh`) is release 1.1's run. It rebuilds
+`make signoff-r11` (`scripts/signoff.sh`) is release 1.1's run, and
+`make signoff` (`scripts/signoff_r2.sh`) release 2.0's. Release 2.0 adds
+flow files of its own and leaves every file that release 1.1's stages hash
+as it was at commit d6d2665 (82 files, the stage input lists of
+`flow/vbe_part/part.mk`, `flow/vbe_part/views.mk`, `flow/vbe_top/top.mk`
+and `eco/eco.mk`, compared with `git diff`); the Makefile, `scripts/checks.mk`,
+`scripts/check_floorplan.py` (spare flops are not scan flops) and
+`scripts/scan_shift.py` (it follows lockup latches) changed without
+changing what those stages read. Release 1.1's stages were not run again.
+The text below describes release 1.1's run. It rebuilds
 release 1.0 from a clean checkout, both levels to GDS and through their
 ECO stages, exactly as release 1.0's own run did, then runs ECO 1 on the
 top's final database (`make top-eco1`), writes the SRAM power views (`make
@@ -259,8 +320,12 @@ It writes the SRAM power views and runs the model's self-checks, the
 four-state reset check, the testbench with coverage and mutants through
 `signoff`, the partition flow through placement with its floorplan, scan
 and legality checks, the partition views, the top's synthesis, and
-`signoff run --early` on both levels. `.ci/run` installs what it needs and
-calls it.
+`signoff run --early` on both levels, and the same for release 2.0: its
+partition through placement with the floorplan, scan, legality and spare
+cell checks, its views, the top's synthesis and `signoff run --early` on
+`signoff/vbe_part_r2.toml` and `signoff/vbe_top_r2.toml`. A clean clone of
+commit 515e79b ran it in 42 min on 3 threads (26 passed, 0 failed).
+`.ci/run` installs what it needs and calls it.
 
 Other targets: `make part-place`, `make part-grt`, `make part-eco`, `make
 part-views`, `make part-build-views`, `make top-place`, `make top-grt`,
