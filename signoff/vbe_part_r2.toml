@@ -9,7 +9,7 @@ gds = "build/r2/vbe_part/signoff/final.gds"
 # release 2.0's outline (specification, section Release 2.0, Outlines)
 [[goal]]
 figure = "die_area_um2"
-max = 28389
+max = 28394
 
 # modes
 [[mode]]

@@ -14,10 +14,12 @@ export VERILOG_FILES = $(addprefix $(PART_R2_SOURCES)/,$(PART_RTL_LIST))
 # outline
 # Cell area as placed (specification, section Release 2.0, Outlines):
 # 7,716.7 um2 at global route in run P15, spare cells included, and 3 um2
-# for the partition's ECO.
+# for the partition's ECO. The die keeps release 1.1's width, and its height
+# is cut out of the central band (design review, row V6: a smaller top, nearer the
+# 6:1 strip, than the width cut of runs P16 and P17).
 export PART_R2_CELL_AREA = 7720
 export PART_R2_SPARE_SHARE = 0.0062
-export PART_R2_DIE_HEIGHT = 153.630
+export PART_R2_DIE_WIDTH = 190.512
 
 # scan chains and spare cells
 export POST_GLOBAL_PLACE_TCL = $(PART_R2_FLOW_DIR)/global_place_post.tcl
