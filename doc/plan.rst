@@ -1605,18 +1605,29 @@ first estimate (7,715 um2 without taps, and taps counted from the rows as in
 release 1.1) had overcounted the taps by 48 um2 and came to 51.0% at global
 route, which misses the target.
 
-We keep the partition's height of 153.63 um and take the width out, so
-that the top's strip keeps its rows, its north and south channels and the
-rows of the bump array. The width comes out of the macro rows' gaps and of
-the central band alike, about 380 um2 of the band. The macro rows keep
-their order and orientation, which follow the data flow (the three
-vertical stages west to east, each with its register file and two pairs of
-banks, and their pin edges facing short channels), and the pins stay on
-the east edge in the same order, which pins.tcl spaces over the band as
-before. The grid keeps its pitches, which pdngen repeats over the new
-width. A cut of 4.61 um in height would give the same partition area, a
-smaller top (170,467 against 171,133 um2) and a strip nearer 6:1 (5.95
-against 5.66), and is to be tried in the next partition run.
+Two shapes give that area. Keeping release 1.1's height of 153.63 um and
+cutting the width (runs P16 and P17) keeps the top's strip at its height,
+but takes the width out of the macro rows' gaps and about 380 um2 of the
+central band, and it makes the top 984.204 by 173.880 um, a strip of 5.66
+to 1, further from 6:1 than release 1.1's 5.79. Keeping the width of
+190.512 um and cutting the height out of the central band alone gives the
+same partition area (28,394 against 28,389 um2), a smaller top (170,492
+against 171,133 um2) and a strip of 5.95 to 1 (design review, row V6).
+At placement the height cut legalized with the same largest move (25.6
+um) and 0.8% less wire (HPWL 200,830 against 202,360 um), and its
+floorplan, legality and spare checks passed. Release 2.0 takes the height
+cut (``PART_R2_DIE_WIDTH`` in the partition's configuration; the width
+cut stays in ``outline.tcl`` under ``PART_R2_DIE_HEIGHT``).
+
+The macro rows keep their order, orientation and places, which follow the
+data flow (the three vertical stages west to east, each with its register
+file and two pairs of banks, and their pin edges facing short channels):
+the south row stays on the core's lower edge, and the north row moves down
+with the core's upper edge. The central band, which holds the logic between
+the rows, is 4.59 um lower; its rows are the ones that carry the cells that
+the scan-link hold cells no longer take. The pins stay on the east edge in
+the same order, which pins.tcl spaces over the lower band as before. The
+grid keeps its pitches, which pdngen repeats over the new height.
 
 Utilization is measured as the layout targets measure it on the final
 database: the standard cells (logic, tap, tie and spare cells, fill and
@@ -1632,23 +1643,27 @@ global route P16 reads 52.08%.
      - Release 2.0 without spare cells
    * - Die (um)
      - 190.512 x 153.630
-     - 184.788 x 153.630
-     - 184.194 x 153.630
+     - 190.512 x 149.040
+     - 190.512 x 148.770
    * - Die area (um2)
      - 29,268
-     - 28,389
-     - 28,298
+     - 28,394
+     - 28,342
    * - Placeable rows (um2)
      - 15,715
      - 14,851
+     - 14,800
+   * - Utilization of the placeable rows at 7,720 um2
      - .
+     - 51.98%
+     - 51.84% (7,672 um2)
 
 The top's outline follows from the partition's abstract as before: the west
 channel (12 um), four partitions with 10 um channels between partitions 0
 and 1 and between 2 and 3, the centre region (203 um, with its own 12 um
 bands beside the SRAM pairs) and a 10 um east channel, and the partition's height plus a
-10 um channel on the north and the south. Release 2.0's top is then 984.204
-by 173.880 um (171,133 um2) against 1,007.100 by 173.880 um (175,115 um2).
+10 um channel on the north and the south. Release 2.0's top is then 1,007.100
+by 169.290 um (170,492 um2) against 1,007.100 by 173.880 um (175,115 um2).
 Every channel stays at most 12 um wide, the supply bumps stay a 50 um array
 over the strip, and the IR sources are written from the new floorplan at
 the floorplan stage, as before.

@@ -230,3 +230,24 @@ power-groups: cell-classes
 	  --classes $(OWN_CHECKS)/classes_vbe_top.txt.cells --report $(TOP_SIGNOFF_RUN)/report.json \
 	  --config signoff/vbe_top_r2.toml --level $(PART_SIGNOFF_RUN)/report.json \
 	  --out $(OWN_CHECKS)/power_vbe_top.txt
+
+# The spare cell check must fail on a bad input: damage.tcl releases one
+# group's gates, removes another group and connects a spare output in a copy
+# of the placed partition.
+.PHONY: spares-selftest
+SPARES_SELFTEST = build/spares/selftest
+spares-selftest: part2-place
+	@rm -rf $(SPARES_SELFTEST) && mkdir -p $(SPARES_SELFTEST)
+	@SPARE_GOOD_ODB=$(PART2_WORK)/placed.odb SPARE_BAD_ODB=$(SPARES_SELFTEST)/bad.odb \
+	  openroad -exit -no_init -no_splash tests/cases/spares/damage.tcl > $(SPARES_SELFTEST)/damage.log 2>&1 || \
+	  { echo "FAIL selftest spare_check: bad database not written"; cat $(SPARES_SELFTEST)/damage.log; exit 1; }
+	@if SPARE_ODB=$(SPARES_SELFTEST)/bad.odb SPARE_REACH=$(call part2_setting,VBE_SPARE_REACH) \
+	  SPARE_MIX='$(call part2_setting,VBE_SPARE_MIX)' SPARE_LIST=$(SPARES_SELFTEST)/spares.csv \
+	  openroad -exit -no_init -no_splash scripts/spare_check.tcl > $(SPARES_SELFTEST)/check.log 2>&1; then \
+	  echo "FAIL selftest spare_check: the check passed a bad input"; exit 1; \
+	fi
+	@for item in dont_touch outputs reach; do \
+	  grep -q "^FAIL $$item:" $(SPARES_SELFTEST)/check.log || \
+	    { echo "FAIL selftest spare_check: no FAIL line for $$item"; exit 1; }; \
+	done
+	@echo "PASS selftest spare_check: failed as it should (released gates, a missing group, a used output)"

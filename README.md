@@ -263,8 +263,8 @@ minutes on 8 threads, and run R2, release 1.1's, 7 h 08 min (25,710 s); their re
 give each step's time. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
-bump-sources-selftest`, `make sram-views-selftest` and `make
-handoff-selftest`. The reports in `runs/reports/` are excerpts of these
+bump-sources-selftest`, `make sram-views-selftest`, `make
+spares-selftest` and `make handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
 Each level ends in an ECO stage on its final database (`make part-eco`;
