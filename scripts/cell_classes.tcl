@@ -243,3 +243,22 @@ close $out
 set channel [open $report r]
 puts [read $channel]
 close $channel
+
+# targets
+# CLASS_LINK_LIMIT and CLASS_LOCKUP_LIMIT, where set, are the largest
+# number of scan-link cells and lockup latches that the level may carry.
+set failed 0
+foreach {name class what} {CLASS_LINK_LIMIT {scan link} {scan-link cells} CLASS_LOCKUP_LIMIT lockup {lockup latches}} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { continue }
+  set limit $::env($name)
+  if {![string is integer -strict $limit]} {
+    puts "FAIL $name $limit is not a count"
+    set failed 1
+  } elseif {$count($class) > $limit} {
+    puts "FAIL target: $count($class) $what, limit $limit"
+    set failed 1
+  } else {
+    puts "PASS target: $count($class) $what, limit $limit"
+  }
+}
+if {$failed} { exit 1 }

@@ -215,12 +215,40 @@ CLASS_TOP ?= build/r2/vbe_top/signoff/final.odb
 PART_SIGNOFF_RUN ?= build/signoff/vbe_part_r2
 TOP_SIGNOFF_RUN ?= build/signoff/vbe_top_r2
 
+# Scan-link cells at most a tenth of release 1.1's (3,840 and 5,882), and
+# lockups at most the links that part two or more tree levels up or cross
+# levels in release 1.1 (specification, section Release 2.0, Diagnosis).
 cell-classes:
 	@mkdir -p $(OWN_CHECKS)
 	CLASS_ODB=$(CLASS_PART) CLASS_REPORT=$(OWN_CHECKS)/classes_vbe_part.txt \
+	  CLASS_LINK_LIMIT=384 CLASS_LOCKUP_LIMIT=5192 \
 	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl
 	CLASS_ODB=$(CLASS_TOP) CLASS_REPORT=$(OWN_CHECKS)/classes_vbe_top.txt \
+	  CLASS_LINK_LIMIT=588 CLASS_LOCKUP_LIMIT=6299 \
 	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl
+
+# The count must fail its target on a bad input: a buffer put on one scan
+# link of the placed partition, against a limit of the links' cells in the
+# database as placed.
+.PHONY: cell-classes-selftest
+CLASSES_SELFTEST = build/cell_classes/selftest
+cell-classes-selftest: part2-place
+	@rm -rf $(CLASSES_SELFTEST) && mkdir -p $(CLASSES_SELFTEST)
+	@CLASS_GOOD_ODB=$(PART2_WORK)/placed.odb CLASS_BAD_ODB=$(CLASSES_SELFTEST)/bad.odb \
+	  openroad -exit -no_init -no_splash tests/cases/classes/link_buffer.tcl > $(CLASSES_SELFTEST)/damage.log 2>&1 || \
+	  { echo "FAIL selftest cell_classes: bad database not written"; cat $(CLASSES_SELFTEST)/damage.log; exit 1; }
+	@CLASS_ODB=$(PART2_WORK)/placed.odb CLASS_REPORT=$(CLASSES_SELFTEST)/good.txt \
+	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl > $(CLASSES_SELFTEST)/good.log 2>&1 || \
+	  { echo "FAIL selftest cell_classes: the placed partition was not counted"; exit 1; }
+	@limit=$$(awk '/^scan link /{print $$3}' $(CLASSES_SELFTEST)/good.txt); \
+	if [ -z "$$limit" ]; then echo "FAIL selftest cell_classes: no scan link count in good.txt"; exit 1; fi; \
+	if CLASS_ODB=$(CLASSES_SELFTEST)/bad.odb CLASS_REPORT=$(CLASSES_SELFTEST)/bad.txt CLASS_LINK_LIMIT=$$limit \
+	  openroad -exit -no_init -no_splash scripts/cell_classes.tcl > $(CLASSES_SELFTEST)/check.log 2>&1; then \
+	  echo "FAIL selftest cell_classes: the count passed a bad input"; exit 1; \
+	fi; \
+	grep -q "^FAIL target: $$((limit + 1)) scan-link cells, limit $$limit" $(CLASSES_SELFTEST)/check.log || \
+	  { echo "FAIL selftest cell_classes: no FAIL line for the scan-link target"; exit 1; }
+	@echo "PASS selftest cell_classes: failed as it should (one buffer on a scan link)"
 
 power-groups: cell-classes
 	python3 scripts/power_groups.py --instances $(PART_SIGNOFF_RUN)/power/instances.tsv \

@@ -264,7 +264,7 @@ give each step's time. The self-tests of our own checks, each on a bad input,
 are `make own-checks-selftest`, `make scan-shift-selftest`, `make
 ir-flat-selftest`, `make reset-bypass-selftest`, `make
 bump-sources-selftest`, `make sram-views-selftest`, `make
-spares-selftest` and `make handoff-selftest`. The reports in `runs/reports/` are excerpts of these
+spares-selftest`, `make cell-classes-selftest` and `make handoff-selftest`. The reports in `runs/reports/` are excerpts of these
 runs, as written by the commands.
 
 Each level ends in an ECO stage on its final database (`make part-eco`;
