@@ -11,6 +11,12 @@ gds = "build/r2/vbe_part/signoff/final.gds"
 figure = "die_area_um2"
 max = 28394
 
+# virus power under release 1.1's (run R2, 59.53 mW), in the same window
+# and with the same SRAM figures
+[[goal]]
+figure = "power_mw"
+max = 59.53
+
 # modes
 [[mode]]
 name = "func"
