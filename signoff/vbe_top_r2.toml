@@ -13,7 +13,7 @@ gds = "build/r2/vbe_top/signoff/final.gds"
 # release 2.0's outline (specification, section Release 2.0, Outlines)
 [[goal]]
 figure = "die_area_um2"
-max = 171134
+max = 170492
 
 # modes
 [[mode]]
@@ -77,8 +77,8 @@ macro_mw.fakeram7_256x256 = 3.0
 # pad. The two lines below are written by flow/vbe_top/write_bumps.tcl into
 # build/r2/vbe_top/bumps.toml at the floorplan (make top2-floorplan) and copied
 # here; the bump plan is in the specification, section Power and clock distribution.
-sources.VDD = [["M9", 24.914, 5.940], ["M9", 24.914, 9.940], ["M9", 24.914, 13.940], ["M9", 24.914, 17.940], ["M9", 18.664, 5.940], ["M9", 18.664, 9.940], ["M9", 18.664, 13.940], ["M9", 18.664, 17.940], ["M9", 12.414, 5.940], ["M9", 12.414, 9.940], ["M9", 12.414, 13.940], ["M9", 12.414, 17.940], ["M9", 24.914, 105.940], ["M9", 24.914, 109.940], ["M9", 24.914, 113.940], ["M9", 24.914, 117.940], ["M9", 18.664, 105.940], ["M9", 18.664, 109.940], ["M9", 18.664, 113.940], ["M9", 18.664, 117.940], ["M9", 12.414, 105.940], ["M9", 12.414, 109.940], ["M9", 12.414, 113.940], ["M9", 12.414, 117.940], ["M9", 74.914, 55.940], ["M9", 74.914, 59.940], ["M9", 74.914, 63.940], ["M9", 74.914, 67.940], ["M9", 68.664, 55.940], ["M9", 68.664, 59.940], ["M9", 68.664, 63.940], ["M9", 68.664, 67.940], ["M9", 62.414, 55.940], ["M9", 62.414, 59.940], ["M9", 62.414, 63.940], ["M9", 62.414, 67.940], ["M9", 74.914, 155.940], ["M9", 74.914, 159.940], ["M9", 74.914, 163.940], ["M9", 74.914, 167.940], ["M9", 68.664, 155.940], ["M9", 68.664, 159.940], ["M9", 68.664, 163.940], ["M9", 68.664, 167.940], ["M9", 62.414, 155.940], ["M9", 62.414, 159.940], ["M9", 62.414, 163.940], ["M9", 62.414, 167.940], ["M9", 124.914, 5.940], ["M9", 124.914, 9.940], ["M9", 124.914, 13.940], ["M9", 124.914, 17.940], ["M9", 118.664, 5.940], ["M9", 118.664, 9.940], ["M9", 118.664, 13.940], ["M9", 118.664, 17.940], ["M9", 112.414, 5.940], ["M9", 112.414, 9.940], ["M9", 112.414, 13.940], ["M9", 112.414, 17.940], ["M9", 124.914, 105.940], ["M9", 124.914, 109.940], ["M9", 124.914, 113.940], ["M9", 124.914, 117.940], ["M9", 118.664, 105.940], ["M9", 118.664, 109.940], ["M9", 118.664, 113.940], ["M9", 118.664, 117.940], ["M9", 112.414, 105.940], ["M9", 112.414, 109.940], ["M9", 112.414, 113.940], ["M9", 112.414, 117.940], ["M9", 174.914, 55.940], ["M9", 174.914, 59.940], ["M9", 174.914, 63.940], ["M9", 174.914, 67.940], ["M9", 168.664, 55.940], ["M9", 168.664, 59.940], ["M9", 168.664, 63.940], ["M9", 168.664, 67.940], ["M9", 162.414, 55.940], ["M9", 162.414, 59.940], ["M9", 162.414, 63.940], ["M9", 162.414, 67.940], ["M9", 174.914, 155.940], ["M9", 174.914, 159.940], ["M9", 174.914, 163.940], ["M9", 174.914, 167.940], ["M9", 168.664, 155.940], ["M9", 168.664, 159.940], ["M9", 168.664, 163.940], ["M9", 168.664, 167.940], ["M9", 162.414, 155.940], ["M9", 162.414, 159.940], ["M9", 162.414, 163.940], ["M9", 162.414, 167.940], ["M9", 224.914, 5.940], ["M9", 224.914, 9.940], ["M9", 224.914, 13.940], ["M9", 224.914, 17.940], ["M9", 218.664, 5.940], ["M9", 218.664, 9.940], ["M9", 218.664, 13.940], ["M9", 218.664, 17.940], ["M9", 212.414, 5.940], ["M9", 212.414, 9.940], ["M9", 212.414, 13.940], ["M9", 212.414, 17.940], ["M9", 224.914, 105.940], ["M9", 224.914, 109.940], ["M9", 224.914, 113.940], ["M9", 224.914, 117.940], ["M9", 218.664, 105.940], ["M9", 218.664, 109.940], ["M9", 218.664, 113.940], ["M9", 218.664, 117.940], ["M9", 212.414, 105.940], ["M9", 212.414, 109.940], ["M9", 212.414, 113.940], ["M9", 212.414, 117.940], ["M9", 274.914, 55.940], ["M9", 274.914, 59.940], ["M9", 274.914, 63.940], ["M9", 274.914, 67.940], ["M9", 268.664, 55.940], ["M9", 268.664, 59.940], ["M9", 268.664, 63.940], ["M9", 268.664, 67.940], ["M9", 262.414, 55.940], ["M9", 262.414, 59.940], ["M9", 262.414, 63.940], ["M9", 262.414, 67.940], ["M9", 274.914, 155.940], ["M9", 274.914, 159.940], ["M9", 274.914, 163.940], ["M9", 274.914, 167.940], ["M9", 268.664, 155.940], ["M9", 268.664, 159.940], ["M9", 268.664, 163.940], ["M9", 268.664, 167.940], ["M9", 262.414, 155.940], ["M9", 262.414, 159.940], ["M9", 262.414, 163.940], ["M9", 262.414, 167.940], ["M9", 324.914, 5.940], ["M9", 324.914, 9.940], ["M9", 324.914, 13.940], ["M9", 324.914, 17.940], ["M9", 318.664, 5.940], ["M9", 318.664, 9.940], ["M9", 318.664, 13.940], ["M9", 318.664, 17.940], ["M9", 312.414, 5.940], ["M9", 312.414, 9.940], ["M9", 312.414, 13.940], ["M9", 312.414, 17.940], ["M9", 324.914, 105.940], ["M9", 324.914, 109.940], ["M9", 324.914, 113.940], ["M9", 324.914, 117.940], ["M9", 318.664, 105.940], ["M9", 318.664, 109.940], ["M9", 318.664, 113.940], ["M9", 318.664, 117.940], ["M9", 312.414, 105.940], ["M9", 312.414, 109.940], ["M9", 312.414, 113.940], ["M9", 312.414, 117.940], ["M9", 374.914, 55.940], ["M9", 374.914, 59.940], ["M9", 374.914, 63.940], ["M9", 374.914, 67.940], ["M9", 368.664, 55.940], ["M9", 368.664, 59.940], ["M9", 368.664, 63.940], ["M9", 368.664, 67.940], ["M9", 362.414, 55.940], ["M9", 362.414, 59.940], ["M9", 362.414, 63.940], ["M9", 362.414, 67.940], ["M9", 374.914, 155.940], ["M9", 374.914, 159.940], ["M9", 374.914, 163.940], ["M9", 374.914, 167.940], ["M9", 368.664, 155.940], ["M9", 368.664, 159.940], ["M9", 368.664, 163.940], ["M9", 368.664, 167.940], ["M9", 362.414, 155.940], ["M9", 362.414, 159.940], ["M9", 362.414, 163.940], ["M9", 362.414, 167.940], ["M9", 424.914, 5.940], ["M9", 424.914, 9.940], ["M9", 424.914, 13.940], ["M9", 424.914, 17.940], ["M9", 418.664, 5.940], ["M9", 418.664, 9.940], ["M9", 418.664, 13.940], ["M9", 418.664, 17.940], ["M9", 412.414, 5.940], ["M9", 412.414, 9.940], ["M9", 412.414, 13.940], ["M9", 412.414, 17.940], ["M9", 424.914, 105.940], ["M9", 424.914, 109.940], ["M9", 424.914, 113.940], ["M9", 424.914, 117.940], ["M9", 418.664, 105.940], ["M9", 418.664, 109.940], ["M9", 418.664, 113.940], ["M9", 418.664, 117.940], ["M9", 412.414, 105.940], ["M9", 412.414, 109.940], ["M9", 412.414, 113.940], ["M9", 412.414, 117.940], ["M9", 474.914, 55.940], ["M9", 474.914, 59.940], ["M9", 474.914, 63.940], ["M9", 474.914, 67.940], ["M9", 468.664, 55.940], ["M9", 468.664, 59.940], ["M9", 468.664, 63.940], ["M9", 468.664, 67.940], ["M9", 462.414, 55.940], ["M9", 462.414, 59.940], ["M9", 462.414, 63.940], ["M9", 462.414, 67.940], ["M9", 474.914, 155.940], ["M9", 474.914, 159.940], ["M9", 474.914, 163.940], ["M9", 474.914, 167.940], ["M9", 468.664, 155.940], ["M9", 468.664, 159.940], ["M9", 468.664, 163.940], ["M9", 468.664, 167.940], ["M9", 462.414, 155.940], ["M9", 462.414, 159.940], ["M9", 462.414, 163.940], ["M9", 462.414, 167.940], ["M9", 524.914, 5.940], ["M9", 524.914, 9.940], ["M9", 524.914, 13.940], ["M9", 524.914, 17.940], ["M9", 518.664, 5.940], ["M9", 518.664, 9.940], ["M9", 518.664, 13.940], ["M9", 518.664, 17.940], ["M9", 512.414, 5.940], ["M9", 512.414, 9.940], ["M9", 512.414, 13.940], ["M9", 512.414, 17.940], ["M9", 524.914, 105.940], ["M9", 524.914, 109.940], ["M9", 524.914, 113.940], ["M9", 524.914, 117.940], ["M9", 518.664, 105.940], ["M9", 518.664, 109.940], ["M9", 518.664, 113.940], ["M9", 518.664, 117.940], ["M9", 512.414, 105.940], ["M9", 512.414, 109.940], ["M9", 512.414, 113.940], ["M9", 512.414, 117.940], ["M9", 574.914, 55.940], ["M9", 574.914, 59.940], ["M9", 574.914, 63.940], ["M9", 574.914, 67.940], ["M9", 568.664, 55.940], ["M9", 568.664, 59.940], ["M9", 568.664, 63.940], ["M9", 568.664, 67.940], ["M9", 562.414, 55.940], ["M9", 562.414, 59.940], ["M9", 562.414, 63.940], ["M9", 562.414, 67.940], ["M9", 574.914, 155.940], ["M9", 574.914, 159.940], ["M9", 574.914, 163.940], ["M9", 574.914, 167.940], ["M9", 568.664, 155.940], ["M9", 568.664, 159.940], ["M9", 568.664, 163.940], ["M9", 568.664, 167.940], ["M9", 562.414, 155.940], ["M9", 562.414, 159.940], ["M9", 562.414, 163.940], ["M9", 562.414, 167.940], ["M9", 624.914, 5.940], ["M9", 624.914, 9.940], ["M9", 624.914, 13.940], ["M9", 624.914, 17.940], ["M9", 618.664, 5.940], ["M9", 618.664, 9.940], ["M9", 618.664, 13.940], ["M9", 618.664, 17.940], ["M9", 612.414, 5.940], ["M9", 612.414, 9.940], ["M9", 612.414, 13.940], ["M9", 612.414, 17.940], ["M9", 624.914, 105.940], ["M9", 624.914, 109.940], ["M9", 624.914, 113.940], ["M9", 624.914, 117.940], ["M9", 618.664, 105.940], ["M9", 618.664, 109.940], ["M9", 618.664, 113.940], ["M9", 618.664, 117.940], ["M9", 612.414, 105.940], ["M9", 612.414, 109.940], ["M9", 612.414, 113.940], ["M9", 612.414, 117.940], ["M9", 674.914, 55.940], ["M9", 674.914, 59.940], ["M9", 674.914, 63.940], ["M9", 674.914, 67.940], ["M9", 668.664, 55.940], ["M9", 668.664, 59.940], ["M9", 668.664, 63.940], ["M9", 668.664, 67.940], ["M9", 662.414, 55.940], ["M9", 662.414, 59.940], ["M9", 662.414, 63.940], ["M9", 662.414, 67.940], ["M9", 674.914, 155.940], ["M9", 674.914, 159.940], ["M9", 674.914, 163.940], ["M9", 674.914, 167.940], ["M9", 668.664, 155.940], ["M9", 668.664, 159.940], ["M9", 668.664, 163.940], ["M9", 668.664, 167.940], ["M9", 662.414, 155.940], ["M9", 662.414, 159.940], ["M9", 662.414, 163.940], ["M9", 662.414, 167.940], ["M9", 724.914, 5.940], ["M9", 724.914, 9.940], ["M9", 724.914, 13.940], ["M9", 724.914, 17.940], ["M9", 718.664, 5.940], ["M9", 718.664, 9.940], ["M9", 718.664, 13.940], ["M9", 718.664, 17.940], ["M9", 712.414, 5.940], ["M9", 712.414, 9.940], ["M9", 712.414, 13.940], ["M9", 712.414, 17.940], ["M9", 724.914, 105.940], ["M9", 724.914, 109.940], ["M9", 724.914, 113.940], ["M9", 724.914, 117.940], ["M9", 718.664, 105.940], ["M9", 718.664, 109.940], ["M9", 718.664, 113.940], ["M9", 718.664, 117.940], ["M9", 712.414, 105.940], ["M9", 712.414, 109.940], ["M9", 712.414, 113.940], ["M9", 712.414, 117.940], ["M9", 774.914, 55.940], ["M9", 774.914, 59.940], ["M9", 774.914, 63.940], ["M9", 774.914, 67.940], ["M9", 768.664, 55.940], ["M9", 768.664, 59.940], ["M9", 768.664, 63.940], ["M9", 768.664, 67.940], ["M9", 762.414, 55.940], ["M9", 762.414, 59.940], ["M9", 762.414, 63.940], ["M9", 762.414, 67.940], ["M9", 774.914, 155.940], ["M9", 774.914, 159.940], ["M9", 774.914, 163.940], ["M9", 774.914, 167.940], ["M9", 768.664, 155.940], ["M9", 768.664, 159.940], ["M9", 768.664, 163.940], ["M9", 768.664, 167.940], ["M9", 762.414, 155.940], ["M9", 762.414, 159.940], ["M9", 762.414, 163.940], ["M9", 762.414, 167.940], ["M9", 824.914, 5.940], ["M9", 824.914, 9.940], ["M9", 824.914, 13.940], ["M9", 824.914, 17.940], ["M9", 818.664, 5.940], ["M9", 818.664, 9.940], ["M9", 818.664, 13.940], ["M9", 818.664, 17.940], ["M9", 812.414, 5.940], ["M9", 812.414, 9.940], ["M9", 812.414, 13.940], ["M9", 812.414, 17.940], ["M9", 824.914, 105.940], ["M9", 824.914, 109.940], ["M9", 824.914, 113.940], ["M9", 824.914, 117.940], ["M9", 818.664, 105.940], ["M9", 818.664, 109.940], ["M9", 818.664, 113.940], ["M9", 818.664, 117.940], ["M9", 812.414, 105.940], ["M9", 812.414, 109.940], ["M9", 812.414, 113.940], ["M9", 812.414, 117.940], ["M9", 874.914, 55.940], ["M9", 874.914, 59.940], ["M9", 874.914, 63.940], ["M9", 874.914, 67.940], ["M9", 868.664, 55.940], ["M9", 868.664, 59.940], ["M9", 868.664, 63.940], ["M9", 868.664, 67.940], ["M9", 862.414, 55.940], ["M9", 862.414, 59.940], ["M9", 862.414, 63.940], ["M9", 862.414, 67.940], ["M9", 874.914, 155.940], ["M9", 874.914, 159.940], ["M9", 874.914, 163.940], ["M9", 874.914, 167.940], ["M9", 868.664, 155.940], ["M9", 868.664, 159.940], ["M9", 868.664, 163.940], ["M9", 868.664, 167.940], ["M9", 862.414, 155.940], ["M9", 862.414, 159.940], ["M9", 862.414, 163.940], ["M9", 862.414, 167.940], ["M9", 924.914, 5.940], ["M9", 924.914, 9.940], ["M9", 924.914, 13.940], ["M9", 924.914, 17.940], ["M9", 918.664, 5.940], ["M9", 918.664, 9.940], ["M9", 918.664, 13.940], ["M9", 918.664, 17.940], ["M9", 912.414, 5.940], ["M9", 912.414, 9.940], ["M9", 912.414, 13.940], ["M9", 912.414, 17.940], ["M9", 924.914, 105.940], ["M9", 924.914, 109.940], ["M9", 924.914, 113.940], ["M9", 924.914, 117.940], ["M9", 918.664, 105.940], ["M9", 918.664, 109.940], ["M9", 918.664, 113.940], ["M9", 918.664, 117.940], ["M9", 912.414, 105.940], ["M9", 912.414, 109.940], ["M9", 912.414, 113.940], ["M9", 912.414, 117.940], ["M9", 974.914, 55.940], ["M9", 974.914, 59.940], ["M9", 974.914, 63.940], ["M9", 974.914, 67.940], ["M9", 968.664, 55.940], ["M9", 968.664, 59.940], ["M9", 968.664, 63.940], ["M9", 968.664, 67.940], ["M9", 962.414, 55.940], ["M9", 962.414, 59.940], ["M9", 962.414, 63.940], ["M9", 962.414, 67.940], ["M9", 974.914, 155.940], ["M9", 974.914, 159.940], ["M9", 974.914, 163.940], ["M9", 974.914, 167.940], ["M9", 968.664, 155.940], ["M9", 968.664, 159.940], ["M9", 968.664, 163.940], ["M9", 968.664, 167.940], ["M9", 962.414, 155.940], ["M9", 962.414, 159.940], ["M9", 962.414, 163.940], ["M9", 962.414, 167.940]]
-sources.VSS = [["M9", 21.789, 55.940], ["M9", 21.789, 59.940], ["M9", 21.789, 63.940], ["M9", 21.789, 67.940], ["M9", 15.539, 55.940], ["M9", 15.539, 59.940], ["M9", 15.539, 63.940], ["M9", 15.539, 67.940], ["M9", 9.289, 55.940], ["M9", 9.289, 59.940], ["M9", 9.289, 63.940], ["M9", 9.289, 67.940], ["M9", 21.789, 155.940], ["M9", 21.789, 159.940], ["M9", 21.789, 163.940], ["M9", 21.789, 167.940], ["M9", 15.539, 155.940], ["M9", 15.539, 159.940], ["M9", 15.539, 163.940], ["M9", 15.539, 167.940], ["M9", 9.289, 155.940], ["M9", 9.289, 159.940], ["M9", 9.289, 163.940], ["M9", 9.289, 167.940], ["M9", 71.789, 5.940], ["M9", 71.789, 9.940], ["M9", 71.789, 13.940], ["M9", 71.789, 17.940], ["M9", 65.539, 5.940], ["M9", 65.539, 9.940], ["M9", 65.539, 13.940], ["M9", 65.539, 17.940], ["M9", 59.289, 5.940], ["M9", 59.289, 9.940], ["M9", 59.289, 13.940], ["M9", 59.289, 17.940], ["M9", 71.789, 105.940], ["M9", 71.789, 109.940], ["M9", 71.789, 113.940], ["M9", 71.789, 117.940], ["M9", 65.539, 105.940], ["M9", 65.539, 109.940], ["M9", 65.539, 113.940], ["M9", 65.539, 117.940], ["M9", 59.289, 105.940], ["M9", 59.289, 109.940], ["M9", 59.289, 113.940], ["M9", 59.289, 117.940], ["M9", 121.789, 55.940], ["M9", 121.789, 59.940], ["M9", 121.789, 63.940], ["M9", 121.789, 67.940], ["M9", 115.539, 55.940], ["M9", 115.539, 59.940], ["M9", 115.539, 63.940], ["M9", 115.539, 67.940], ["M9", 109.289, 55.940], ["M9", 109.289, 59.940], ["M9", 109.289, 63.940], ["M9", 109.289, 67.940], ["M9", 121.789, 155.940], ["M9", 121.789, 159.940], ["M9", 121.789, 163.940], ["M9", 121.789, 167.940], ["M9", 115.539, 155.940], ["M9", 115.539, 159.940], ["M9", 115.539, 163.940], ["M9", 115.539, 167.940], ["M9", 109.289, 155.940], ["M9", 109.289, 159.940], ["M9", 109.289, 163.940], ["M9", 109.289, 167.940], ["M9", 171.789, 5.940], ["M9", 171.789, 9.940], ["M9", 171.789, 13.940], ["M9", 171.789, 17.940], ["M9", 165.539, 5.940], ["M9", 165.539, 9.940], ["M9", 165.539, 13.940], ["M9", 165.539, 17.940], ["M9", 159.289, 5.940], ["M9", 159.289, 9.940], ["M9", 159.289, 13.940], ["M9", 159.289, 17.940], ["M9", 171.789, 105.940], ["M9", 171.789, 109.940], ["M9", 171.789, 113.940], ["M9", 171.789, 117.940], ["M9", 165.539, 105.940], ["M9", 165.539, 109.940], ["M9", 165.539, 113.940], ["M9", 165.539, 117.940], ["M9", 159.289, 105.940], ["M9", 159.289, 109.940], ["M9", 159.289, 113.940], ["M9", 159.289, 117.940], ["M9", 221.789, 55.940], ["M9", 221.789, 59.940], ["M9", 221.789, 63.940], ["M9", 221.789, 67.940], ["M9", 215.539, 55.940], ["M9", 215.539, 59.940], ["M9", 215.539, 63.940], ["M9", 215.539, 67.940], ["M9", 209.289, 55.940], ["M9", 209.289, 59.940], ["M9", 209.289, 63.940], ["M9", 209.289, 67.940], ["M9", 221.789, 155.940], ["M9", 221.789, 159.940], ["M9", 221.789, 163.940], ["M9", 221.789, 167.940], ["M9", 215.539, 155.940], ["M9", 215.539, 159.940], ["M9", 215.539, 163.940], ["M9", 215.539, 167.940], ["M9", 209.289, 155.940], ["M9", 209.289, 159.940], ["M9", 209.289, 163.940], ["M9", 209.289, 167.940], ["M9", 271.789, 5.940], ["M9", 271.789, 9.940], ["M9", 271.789, 13.940], ["M9", 271.789, 17.940], ["M9", 265.539, 5.940], ["M9", 265.539, 9.940], ["M9", 265.539, 13.940], ["M9", 265.539, 17.940], ["M9", 259.289, 5.940], ["M9", 259.289, 9.940], ["M9", 259.289, 13.940], ["M9", 259.289, 17.940], ["M9", 271.789, 105.940], ["M9", 271.789, 109.940], ["M9", 271.789, 113.940], ["M9", 271.789, 117.940], ["M9", 265.539, 105.940], ["M9", 265.539, 109.940], ["M9", 265.539, 113.940], ["M9", 265.539, 117.940], ["M9", 259.289, 105.940], ["M9", 259.289, 109.940], ["M9", 259.289, 113.940], ["M9", 259.289, 117.940], ["M9", 321.789, 55.940], ["M9", 321.789, 59.940], ["M9", 321.789, 63.940], ["M9", 321.789, 67.940], ["M9", 315.539, 55.940], ["M9", 315.539, 59.940], ["M9", 315.539, 63.940], ["M9", 315.539, 67.940], ["M9", 309.289, 55.940], ["M9", 309.289, 59.940], ["M9", 309.289, 63.940], ["M9", 309.289, 67.940], ["M9", 321.789, 155.940], ["M9", 321.789, 159.940], ["M9", 321.789, 163.940], ["M9", 321.789, 167.940], ["M9", 315.539, 155.940], ["M9", 315.539, 159.940], ["M9", 315.539, 163.940], ["M9", 315.539, 167.940], ["M9", 309.289, 155.940], ["M9", 309.289, 159.940], ["M9", 309.289, 163.940], ["M9", 309.289, 167.940], ["M9", 371.789, 5.940], ["M9", 371.789, 9.940], ["M9", 371.789, 13.940], ["M9", 371.789, 17.940], ["M9", 365.539, 5.940], ["M9", 365.539, 9.940], ["M9", 365.539, 13.940], ["M9", 365.539, 17.940], ["M9", 359.289, 5.940], ["M9", 359.289, 9.940], ["M9", 359.289, 13.940], ["M9", 359.289, 17.940], ["M9", 371.789, 105.940], ["M9", 371.789, 109.940], ["M9", 371.789, 113.940], ["M9", 371.789, 117.940], ["M9", 365.539, 105.940], ["M9", 365.539, 109.940], ["M9", 365.539, 113.940], ["M9", 365.539, 117.940], ["M9", 359.289, 105.940], ["M9", 359.289, 109.940], ["M9", 359.289, 113.940], ["M9", 359.289, 117.940], ["M9", 421.789, 55.940], ["M9", 421.789, 59.940], ["M9", 421.789, 63.940], ["M9", 421.789, 67.940], ["M9", 415.539, 55.940], ["M9", 415.539, 59.940], ["M9", 415.539, 63.940], ["M9", 415.539, 67.940], ["M9", 409.289, 55.940], ["M9", 409.289, 59.940], ["M9", 409.289, 63.940], ["M9", 409.289, 67.940], ["M9", 421.789, 155.940], ["M9", 421.789, 159.940], ["M9", 421.789, 163.940], ["M9", 421.789, 167.940], ["M9", 415.539, 155.940], ["M9", 415.539, 159.940], ["M9", 415.539, 163.940], ["M9", 415.539, 167.940], ["M9", 409.289, 155.940], ["M9", 409.289, 159.940], ["M9", 409.289, 163.940], ["M9", 409.289, 167.940], ["M9", 471.789, 5.940], ["M9", 471.789, 9.940], ["M9", 471.789, 13.940], ["M9", 471.789, 17.940], ["M9", 465.539, 5.940], ["M9", 465.539, 9.940], ["M9", 465.539, 13.940], ["M9", 465.539, 17.940], ["M9", 459.289, 5.940], ["M9", 459.289, 9.940], ["M9", 459.289, 13.940], ["M9", 459.289, 17.940], ["M9", 471.789, 105.940], ["M9", 471.789, 109.940], ["M9", 471.789, 113.940], ["M9", 471.789, 117.940], ["M9", 465.539, 105.940], ["M9", 465.539, 109.940], ["M9", 465.539, 113.940], ["M9", 465.539, 117.940], ["M9", 459.289, 105.940], ["M9", 459.289, 109.940], ["M9", 459.289, 113.940], ["M9", 459.289, 117.940], ["M9", 521.789, 55.940], ["M9", 521.789, 59.940], ["M9", 521.789, 63.940], ["M9", 521.789, 67.940], ["M9", 515.539, 55.940], ["M9", 515.539, 59.940], ["M9", 515.539, 63.940], ["M9", 515.539, 67.940], ["M9", 509.289, 55.940], ["M9", 509.289, 59.940], ["M9", 509.289, 63.940], ["M9", 509.289, 67.940], ["M9", 521.789, 155.940], ["M9", 521.789, 159.940], ["M9", 521.789, 163.940], ["M9", 521.789, 167.940], ["M9", 515.539, 155.940], ["M9", 515.539, 159.940], ["M9", 515.539, 163.940], ["M9", 515.539, 167.940], ["M9", 509.289, 155.940], ["M9", 509.289, 159.940], ["M9", 509.289, 163.940], ["M9", 509.289, 167.940], ["M9", 571.789, 5.940], ["M9", 571.789, 9.940], ["M9", 571.789, 13.940], ["M9", 571.789, 17.940], ["M9", 565.539, 5.940], ["M9", 565.539, 9.940], ["M9", 565.539, 13.940], ["M9", 565.539, 17.940], ["M9", 559.289, 5.940], ["M9", 559.289, 9.940], ["M9", 559.289, 13.940], ["M9", 559.289, 17.940], ["M9", 571.789, 105.940], ["M9", 571.789, 109.940], ["M9", 571.789, 113.940], ["M9", 571.789, 117.940], ["M9", 565.539, 105.940], ["M9", 565.539, 109.940], ["M9", 565.539, 113.940], ["M9", 565.539, 117.940], ["M9", 559.289, 105.940], ["M9", 559.289, 109.940], ["M9", 559.289, 113.940], ["M9", 559.289, 117.940], ["M9", 621.789, 55.940], ["M9", 621.789, 59.940], ["M9", 621.789, 63.940], ["M9", 621.789, 67.940], ["M9", 615.539, 55.940], ["M9", 615.539, 59.940], ["M9", 615.539, 63.940], ["M9", 615.539, 67.940], ["M9", 609.289, 55.940], ["M9", 609.289, 59.940], ["M9", 609.289, 63.940], ["M9", 609.289, 67.940], ["M9", 621.789, 155.940], ["M9", 621.789, 159.940], ["M9", 621.789, 163.940], ["M9", 621.789, 167.940], ["M9", 615.539, 155.940], ["M9", 615.539, 159.940], ["M9", 615.539, 163.940], ["M9", 615.539, 167.940], ["M9", 609.289, 155.940], ["M9", 609.289, 159.940], ["M9", 609.289, 163.940], ["M9", 609.289, 167.940], ["M9", 671.789, 5.940], ["M9", 671.789, 9.940], ["M9", 671.789, 13.940], ["M9", 671.789, 17.940], ["M9", 665.539, 5.940], ["M9", 665.539, 9.940], ["M9", 665.539, 13.940], ["M9", 665.539, 17.940], ["M9", 659.289, 5.940], ["M9", 659.289, 9.940], ["M9", 659.289, 13.940], ["M9", 659.289, 17.940], ["M9", 671.789, 105.940], ["M9", 671.789, 109.940], ["M9", 671.789, 113.940], ["M9", 671.789, 117.940], ["M9", 665.539, 105.940], ["M9", 665.539, 109.940], ["M9", 665.539, 113.940], ["M9", 665.539, 117.940], ["M9", 659.289, 105.940], ["M9", 659.289, 109.940], ["M9", 659.289, 113.940], ["M9", 659.289, 117.940], ["M9", 721.789, 55.940], ["M9", 721.789, 59.940], ["M9", 721.789, 63.940], ["M9", 721.789, 67.940], ["M9", 715.539, 55.940], ["M9", 715.539, 59.940], ["M9", 715.539, 63.940], ["M9", 715.539, 67.940], ["M9", 709.289, 55.940], ["M9", 709.289, 59.940], ["M9", 709.289, 63.940], ["M9", 709.289, 67.940], ["M9", 721.789, 155.940], ["M9", 721.789, 159.940], ["M9", 721.789, 163.940], ["M9", 721.789, 167.940], ["M9", 715.539, 155.940], ["M9", 715.539, 159.940], ["M9", 715.539, 163.940], ["M9", 715.539, 167.940], ["M9", 709.289, 155.940], ["M9", 709.289, 159.940], ["M9", 709.289, 163.940], ["M9", 709.289, 167.940], ["M9", 771.789, 5.940], ["M9", 771.789, 9.940], ["M9", 771.789, 13.940], ["M9", 771.789, 17.940], ["M9", 765.539, 5.940], ["M9", 765.539, 9.940], ["M9", 765.539, 13.940], ["M9", 765.539, 17.940], ["M9", 759.289, 5.940], ["M9", 759.289, 9.940], ["M9", 759.289, 13.940], ["M9", 759.289, 17.940], ["M9", 771.789, 105.940], ["M9", 771.789, 109.940], ["M9", 771.789, 113.940], ["M9", 771.789, 117.940], ["M9", 765.539, 105.940], ["M9", 765.539, 109.940], ["M9", 765.539, 113.940], ["M9", 765.539, 117.940], ["M9", 759.289, 105.940], ["M9", 759.289, 109.940], ["M9", 759.289, 113.940], ["M9", 759.289, 117.940], ["M9", 821.789, 55.940], ["M9", 821.789, 59.940], ["M9", 821.789, 63.940], ["M9", 821.789, 67.940], ["M9", 815.539, 55.940], ["M9", 815.539, 59.940], ["M9", 815.539, 63.940], ["M9", 815.539, 67.940], ["M9", 809.289, 55.940], ["M9", 809.289, 59.940], ["M9", 809.289, 63.940], ["M9", 809.289, 67.940], ["M9", 821.789, 155.940], ["M9", 821.789, 159.940], ["M9", 821.789, 163.940], ["M9", 821.789, 167.940], ["M9", 815.539, 155.940], ["M9", 815.539, 159.940], ["M9", 815.539, 163.940], ["M9", 815.539, 167.940], ["M9", 809.289, 155.940], ["M9", 809.289, 159.940], ["M9", 809.289, 163.940], ["M9", 809.289, 167.940], ["M9", 871.789, 5.940], ["M9", 871.789, 9.940], ["M9", 871.789, 13.940], ["M9", 871.789, 17.940], ["M9", 865.539, 5.940], ["M9", 865.539, 9.940], ["M9", 865.539, 13.940], ["M9", 865.539, 17.940], ["M9", 859.289, 5.940], ["M9", 859.289, 9.940], ["M9", 859.289, 13.940], ["M9", 859.289, 17.940], ["M9", 871.789, 105.940], ["M9", 871.789, 109.940], ["M9", 871.789, 113.940], ["M9", 871.789, 117.940], ["M9", 865.539, 105.940], ["M9", 865.539, 109.940], ["M9", 865.539, 113.940], ["M9", 865.539, 117.940], ["M9", 859.289, 105.940], ["M9", 859.289, 109.940], ["M9", 859.289, 113.940], ["M9", 859.289, 117.940], ["M9", 921.789, 55.940], ["M9", 921.789, 59.940], ["M9", 921.789, 63.940], ["M9", 921.789, 67.940], ["M9", 915.539, 55.940], ["M9", 915.539, 59.940], ["M9", 915.539, 63.940], ["M9", 915.539, 67.940], ["M9", 909.289, 55.940], ["M9", 909.289, 59.940], ["M9", 909.289, 63.940], ["M9", 909.289, 67.940], ["M9", 921.789, 155.940], ["M9", 921.789, 159.940], ["M9", 921.789, 163.940], ["M9", 921.789, 167.940], ["M9", 915.539, 155.940], ["M9", 915.539, 159.940], ["M9", 915.539, 163.940], ["M9", 915.539, 167.940], ["M9", 909.289, 155.940], ["M9", 909.289, 159.940], ["M9", 909.289, 163.940], ["M9", 909.289, 167.940], ["M9", 971.789, 5.940], ["M9", 971.789, 9.940], ["M9", 971.789, 13.940], ["M9", 971.789, 17.940], ["M9", 965.539, 5.940], ["M9", 965.539, 9.940], ["M9", 965.539, 13.940], ["M9", 965.539, 17.940], ["M9", 959.289, 5.940], ["M9", 959.289, 9.940], ["M9", 959.289, 13.940], ["M9", 959.289, 17.940], ["M9", 971.789, 105.940], ["M9", 971.789, 109.940], ["M9", 971.789, 113.940], ["M9", 971.789, 117.940], ["M9", 965.539, 105.940], ["M9", 965.539, 109.940], ["M9", 965.539, 113.940], ["M9", 965.539, 117.940], ["M9", 959.289, 105.940], ["M9", 959.289, 109.940], ["M9", 959.289, 113.940], ["M9", 959.289, 117.940]]
+sources.VDD = [["M9", 11.363, 3.645], ["M9", 11.363, 7.645], ["M9", 11.363, 11.645], ["M9", 11.363, 15.645], ["M9", 11.363, 103.645], ["M9", 11.363, 107.645], ["M9", 11.363, 111.645], ["M9", 11.363, 115.645], ["M9", 61.363, 53.645], ["M9", 61.363, 57.645], ["M9", 61.363, 61.645], ["M9", 61.363, 65.645], ["M9", 55.113, 53.645], ["M9", 55.113, 57.645], ["M9", 55.113, 61.645], ["M9", 55.113, 65.645], ["M9", 48.863, 53.645], ["M9", 48.863, 57.645], ["M9", 48.863, 61.645], ["M9", 48.863, 65.645], ["M9", 61.363, 153.645], ["M9", 61.363, 157.645], ["M9", 61.363, 161.645], ["M9", 61.363, 165.645], ["M9", 55.113, 153.645], ["M9", 55.113, 157.645], ["M9", 55.113, 161.645], ["M9", 55.113, 165.645], ["M9", 48.863, 153.645], ["M9", 48.863, 157.645], ["M9", 48.863, 161.645], ["M9", 48.863, 165.645], ["M9", 111.363, 3.645], ["M9", 111.363, 7.645], ["M9", 111.363, 11.645], ["M9", 111.363, 15.645], ["M9", 105.113, 3.645], ["M9", 105.113, 7.645], ["M9", 105.113, 11.645], ["M9", 105.113, 15.645], ["M9", 98.863, 3.645], ["M9", 98.863, 7.645], ["M9", 98.863, 11.645], ["M9", 98.863, 15.645], ["M9", 111.363, 103.645], ["M9", 111.363, 107.645], ["M9", 111.363, 111.645], ["M9", 111.363, 115.645], ["M9", 105.113, 103.645], ["M9", 105.113, 107.645], ["M9", 105.113, 111.645], ["M9", 105.113, 115.645], ["M9", 98.863, 103.645], ["M9", 98.863, 107.645], ["M9", 98.863, 111.645], ["M9", 98.863, 115.645], ["M9", 161.363, 53.645], ["M9", 161.363, 57.645], ["M9", 161.363, 61.645], ["M9", 161.363, 65.645], ["M9", 155.113, 53.645], ["M9", 155.113, 57.645], ["M9", 155.113, 61.645], ["M9", 155.113, 65.645], ["M9", 148.863, 53.645], ["M9", 148.863, 57.645], ["M9", 148.863, 61.645], ["M9", 148.863, 65.645], ["M9", 161.363, 153.645], ["M9", 161.363, 157.645], ["M9", 161.363, 161.645], ["M9", 161.363, 165.645], ["M9", 155.113, 153.645], ["M9", 155.113, 157.645], ["M9", 155.113, 161.645], ["M9", 155.113, 165.645], ["M9", 148.863, 153.645], ["M9", 148.863, 157.645], ["M9", 148.863, 161.645], ["M9", 148.863, 165.645], ["M9", 211.363, 3.645], ["M9", 211.363, 7.645], ["M9", 211.363, 11.645], ["M9", 211.363, 15.645], ["M9", 205.113, 3.645], ["M9", 205.113, 7.645], ["M9", 205.113, 11.645], ["M9", 205.113, 15.645], ["M9", 198.863, 3.645], ["M9", 198.863, 7.645], ["M9", 198.863, 11.645], ["M9", 198.863, 15.645], ["M9", 211.363, 103.645], ["M9", 211.363, 107.645], ["M9", 211.363, 111.645], ["M9", 211.363, 115.645], ["M9", 205.113, 103.645], ["M9", 205.113, 107.645], ["M9", 205.113, 111.645], ["M9", 205.113, 115.645], ["M9", 198.863, 103.645], ["M9", 198.863, 107.645], ["M9", 198.863, 111.645], ["M9", 198.863, 115.645], ["M9", 261.363, 53.645], ["M9", 261.363, 57.645], ["M9", 261.363, 61.645], ["M9", 261.363, 65.645], ["M9", 255.113, 53.645], ["M9", 255.113, 57.645], ["M9", 255.113, 61.645], ["M9", 255.113, 65.645], ["M9", 248.863, 53.645], ["M9", 248.863, 57.645], ["M9", 248.863, 61.645], ["M9", 248.863, 65.645], ["M9", 261.363, 153.645], ["M9", 261.363, 157.645], ["M9", 261.363, 161.645], ["M9", 261.363, 165.645], ["M9", 255.113, 153.645], ["M9", 255.113, 157.645], ["M9", 255.113, 161.645], ["M9", 255.113, 165.645], ["M9", 248.863, 153.645], ["M9", 248.863, 157.645], ["M9", 248.863, 161.645], ["M9", 248.863, 165.645], ["M9", 311.363, 3.645], ["M9", 311.363, 7.645], ["M9", 311.363, 11.645], ["M9", 311.363, 15.645], ["M9", 305.113, 3.645], ["M9", 305.113, 7.645], ["M9", 305.113, 11.645], ["M9", 305.113, 15.645], ["M9", 298.863, 3.645], ["M9", 298.863, 7.645], ["M9", 298.863, 11.645], ["M9", 298.863, 15.645], ["M9", 311.363, 103.645], ["M9", 311.363, 107.645], ["M9", 311.363, 111.645], ["M9", 311.363, 115.645], ["M9", 305.113, 103.645], ["M9", 305.113, 107.645], ["M9", 305.113, 111.645], ["M9", 305.113, 115.645], ["M9", 298.863, 103.645], ["M9", 298.863, 107.645], ["M9", 298.863, 111.645], ["M9", 298.863, 115.645], ["M9", 361.363, 53.645], ["M9", 361.363, 57.645], ["M9", 361.363, 61.645], ["M9", 361.363, 65.645], ["M9", 355.113, 53.645], ["M9", 355.113, 57.645], ["M9", 355.113, 61.645], ["M9", 355.113, 65.645], ["M9", 348.863, 53.645], ["M9", 348.863, 57.645], ["M9", 348.863, 61.645], ["M9", 348.863, 65.645], ["M9", 361.363, 153.645], ["M9", 361.363, 157.645], ["M9", 361.363, 161.645], ["M9", 361.363, 165.645], ["M9", 355.113, 153.645], ["M9", 355.113, 157.645], ["M9", 355.113, 161.645], ["M9", 355.113, 165.645], ["M9", 348.863, 153.645], ["M9", 348.863, 157.645], ["M9", 348.863, 161.645], ["M9", 348.863, 165.645], ["M9", 411.363, 3.645], ["M9", 411.363, 7.645], ["M9", 411.363, 11.645], ["M9", 411.363, 15.645], ["M9", 405.113, 3.645], ["M9", 405.113, 7.645], ["M9", 405.113, 11.645], ["M9", 405.113, 15.645], ["M9", 398.863, 3.645], ["M9", 398.863, 7.645], ["M9", 398.863, 11.645], ["M9", 398.863, 15.645], ["M9", 411.363, 103.645], ["M9", 411.363, 107.645], ["M9", 411.363, 111.645], ["M9", 411.363, 115.645], ["M9", 405.113, 103.645], ["M9", 405.113, 107.645], ["M9", 405.113, 111.645], ["M9", 405.113, 115.645], ["M9", 398.863, 103.645], ["M9", 398.863, 107.645], ["M9", 398.863, 111.645], ["M9", 398.863, 115.645], ["M9", 461.363, 53.645], ["M9", 461.363, 57.645], ["M9", 461.363, 61.645], ["M9", 461.363, 65.645], ["M9", 455.113, 53.645], ["M9", 455.113, 57.645], ["M9", 455.113, 61.645], ["M9", 455.113, 65.645], ["M9", 448.863, 53.645], ["M9", 448.863, 57.645], ["M9", 448.863, 61.645], ["M9", 448.863, 65.645], ["M9", 461.363, 153.645], ["M9", 461.363, 157.645], ["M9", 461.363, 161.645], ["M9", 461.363, 165.645], ["M9", 455.113, 153.645], ["M9", 455.113, 157.645], ["M9", 455.113, 161.645], ["M9", 455.113, 165.645], ["M9", 448.863, 153.645], ["M9", 448.863, 157.645], ["M9", 448.863, 161.645], ["M9", 448.863, 165.645], ["M9", 511.363, 3.645], ["M9", 511.363, 7.645], ["M9", 511.363, 11.645], ["M9", 511.363, 15.645], ["M9", 505.113, 3.645], ["M9", 505.113, 7.645], ["M9", 505.113, 11.645], ["M9", 505.113, 15.645], ["M9", 498.863, 3.645], ["M9", 498.863, 7.645], ["M9", 498.863, 11.645], ["M9", 498.863, 15.645], ["M9", 511.363, 103.645], ["M9", 511.363, 107.645], ["M9", 511.363, 111.645], ["M9", 511.363, 115.645], ["M9", 505.113, 103.645], ["M9", 505.113, 107.645], ["M9", 505.113, 111.645], ["M9", 505.113, 115.645], ["M9", 498.863, 103.645], ["M9", 498.863, 107.645], ["M9", 498.863, 111.645], ["M9", 498.863, 115.645], ["M9", 561.363, 53.645], ["M9", 561.363, 57.645], ["M9", 561.363, 61.645], ["M9", 561.363, 65.645], ["M9", 555.113, 53.645], ["M9", 555.113, 57.645], ["M9", 555.113, 61.645], ["M9", 555.113, 65.645], ["M9", 548.863, 53.645], ["M9", 548.863, 57.645], ["M9", 548.863, 61.645], ["M9", 548.863, 65.645], ["M9", 561.363, 153.645], ["M9", 561.363, 157.645], ["M9", 561.363, 161.645], ["M9", 561.363, 165.645], ["M9", 555.113, 153.645], ["M9", 555.113, 157.645], ["M9", 555.113, 161.645], ["M9", 555.113, 165.645], ["M9", 548.863, 153.645], ["M9", 548.863, 157.645], ["M9", 548.863, 161.645], ["M9", 548.863, 165.645], ["M9", 611.363, 3.645], ["M9", 611.363, 7.645], ["M9", 611.363, 11.645], ["M9", 611.363, 15.645], ["M9", 605.113, 3.645], ["M9", 605.113, 7.645], ["M9", 605.113, 11.645], ["M9", 605.113, 15.645], ["M9", 598.863, 3.645], ["M9", 598.863, 7.645], ["M9", 598.863, 11.645], ["M9", 598.863, 15.645], ["M9", 611.363, 103.645], ["M9", 611.363, 107.645], ["M9", 611.363, 111.645], ["M9", 611.363, 115.645], ["M9", 605.113, 103.645], ["M9", 605.113, 107.645], ["M9", 605.113, 111.645], ["M9", 605.113, 115.645], ["M9", 598.863, 103.645], ["M9", 598.863, 107.645], ["M9", 598.863, 111.645], ["M9", 598.863, 115.645], ["M9", 661.363, 53.645], ["M9", 661.363, 57.645], ["M9", 661.363, 61.645], ["M9", 661.363, 65.645], ["M9", 655.113, 53.645], ["M9", 655.113, 57.645], ["M9", 655.113, 61.645], ["M9", 655.113, 65.645], ["M9", 648.863, 53.645], ["M9", 648.863, 57.645], ["M9", 648.863, 61.645], ["M9", 648.863, 65.645], ["M9", 661.363, 153.645], ["M9", 661.363, 157.645], ["M9", 661.363, 161.645], ["M9", 661.363, 165.645], ["M9", 655.113, 153.645], ["M9", 655.113, 157.645], ["M9", 655.113, 161.645], ["M9", 655.113, 165.645], ["M9", 648.863, 153.645], ["M9", 648.863, 157.645], ["M9", 648.863, 161.645], ["M9", 648.863, 165.645], ["M9", 711.363, 3.645], ["M9", 711.363, 7.645], ["M9", 711.363, 11.645], ["M9", 711.363, 15.645], ["M9", 705.113, 3.645], ["M9", 705.113, 7.645], ["M9", 705.113, 11.645], ["M9", 705.113, 15.645], ["M9", 698.863, 3.645], ["M9", 698.863, 7.645], ["M9", 698.863, 11.645], ["M9", 698.863, 15.645], ["M9", 711.363, 103.645], ["M9", 711.363, 107.645], ["M9", 711.363, 111.645], ["M9", 711.363, 115.645], ["M9", 705.113, 103.645], ["M9", 705.113, 107.645], ["M9", 705.113, 111.645], ["M9", 705.113, 115.645], ["M9", 698.863, 103.645], ["M9", 698.863, 107.645], ["M9", 698.863, 111.645], ["M9", 698.863, 115.645], ["M9", 761.363, 53.645], ["M9", 761.363, 57.645], ["M9", 761.363, 61.645], ["M9", 761.363, 65.645], ["M9", 755.113, 53.645], ["M9", 755.113, 57.645], ["M9", 755.113, 61.645], ["M9", 755.113, 65.645], ["M9", 748.863, 53.645], ["M9", 748.863, 57.645], ["M9", 748.863, 61.645], ["M9", 748.863, 65.645], ["M9", 761.363, 153.645], ["M9", 761.363, 157.645], ["M9", 761.363, 161.645], ["M9", 761.363, 165.645], ["M9", 755.113, 153.645], ["M9", 755.113, 157.645], ["M9", 755.113, 161.645], ["M9", 755.113, 165.645], ["M9", 748.863, 153.645], ["M9", 748.863, 157.645], ["M9", 748.863, 161.645], ["M9", 748.863, 165.645], ["M9", 811.363, 3.645], ["M9", 811.363, 7.645], ["M9", 811.363, 11.645], ["M9", 811.363, 15.645], ["M9", 805.113, 3.645], ["M9", 805.113, 7.645], ["M9", 805.113, 11.645], ["M9", 805.113, 15.645], ["M9", 798.863, 3.645], ["M9", 798.863, 7.645], ["M9", 798.863, 11.645], ["M9", 798.863, 15.645], ["M9", 811.363, 103.645], ["M9", 811.363, 107.645], ["M9", 811.363, 111.645], ["M9", 811.363, 115.645], ["M9", 805.113, 103.645], ["M9", 805.113, 107.645], ["M9", 805.113, 111.645], ["M9", 805.113, 115.645], ["M9", 798.863, 103.645], ["M9", 798.863, 107.645], ["M9", 798.863, 111.645], ["M9", 798.863, 115.645], ["M9", 861.363, 53.645], ["M9", 861.363, 57.645], ["M9", 861.363, 61.645], ["M9", 861.363, 65.645], ["M9", 855.113, 53.645], ["M9", 855.113, 57.645], ["M9", 855.113, 61.645], ["M9", 855.113, 65.645], ["M9", 848.863, 53.645], ["M9", 848.863, 57.645], ["M9", 848.863, 61.645], ["M9", 848.863, 65.645], ["M9", 861.363, 153.645], ["M9", 861.363, 157.645], ["M9", 861.363, 161.645], ["M9", 861.363, 165.645], ["M9", 855.113, 153.645], ["M9", 855.113, 157.645], ["M9", 855.113, 161.645], ["M9", 855.113, 165.645], ["M9", 848.863, 153.645], ["M9", 848.863, 157.645], ["M9", 848.863, 161.645], ["M9", 848.863, 165.645], ["M9", 911.363, 3.645], ["M9", 911.363, 7.645], ["M9", 911.363, 11.645], ["M9", 911.363, 15.645], ["M9", 905.113, 3.645], ["M9", 905.113, 7.645], ["M9", 905.113, 11.645], ["M9", 905.113, 15.645], ["M9", 898.863, 3.645], ["M9", 898.863, 7.645], ["M9", 898.863, 11.645], ["M9", 898.863, 15.645], ["M9", 911.363, 103.645], ["M9", 911.363, 107.645], ["M9", 911.363, 111.645], ["M9", 911.363, 115.645], ["M9", 905.113, 103.645], ["M9", 905.113, 107.645], ["M9", 905.113, 111.645], ["M9", 905.113, 115.645], ["M9", 898.863, 103.645], ["M9", 898.863, 107.645], ["M9", 898.863, 111.645], ["M9", 898.863, 115.645], ["M9", 961.363, 53.645], ["M9", 961.363, 57.645], ["M9", 961.363, 61.645], ["M9", 961.363, 65.645], ["M9", 955.113, 53.645], ["M9", 955.113, 57.645], ["M9", 955.113, 61.645], ["M9", 955.113, 65.645], ["M9", 948.863, 53.645], ["M9", 948.863, 57.645], ["M9", 948.863, 61.645], ["M9", 948.863, 65.645], ["M9", 961.363, 153.645], ["M9", 961.363, 157.645], ["M9", 961.363, 161.645], ["M9", 961.363, 165.645], ["M9", 955.113, 153.645], ["M9", 955.113, 157.645], ["M9", 955.113, 161.645], ["M9", 955.113, 165.645], ["M9", 948.863, 153.645], ["M9", 948.863, 157.645], ["M9", 948.863, 161.645], ["M9", 948.863, 165.645], ["M9", 1005.113, 3.645], ["M9", 1005.113, 7.645], ["M9", 1005.113, 11.645], ["M9", 1005.113, 15.645], ["M9", 998.863, 3.645], ["M9", 998.863, 7.645], ["M9", 998.863, 11.645], ["M9", 998.863, 15.645], ["M9", 1005.113, 103.645], ["M9", 1005.113, 107.645], ["M9", 1005.113, 111.645], ["M9", 1005.113, 115.645], ["M9", 998.863, 103.645], ["M9", 998.863, 107.645], ["M9", 998.863, 111.645], ["M9", 998.863, 115.645]]
+sources.VSS = [["M9", 8.238, 53.645], ["M9", 8.238, 57.645], ["M9", 8.238, 61.645], ["M9", 8.238, 65.645], ["M9", 8.238, 153.645], ["M9", 8.238, 157.645], ["M9", 8.238, 161.645], ["M9", 8.238, 165.645], ["M9", 58.238, 3.645], ["M9", 58.238, 7.645], ["M9", 58.238, 11.645], ["M9", 58.238, 15.645], ["M9", 51.988, 3.645], ["M9", 51.988, 7.645], ["M9", 51.988, 11.645], ["M9", 51.988, 15.645], ["M9", 45.738, 3.645], ["M9", 45.738, 7.645], ["M9", 45.738, 11.645], ["M9", 45.738, 15.645], ["M9", 58.238, 103.645], ["M9", 58.238, 107.645], ["M9", 58.238, 111.645], ["M9", 58.238, 115.645], ["M9", 51.988, 103.645], ["M9", 51.988, 107.645], ["M9", 51.988, 111.645], ["M9", 51.988, 115.645], ["M9", 45.738, 103.645], ["M9", 45.738, 107.645], ["M9", 45.738, 111.645], ["M9", 45.738, 115.645], ["M9", 108.238, 53.645], ["M9", 108.238, 57.645], ["M9", 108.238, 61.645], ["M9", 108.238, 65.645], ["M9", 101.988, 53.645], ["M9", 101.988, 57.645], ["M9", 101.988, 61.645], ["M9", 101.988, 65.645], ["M9", 95.738, 53.645], ["M9", 95.738, 57.645], ["M9", 95.738, 61.645], ["M9", 95.738, 65.645], ["M9", 108.238, 153.645], ["M9", 108.238, 157.645], ["M9", 108.238, 161.645], ["M9", 108.238, 165.645], ["M9", 101.988, 153.645], ["M9", 101.988, 157.645], ["M9", 101.988, 161.645], ["M9", 101.988, 165.645], ["M9", 95.738, 153.645], ["M9", 95.738, 157.645], ["M9", 95.738, 161.645], ["M9", 95.738, 165.645], ["M9", 158.238, 3.645], ["M9", 158.238, 7.645], ["M9", 158.238, 11.645], ["M9", 158.238, 15.645], ["M9", 151.988, 3.645], ["M9", 151.988, 7.645], ["M9", 151.988, 11.645], ["M9", 151.988, 15.645], ["M9", 145.738, 3.645], ["M9", 145.738, 7.645], ["M9", 145.738, 11.645], ["M9", 145.738, 15.645], ["M9", 158.238, 103.645], ["M9", 158.238, 107.645], ["M9", 158.238, 111.645], ["M9", 158.238, 115.645], ["M9", 151.988, 103.645], ["M9", 151.988, 107.645], ["M9", 151.988, 111.645], ["M9", 151.988, 115.645], ["M9", 145.738, 103.645], ["M9", 145.738, 107.645], ["M9", 145.738, 111.645], ["M9", 145.738, 115.645], ["M9", 208.238, 53.645], ["M9", 208.238, 57.645], ["M9", 208.238, 61.645], ["M9", 208.238, 65.645], ["M9", 201.988, 53.645], ["M9", 201.988, 57.645], ["M9", 201.988, 61.645], ["M9", 201.988, 65.645], ["M9", 195.738, 53.645], ["M9", 195.738, 57.645], ["M9", 195.738, 61.645], ["M9", 195.738, 65.645], ["M9", 208.238, 153.645], ["M9", 208.238, 157.645], ["M9", 208.238, 161.645], ["M9", 208.238, 165.645], ["M9", 201.988, 153.645], ["M9", 201.988, 157.645], ["M9", 201.988, 161.645], ["M9", 201.988, 165.645], ["M9", 195.738, 153.645], ["M9", 195.738, 157.645], ["M9", 195.738, 161.645], ["M9", 195.738, 165.645], ["M9", 258.238, 3.645], ["M9", 258.238, 7.645], ["M9", 258.238, 11.645], ["M9", 258.238, 15.645], ["M9", 251.988, 3.645], ["M9", 251.988, 7.645], ["M9", 251.988, 11.645], ["M9", 251.988, 15.645], ["M9", 245.738, 3.645], ["M9", 245.738, 7.645], ["M9", 245.738, 11.645], ["M9", 245.738, 15.645], ["M9", 258.238, 103.645], ["M9", 258.238, 107.645], ["M9", 258.238, 111.645], ["M9", 258.238, 115.645], ["M9", 251.988, 103.645], ["M9", 251.988, 107.645], ["M9", 251.988, 111.645], ["M9", 251.988, 115.645], ["M9", 245.738, 103.645], ["M9", 245.738, 107.645], ["M9", 245.738, 111.645], ["M9", 245.738, 115.645], ["M9", 308.238, 53.645], ["M9", 308.238, 57.645], ["M9", 308.238, 61.645], ["M9", 308.238, 65.645], ["M9", 301.988, 53.645], ["M9", 301.988, 57.645], ["M9", 301.988, 61.645], ["M9", 301.988, 65.645], ["M9", 295.738, 53.645], ["M9", 295.738, 57.645], ["M9", 295.738, 61.645], ["M9", 295.738, 65.645], ["M9", 308.238, 153.645], ["M9", 308.238, 157.645], ["M9", 308.238, 161.645], ["M9", 308.238, 165.645], ["M9", 301.988, 153.645], ["M9", 301.988, 157.645], ["M9", 301.988, 161.645], ["M9", 301.988, 165.645], ["M9", 295.738, 153.645], ["M9", 295.738, 157.645], ["M9", 295.738, 161.645], ["M9", 295.738, 165.645], ["M9", 358.238, 3.645], ["M9", 358.238, 7.645], ["M9", 358.238, 11.645], ["M9", 358.238, 15.645], ["M9", 351.988, 3.645], ["M9", 351.988, 7.645], ["M9", 351.988, 11.645], ["M9", 351.988, 15.645], ["M9", 345.738, 3.645], ["M9", 345.738, 7.645], ["M9", 345.738, 11.645], ["M9", 345.738, 15.645], ["M9", 358.238, 103.645], ["M9", 358.238, 107.645], ["M9", 358.238, 111.645], ["M9", 358.238, 115.645], ["M9", 351.988, 103.645], ["M9", 351.988, 107.645], ["M9", 351.988, 111.645], ["M9", 351.988, 115.645], ["M9", 345.738, 103.645], ["M9", 345.738, 107.645], ["M9", 345.738, 111.645], ["M9", 345.738, 115.645], ["M9", 408.238, 53.645], ["M9", 408.238, 57.645], ["M9", 408.238, 61.645], ["M9", 408.238, 65.645], ["M9", 401.988, 53.645], ["M9", 401.988, 57.645], ["M9", 401.988, 61.645], ["M9", 401.988, 65.645], ["M9", 395.738, 53.645], ["M9", 395.738, 57.645], ["M9", 395.738, 61.645], ["M9", 395.738, 65.645], ["M9", 408.238, 153.645], ["M9", 408.238, 157.645], ["M9", 408.238, 161.645], ["M9", 408.238, 165.645], ["M9", 401.988, 153.645], ["M9", 401.988, 157.645], ["M9", 401.988, 161.645], ["M9", 401.988, 165.645], ["M9", 395.738, 153.645], ["M9", 395.738, 157.645], ["M9", 395.738, 161.645], ["M9", 395.738, 165.645], ["M9", 458.238, 3.645], ["M9", 458.238, 7.645], ["M9", 458.238, 11.645], ["M9", 458.238, 15.645], ["M9", 451.988, 3.645], ["M9", 451.988, 7.645], ["M9", 451.988, 11.645], ["M9", 451.988, 15.645], ["M9", 445.738, 3.645], ["M9", 445.738, 7.645], ["M9", 445.738, 11.645], ["M9", 445.738, 15.645], ["M9", 458.238, 103.645], ["M9", 458.238, 107.645], ["M9", 458.238, 111.645], ["M9", 458.238, 115.645], ["M9", 451.988, 103.645], ["M9", 451.988, 107.645], ["M9", 451.988, 111.645], ["M9", 451.988, 115.645], ["M9", 445.738, 103.645], ["M9", 445.738, 107.645], ["M9", 445.738, 111.645], ["M9", 445.738, 115.645], ["M9", 508.238, 53.645], ["M9", 508.238, 57.645], ["M9", 508.238, 61.645], ["M9", 508.238, 65.645], ["M9", 501.988, 53.645], ["M9", 501.988, 57.645], ["M9", 501.988, 61.645], ["M9", 501.988, 65.645], ["M9", 495.738, 53.645], ["M9", 495.738, 57.645], ["M9", 495.738, 61.645], ["M9", 495.738, 65.645], ["M9", 508.238, 153.645], ["M9", 508.238, 157.645], ["M9", 508.238, 161.645], ["M9", 508.238, 165.645], ["M9", 501.988, 153.645], ["M9", 501.988, 157.645], ["M9", 501.988, 161.645], ["M9", 501.988, 165.645], ["M9", 495.738, 153.645], ["M9", 495.738, 157.645], ["M9", 495.738, 161.645], ["M9", 495.738, 165.645], ["M9", 558.238, 3.645], ["M9", 558.238, 7.645], ["M9", 558.238, 11.645], ["M9", 558.238, 15.645], ["M9", 551.988, 3.645], ["M9", 551.988, 7.645], ["M9", 551.988, 11.645], ["M9", 551.988, 15.645], ["M9", 545.738, 3.645], ["M9", 545.738, 7.645], ["M9", 545.738, 11.645], ["M9", 545.738, 15.645], ["M9", 558.238, 103.645], ["M9", 558.238, 107.645], ["M9", 558.238, 111.645], ["M9", 558.238, 115.645], ["M9", 551.988, 103.645], ["M9", 551.988, 107.645], ["M9", 551.988, 111.645], ["M9", 551.988, 115.645], ["M9", 545.738, 103.645], ["M9", 545.738, 107.645], ["M9", 545.738, 111.645], ["M9", 545.738, 115.645], ["M9", 608.238, 53.645], ["M9", 608.238, 57.645], ["M9", 608.238, 61.645], ["M9", 608.238, 65.645], ["M9", 601.988, 53.645], ["M9", 601.988, 57.645], ["M9", 601.988, 61.645], ["M9", 601.988, 65.645], ["M9", 595.738, 53.645], ["M9", 595.738, 57.645], ["M9", 595.738, 61.645], ["M9", 595.738, 65.645], ["M9", 608.238, 153.645], ["M9", 608.238, 157.645], ["M9", 608.238, 161.645], ["M9", 608.238, 165.645], ["M9", 601.988, 153.645], ["M9", 601.988, 157.645], ["M9", 601.988, 161.645], ["M9", 601.988, 165.645], ["M9", 595.738, 153.645], ["M9", 595.738, 157.645], ["M9", 595.738, 161.645], ["M9", 595.738, 165.645], ["M9", 658.238, 3.645], ["M9", 658.238, 7.645], ["M9", 658.238, 11.645], ["M9", 658.238, 15.645], ["M9", 651.988, 3.645], ["M9", 651.988, 7.645], ["M9", 651.988, 11.645], ["M9", 651.988, 15.645], ["M9", 645.738, 3.645], ["M9", 645.738, 7.645], ["M9", 645.738, 11.645], ["M9", 645.738, 15.645], ["M9", 658.238, 103.645], ["M9", 658.238, 107.645], ["M9", 658.238, 111.645], ["M9", 658.238, 115.645], ["M9", 651.988, 103.645], ["M9", 651.988, 107.645], ["M9", 651.988, 111.645], ["M9", 651.988, 115.645], ["M9", 645.738, 103.645], ["M9", 645.738, 107.645], ["M9", 645.738, 111.645], ["M9", 645.738, 115.645], ["M9", 708.238, 53.645], ["M9", 708.238, 57.645], ["M9", 708.238, 61.645], ["M9", 708.238, 65.645], ["M9", 701.988, 53.645], ["M9", 701.988, 57.645], ["M9", 701.988, 61.645], ["M9", 701.988, 65.645], ["M9", 695.738, 53.645], ["M9", 695.738, 57.645], ["M9", 695.738, 61.645], ["M9", 695.738, 65.645], ["M9", 708.238, 153.645], ["M9", 708.238, 157.645], ["M9", 708.238, 161.645], ["M9", 708.238, 165.645], ["M9", 701.988, 153.645], ["M9", 701.988, 157.645], ["M9", 701.988, 161.645], ["M9", 701.988, 165.645], ["M9", 695.738, 153.645], ["M9", 695.738, 157.645], ["M9", 695.738, 161.645], ["M9", 695.738, 165.645], ["M9", 758.238, 3.645], ["M9", 758.238, 7.645], ["M9", 758.238, 11.645], ["M9", 758.238, 15.645], ["M9", 751.988, 3.645], ["M9", 751.988, 7.645], ["M9", 751.988, 11.645], ["M9", 751.988, 15.645], ["M9", 745.738, 3.645], ["M9", 745.738, 7.645], ["M9", 745.738, 11.645], ["M9", 745.738, 15.645], ["M9", 758.238, 103.645], ["M9", 758.238, 107.645], ["M9", 758.238, 111.645], ["M9", 758.238, 115.645], ["M9", 751.988, 103.645], ["M9", 751.988, 107.645], ["M9", 751.988, 111.645], ["M9", 751.988, 115.645], ["M9", 745.738, 103.645], ["M9", 745.738, 107.645], ["M9", 745.738, 111.645], ["M9", 745.738, 115.645], ["M9", 808.238, 53.645], ["M9", 808.238, 57.645], ["M9", 808.238, 61.645], ["M9", 808.238, 65.645], ["M9", 801.988, 53.645], ["M9", 801.988, 57.645], ["M9", 801.988, 61.645], ["M9", 801.988, 65.645], ["M9", 795.738, 53.645], ["M9", 795.738, 57.645], ["M9", 795.738, 61.645], ["M9", 795.738, 65.645], ["M9", 808.238, 153.645], ["M9", 808.238, 157.645], ["M9", 808.238, 161.645], ["M9", 808.238, 165.645], ["M9", 801.988, 153.645], ["M9", 801.988, 157.645], ["M9", 801.988, 161.645], ["M9", 801.988, 165.645], ["M9", 795.738, 153.645], ["M9", 795.738, 157.645], ["M9", 795.738, 161.645], ["M9", 795.738, 165.645], ["M9", 858.238, 3.645], ["M9", 858.238, 7.645], ["M9", 858.238, 11.645], ["M9", 858.238, 15.645], ["M9", 851.988, 3.645], ["M9", 851.988, 7.645], ["M9", 851.988, 11.645], ["M9", 851.988, 15.645], ["M9", 845.738, 3.645], ["M9", 845.738, 7.645], ["M9", 845.738, 11.645], ["M9", 845.738, 15.645], ["M9", 858.238, 103.645], ["M9", 858.238, 107.645], ["M9", 858.238, 111.645], ["M9", 858.238, 115.645], ["M9", 851.988, 103.645], ["M9", 851.988, 107.645], ["M9", 851.988, 111.645], ["M9", 851.988, 115.645], ["M9", 845.738, 103.645], ["M9", 845.738, 107.645], ["M9", 845.738, 111.645], ["M9", 845.738, 115.645], ["M9", 908.238, 53.645], ["M9", 908.238, 57.645], ["M9", 908.238, 61.645], ["M9", 908.238, 65.645], ["M9", 901.988, 53.645], ["M9", 901.988, 57.645], ["M9", 901.988, 61.645], ["M9", 901.988, 65.645], ["M9", 895.738, 53.645], ["M9", 895.738, 57.645], ["M9", 895.738, 61.645], ["M9", 895.738, 65.645], ["M9", 908.238, 153.645], ["M9", 908.238, 157.645], ["M9", 908.238, 161.645], ["M9", 908.238, 165.645], ["M9", 901.988, 153.645], ["M9", 901.988, 157.645], ["M9", 901.988, 161.645], ["M9", 901.988, 165.645], ["M9", 895.738, 153.645], ["M9", 895.738, 157.645], ["M9", 895.738, 161.645], ["M9", 895.738, 165.645], ["M9", 958.238, 3.645], ["M9", 958.238, 7.645], ["M9", 958.238, 11.645], ["M9", 958.238, 15.645], ["M9", 951.988, 3.645], ["M9", 951.988, 7.645], ["M9", 951.988, 11.645], ["M9", 951.988, 15.645], ["M9", 945.738, 3.645], ["M9", 945.738, 7.645], ["M9", 945.738, 11.645], ["M9", 945.738, 15.645], ["M9", 958.238, 103.645], ["M9", 958.238, 107.645], ["M9", 958.238, 111.645], ["M9", 958.238, 115.645], ["M9", 951.988, 103.645], ["M9", 951.988, 107.645], ["M9", 951.988, 111.645], ["M9", 951.988, 115.645], ["M9", 945.738, 103.645], ["M9", 945.738, 107.645], ["M9", 945.738, 111.645], ["M9", 945.738, 115.645], ["M9", 1001.988, 53.645], ["M9", 1001.988, 57.645], ["M9", 1001.988, 61.645], ["M9", 1001.988, 65.645], ["M9", 995.738, 53.645], ["M9", 995.738, 57.645], ["M9", 995.738, 61.645], ["M9", 995.738, 65.645], ["M9", 1001.988, 153.645], ["M9", 1001.988, 157.645], ["M9", 1001.988, 161.645], ["M9", 1001.988, 165.645], ["M9", 995.738, 153.645], ["M9", 995.738, 157.645], ["M9", 995.738, 161.645], ["M9", 995.738, 165.645]]
 
 # clock-domain crossings
 [[crossing]]
