@@ -470,7 +470,9 @@ placed in run T24), with only the requirements beside them.
      - Spare cells at most 1% of each level's cell area; die area below
        release 1.1's at both levels; outlines with and without the spares.
      - spare_check.tcl on both levels; die_area_um2 goals of
-       vbe_part_r2.toml (28,389) and vbe_top_r2.toml (171,134); run P16
+       vbe_part_r2.toml (28,394) and vbe_top_r2.toml (170,492) at the
+       height cut; run RH2 (spare check on the routed partition: 0.629%
+       of its cell area; at the top's global route: 0.706%)
    * - R2
      - The scan-link target could be met by moving the delay instead of
        removing it, with a lockup latch or an upsized driver on every link.
@@ -551,9 +553,14 @@ placed in run T24), with only the requirements beside them.
        4.61 um height cut gives a smaller top (170,467 against 171,133 um2)
        nearer the 6:1 strip (5.95 against 5.66).
      - medium
-     - The section's reasons are corrected. A height cut is to be tried in
-       the next partition run and the better outline kept.
-     - open
+     - The section's reasons are corrected. The height cut was placed
+       (HPWL 200,830 against 202,360 um, same largest legalizing move) and
+       adopted: 190.512 by 149.040 um, top 1,007.100 by 169.290 um.
+     - closed: run RH2 (the height cut to GDS). Its detailed route took
+       75 minutes on 12 threads against P16's 43 at the width cut, most of
+       it on M2; the global route of release 2.0's partition takes less of
+       M2 and M3 from then on (specification, section Release 2.0, Run
+       time)
    * - V7
      - The power saving was not given a figure; the delay cells on scan
        links take only 0.33 mW of the partition's 59.53 mW.

@@ -967,14 +967,21 @@ boundary, from its development runs, so that the chip's plan can follow.
 Outlines
 --------
 
-The partition is 184.788 by 153.630 um (28,389 um2, release 1.1 190.512 by
-153.630 um), and the top 984.204 by 173.880 um (171,133 um2, release 1.1
-1,007.100 by 173.880 um). The top keeps its height, its pin sides (stream
-input on the north edge, output on the south, AHB-Lite on the west) and its
-pin order; pins.tcl spaces them over the shorter edges as before. The
-partitions stand at x = 12.0, 206.8, 594.6 and 789.4 um, the staging SRAMs
-at x = 403.6, 438.8, 514.1 and 549.4 um (T24). Without the spare cells the
-partition would be 184.194 um wide and the top 981.8 um.
+The partition is 190.512 by 149.040 um (28,394 um2, release 1.1 190.512 by
+153.630 um): release 1.1's width, with the height cut out of the central
+band between the macro rows. The top is 1,007.100 by 169.290 um (170,492
+um2, release 1.1 1,007.100 by 173.880 um): the partition's height plus a
+10 um channel on the north and on the south. The top keeps its width, its
+pin sides (stream input on the north edge, output on the south, AHB-Lite
+on the west) and its pin order. The partitions stand at x = 12.000,
+212.512, 606.076 and 806.588 um and y = 10.128 um, u_part2 and u_part3
+mirrored (MY); the staging SRAMs stand at x = 415.024 (u_out0), 450.274
+(u_in0, MY), 525.576 (u_in1) and 560.826 um (u_out1, MY) (run RH2's
+floorplan of the top). The partition's pins stay on its east edge in
+release 1.1's order, 15 M4 tracks (0.720 um) apart, from y = 53.6 to
+102.6 um, with ``core_clk`` at y = 74.496 um. Without the spare cells the
+partition would be 190.512 by 148.770 um and the top 1,007.100 by 169.020
+um.
 
 Scan
 ----
@@ -983,7 +990,7 @@ The chains keep their ports and their number: two per partition and 11 at
 the top, chains 8 and 9 on ``core_clk`` and 10 on ``hclk``. Their order is
 new: each clock's flops follow its tree, and lockup latches (DLLx1,
 transparent while the launch clock is low) stand on the few links whose
-clock paths part two or more levels up (3 in the partition in P16, 11 at
+clock paths part two or more levels up (3 in the partition in RH2, 11 at
 the top in T24). A lockup passes the shifted bit half a cycle after the
 launch edge, so a chain still shifts one bit a cycle and keeps its length
 in flops. The chains hold 5,168 and 5,168 flops in the partition, as in release
@@ -995,174 +1002,22 @@ Spare cells
 
 Both levels carry groups of 17 spare cells (specification, section Release
 2.0, Spare cells): 25 groups in each partition on a 32 um pitch, every
-register within 36 um of a group, and 21 at the top on a 60 um pitch,
-every register within 60 um. Their inputs are tied to the group's TIELO
-and their outputs are open. To use a cell, an ECO releases its hold
-(dont_touch) and the tie net's, disconnects the input from the tie and
-routes the new nets; the flop's clock must be brought from a nearby leaf.
-The tables are the listings that ``scripts/spare_check.tcl`` writes
-(``runs/reports/spares_vbe_part_p16.csv``, ``spares_vbe_top_t24.csv``).
+register within 36 um of a group (worst 31.0 um in RH2), and 22 at the top
+on a 60 um pitch, every register within 60 um. At the top no group stands
+within 10 um of a partition's pins, where the tracks belong to the pins'
+nets. Their inputs are tied to the group's TIELO and their outputs are
+open. To use a cell, an ECO releases its hold (dont_touch) and the tie
+net's, disconnects the input from the tie and routes the new nets; the
+flop's clock must be brought from a nearby leaf. The tables are the
+listings that ``scripts/spare_check.tcl`` writes, each with the group's
+centroid in um and its cells.
 
-.. list-table:: Spare groups, Partition (P16, routed), group centroid (um)
+.. csv-table:: Spare groups, partition (run RH2, routed)
+   :file: ../runs/reports/spares_vbe_part_rh2.csv
    :header-rows: 1
+   :widths: 10 8 8 74
 
-   * - Group
-     - x
-     - y
-     - Group
-     - x
-     - y
-   * - spare_0
-     - 12.3
-     - 45.6
-     - spare_13
-     - 108.2
-     - 45.5
-   * - spare_1
-     - 12.2
-     - 76.7
-     - spare_14
-     - 108.1
-     - 76.7
-   * - spare_2
-     - 12.3
-     - 108.0
-     - spare_15
-     - 108.3
-     - 107.8
-   * - spare_3
-     - 44.2
-     - 76.7
-     - spare_16
-     - 109.7
-     - 12.6
-   * - spare_4
-     - 44.6
-     - 12.6
-     - spare_17
-     - 126.5
-     - 12.8
-   * - spare_5
-     - 44.9
-     - 44.8
-     - spare_18
-     - 139.9
-     - 44.6
-   * - spare_6
-     - 44.6
-     - 108.8
-     - spare_19
-     - 140.3
-     - 108.8
-   * - spare_7
-     - 44.7
-     - 140.9
-     - spare_20
-     - 139.9
-     - 141.0
-   * - spare_8
-     - 61.6
-     - 12.7
-     - spare_21
-     - 140.4
-     - 76.5
-   * - spare_9
-     - 76.5
-     - 45.7
-     - spare_22
-     - 172.3
-     - 45.6
-   * - spare_10
-     - 76.2
-     - 76.7
-     - spare_23
-     - 172.3
-     - 76.7
-   * - spare_11
-     - 76.4
-     - 108.9
-     - spare_24
-     - 172.3
-     - 108.0
-   * - spare_12
-     - 81.3
-     - 141.1
-     -
-     -
-     -
-
-.. list-table:: Spare groups, Top (T24, global route), group centroid (um)
+.. csv-table:: Spare groups, top (run T25, placed)
+   :file: ../runs/reports/spares_vbe_top_t25.csv
    :header-rows: 1
-
-   * - Group
-     - x
-     - y
-     - Group
-     - x
-     - y
-   * - spare_0
-     - 199.9
-     - 27.0
-     - spare_11
-     - 492.0
-     - 86.9
-   * - spare_1
-     - 200.0
-     - 86.9
-     - spare_12
-     - 491.9
-     - 146.8
-   * - spare_2
-     - 199.7
-     - 146.8
-     - spare_13
-     - 546.8
-     - 26.9
-   * - spare_3
-     - 311.9
-     - 165.4
-     - spare_14
-     - 552.0
-     - 95.6
-   * - spare_4
-     - 372.1
-     - 8.6
-     - spare_15
-     - 552.0
-     - 146.9
-   * - spare_5
-     - 371.7
-     - 165.6
-     - spare_16
-     - 592.2
-     - 86.8
-   * - spare_6
-     - 394.5
-     - 87.0
-     - spare_17
-     - 612.0
-     - 8.6
-   * - spare_7
-     - 432.4
-     - 96.0
-     - spare_18
-     - 787.0
-     - 27.1
-   * - spare_8
-     - 432.3
-     - 146.9
-     - spare_19
-     - 786.9
-     - 87.0
-   * - spare_9
-     - 439.9
-     - 26.9
-     - spare_20
-     - 786.8
-     - 147.0
-   * - spare_10
-     - 492.0
-     - 27.0
-     -
-     -
-     -
+   :widths: 10 8 8 74

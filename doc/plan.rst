@@ -1703,7 +1703,11 @@ nearest free two-row site clear of macros, halos and blockages, so a point
 that falls on a macro lands in its channel. A point is dropped when no
 register lies within reach, or when a group already kept lies within half a
 pitch and it reaches no register that is not already covered. Distance is
-Manhattan, from a register's centre to the group's centroid. Every input is
+Manhattan, from a register's centre to the group's centroid. At the top no
+group may stand within 10 um of a partition's pins: the lattice's middle
+line runs through the partitions' clock pins, and without that keep-out four
+groups landed in the channels right in front of the pin fields (run RH2).
+Every input is
 tied low, including the flop's clock and data, and every output is left
 open. The gates and the tie are held against removal; the flop is left
 free, because a held flop stops the tree builder. The flop is a plain

@@ -471,3 +471,33 @@ the run did not reach the stage that gives the figure.
      - .
      - 6,297
      - `P13 <p13_part_r2.rst>`_
+   * - RH2
+     - both
+     - release 2.0 run rehearsed on a clean clone of 8110171 (12 threads): partition to GDS in 106 min (75 in detailed route), its ECO failed on DRT-1231 at an unrelated scan enable pin and left 46 markers on its own nets; the top reached global route with overflow in a gcell column inside u_part1 and was stopped by the end of the session in detailed route
+     - -1.3 (vbe_part before ECO)
+     - .
+     - +1.7 (vbe_part, fast)
+     - .
+     - partition router 0 markers
+     - .
+     - `RH2 <rh2_rehearsal.rst>`_
+   * - P18
+     - vbe_part
+     - RH2's partition ECO again with 15 ps setup margin: the same DRT-1231 at the same pin; stopped before the fallback
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `P18 <rh2_rehearsal.rst>`_
+   * - T25
+     - vbe_top
+     - release 2.0 top again from synthesis with the spare groups kept 10 um off the partitions' pins, 12 threads: the same global route overflow inside u_part1, first detailed route pass 41 min 40 s with 12,029 markers; stopped by the end of the session
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `T25 <rh2_rehearsal.rst>`_

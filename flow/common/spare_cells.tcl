@@ -80,6 +80,47 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# With VBE_SPARE_PIN_KEEPOUT set, no group stands within that many um of a
+# macro's signal pins either. On a 60 um lattice centred on the top's core,
+# the middle line runs through the partitions' clock pins, and its points
+# inside the partitions moved to the channel right in front of each
+# partition's pin field: there a group took the sites and tracks that the
+# pins' nets need, global route overflowed at the clock pin of u_part1, and
+# the first pass of the detailed route stalled four times (run RH2).
+# The keep-out holds for the macros named in VBE_SPARE_PIN_KEEPOUT_MASTERS
+# (all macros if unset).
+set pin_keepout [expr {[info exists ::env(VBE_SPARE_PIN_KEEPOUT)] ? round($::env(VBE_SPARE_PIN_KEEPOUT) * $dbu) : 0}]
+set pin_keepout_masters [expr {[info exists ::env(VBE_SPARE_PIN_KEEPOUT_MASTERS)] ? $::env(VBE_SPARE_PIN_KEEPOUT_MASTERS) : "*"}]
+if {$pin_keepout > 0} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set listed 0
+    foreach pattern $pin_keepout_masters {
+      if {[string match $pattern [[$inst getMaster] getName]]} { set listed 1 }
+    }
+    if {!$listed} { continue }
+    set field ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set box [$iterm getBBox]
+      if {[$box dx] == 0 && [$box dy] == 0} { continue }
+      if {$field eq ""} {
+        set field [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $field x0 y0 x1 y1
+        set field [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+    if {$field eq ""} { continue }
+    lassign $field x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $pin_keepout}] [expr {$y0 - $pin_keepout}] \
+      [expr {$x1 + $pin_keepout}] [expr {$y1 + $pin_keepout}]]
+    utl::info FLW 958 [format "spare_cells: no group within %.1f um of the pins of %s (%.1f %.1f %.1f %.1f um)" \
+      [expr {$pin_keepout / double($dbu)}] [$inst getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
+}
 
 # free row spans by row bottom, keep-outs cut out
 set spans [dict create]

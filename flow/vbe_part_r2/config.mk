@@ -21,9 +21,15 @@ export PART_R2_CELL_AREA = 7720
 export PART_R2_SPARE_SHARE = 0.0062
 export PART_R2_DIE_WIDTH = 190.512
 
+# global route: M2 and M3 capacity (global_route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(PART_R2_FLOW_DIR)/global_route_pre.tcl
+
 # scan chains and spare cells
 export POST_GLOBAL_PLACE_TCL = $(PART_R2_FLOW_DIR)/global_place_post.tcl
 export POST_CTS_TCL = $(PART_R2_FLOW_DIR)/post_cts.tcl
+# SRAM clock buffers this far inside the core's north and south edges
+# (post_cts.tcl), where release 1.1's ECO put them
+export VBE_SRAM_CLOCK_KEEPOUT = 15
 export VBE_LOCKUP_SLACK = 0
 export VBE_SPARE_MIX = INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
 	AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 \

@@ -26,7 +26,7 @@ PART2_PLACE_IN = $(PART_PLACE_IN) $(PART2_SETTINGS) flow/vbe_part_r2/global_plac
 	flow/common/spare_cells.tcl
 PART2_CTS_IN = $(PART_CTS_IN) $(PART2_SETTINGS) flow/vbe_part_r2/post_cts.tcl flow/common/scan_order.tcl \
 	flow/common/register_mean.tcl
-PART2_ROUTE_IN = $(PART2_SETTINGS)
+PART2_ROUTE_IN = $(PART2_SETTINGS) flow/vbe_part_r2/global_route_pre.tcl
 PART2_ECO_IN = $(PART_ECO_IN) $(PART2_SETTINGS)
 PART2_FINAL_IN = $(PART2_SETTINGS)
 
@@ -92,14 +92,22 @@ part2-final: part2-route
 	  for kind in odb gds v spef sdc; do cp $(PART2_RESULTS)/6_final.$$kind $(PART2_SIGNOFF)/final.$$kind || exit 1; done)
 
 # ECO on the final database, with release 1.1's ECO scripts and settings
+# but two:
+#   VBE_ECO_EDGE_KEEPOUT=0   the SRAM clock buffers are already off the
+#                            outer rows (post_cts.tcl)
+#   VBE_ECO_SETUP_MARGIN=15  setup repaired to +15 ps on the final report's
+#                            parasitics: at 0, the repaired paths came to
+#                            +2.1 ps after routing (run RH2), under the
+#                            specification's +10 ps
+PART2_ECO_SETTINGS = $(PART_ECO_SETTINGS) VBE_ECO_EDGE_KEEPOUT=0 VBE_ECO_SETUP_MARGIN=15
 part2-eco: part2-final
 	$(call part2_stage,eco,$(PART2_ECO_IN),$(PART2_WORK)/final.stamp,\
 	  rm -rf $(PART2_ECO) && mkdir -p $(PART2_ECO) && \
-	  $(PART2_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	  $(PART2_ORFS) FLOW_VARIANT=eco $(PART2_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	    VBE_ECO_ODB=$(PART2_RESULTS)/6_final.odb VBE_ECO_SDC=$(PART2_RESULTS)/6_final.sdc \
 	    VBE_ECO_SPEF=$(PART2_RESULTS)/6_final.spef && \
 	  test -s $(PART2_ECO)/6_0_eco.odb && \
-	  $(PART2_ORFS) FLOW_VARIANT=eco $(PART_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) \
+	  $(PART2_ORFS) FLOW_VARIANT=eco $(PART2_ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/common/eco_route.tcl) \
 	    RUN_LOG_NAME_STEM=eco_route && \
 	  test -s $(PART2_ECO)/6_1_fill.odb && \
 	  cp $(PART2_ECO)/6_1_fill.sdc $(PART2_ECO)/6_final.sdc && \

@@ -1,6 +1,36 @@
 # SRAM clock pins onto the register tree, chains in tree order, then repair
 
 source $::env(COMMON_FLOW_DIR)/sram_clk_attach.tcl
+
+# SRAM clock buffers off the outer rows, here rather than in the ECO
+# sram_clk_attach.tcl puts each buffer beside its macro's clock pin, which
+# for the north macro row is at the die's edge. Release 1.1's ECO moved
+# those buffers VBE_SRAM_CLOCK_KEEPOUT um inside the core for the static
+# drop there (0.851% at clkbuf_sram_11 in run P8). Release 2.0's partition
+# ECO did the same on its routed database and so routed the tree's level-2
+# nets again, and its detailed route then failed (run RH2). Here the
+# buffers go to the same rows before the repair and its legalization, and
+# the ECO moves none.
+set keepout_um $::env(VBE_SRAM_CLOCK_KEEPOUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepout [expr {round($keepout_um * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  if {[$box yMax] > [$core yMax] - $keepout} {
+    set y [expr {[$core yMax] - $keepout}]
+  } elseif {[$box yMin] < [$core yMin] + $keepout} {
+    set y [expr {[$core yMin] + $keepout}]
+  } else {
+    continue
+  }
+  $inst setLocation [$box xMin] $y
+  incr moved
+}
+puts "post_cts: $moved SRAM clock buffers moved $keepout_um um inside the core's north and south edges"
 source $::env(COMMON_FLOW_DIR)/register_mean.tcl
 
 # Port budgets follow the mean register clock arrival, which exists only now,

@@ -24,3 +24,9 @@ export VBE_SPARE_MIX = INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t
 	DFFHQNx1_ASAP7_75t_L:1
 export VBE_SPARE_PITCH = 60
 export VBE_SPARE_REACH = 60
+# No group within 10 um of a partition's pins: the lattice's middle line
+# put four groups in the channels right in front of the partitions' pin
+# fields, at their clock pins, on the sites and tracks that the pins' nets
+# need (run RH2)
+export VBE_SPARE_PIN_KEEPOUT = 10
+export VBE_SPARE_PIN_KEEPOUT_MASTERS = vbe_part

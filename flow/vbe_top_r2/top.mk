@@ -6,7 +6,10 @@
 TOP2_WORK := $(abspath build/r2/vbe_top)
 TOP2_RESULTS = $(TOP2_WORK)/results/asap7/vbe_top/base
 TOP2_SIGNOFF = $(TOP2_WORK)/signoff
-TOP2_THREADS ?= $(TOP_THREADS)
+# Release 2.0's top pins the run's NUM_THREADS. Release 1.1's TOP_THREADS
+# is 8 whatever NUM_THREADS says, so run RH2's top ran on 8 threads where
+# its script asked for 12.
+TOP2_THREADS ?= $(NUM_THREADS)
 
 # partition views: the top is built against the routed partition's views
 # and its ECO rounds read the views after the partition's ECO
@@ -111,7 +114,10 @@ top2-final: top2-route
 	  for kind in odb gds v spef sdc; do cp $(TOP2_RESULTS)/6_final.$$kind $(TOP2_SIGNOFF)/final.$$kind || exit 1; done)
 
 # ECO rounds on the final database, as release 1.1's (top.mk), timed with
-# the final report's parasitics and the partition's views after its ECO
+# the final report's parasitics and the partition's views after its ECO.
+# Setup is repaired with 15 ps of margin, not release 1.1's 5: its top kept
+# +10.6 ps against the specification's +10, and the partition's ECO at a
+# margin of 0 left +2.1 ps after routing (run RH2).
 TOP2_ECO_IN = $(TOP2_SETTINGS) $(TOP2_FINAL_VIEWS)/vbe_part.lef $(TOP2_FINAL_VIEWS)/vbe_part_slow.lib \
 	$(TOP2_FINAL_VIEWS)/vbe_part_typical.lib $(TOP2_FINAL_VIEWS)/vbe_part_fast.lib $(TOP2_PART_GDS) \
 	flow/common/eco.tcl flow/common/eco_route.tcl flow/common/tie_drivers.tcl
@@ -125,7 +131,7 @@ TOP2_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	VBE_PART_LIB_TYPICAL=$(abspath $(TOP2_FINAL_VIEWS))/vbe_part_typical.lib \
 	VBE_PART_LIB_FAST=$(abspath $(TOP2_FINAL_VIEWS))/vbe_part_fast.lib \
 	VBE_PART_GDS=$(abspath $(TOP2_PART_GDS)) \
-	CORNERS='slow typical fast' $(TOP_ECO_SETTINGS)
+	CORNERS='slow typical fast' $(TOP_ECO_SETTINGS) VBE_ECO_SETUP_MARGIN=15
 
 # $(1) flow variant, $(2) its results folder, $(3) the results folder it
 # starts from, $(4) settings of its own for the edit step

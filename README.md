@@ -71,9 +71,11 @@ signoff-r11` runs release 1.1's unchanged script. Closed so far:
   latches where a link parts two or more levels up with negative hold
   slack (`flow/common/scan_order.tcl`). The trees are built without dummy
   loads.
-- The partition's outline is derived again at 52%: 184.788 by 153.630 um
-  (28,389 um2, release 1.1 29,268 um2), and the top's follows at 984.204
-  by 173.880 um (171,133 um2, release 1.1 175,115 um2).
+- The partition's outline is derived again at 52%: release 1.1's width
+  with the height cut out of the central band, 190.512 by 149.040 um
+  (28,394 um2, release 1.1 29,268 um2), and the top's follows at 1,007.100
+  by 169.290 um (170,492 um2, release 1.1 175,115 um2) (specification,
+  section Release 2.0, Outlines; design review, row V6).
 - Spare cells at both levels (`flow/common/spare_cells.tcl`, checked by
   `scripts/spare_check.tcl`).
 - Virus power by group (`scripts/power_groups.py`), for release 1.1 in
@@ -201,18 +203,22 @@ on their typical-only views and are estimates.
 
 ### Release 2.0, open
 
-- Not yet run: the top's detailed route, its ECO rounds and its sign-off
-  on release 2.0's partition; the release run and its rehearsal; the own
-  checks on release 2.0's final databases; the power by group of release
-  2.0 (expected about 58.3 mW for the partition and 30.1 mW for the top's
-  own cells, specification, section Release 2.0, Power).
-- Run P16's chains were broken by a fault of the chain order (a chain's
-  head net swept); the scan shift check found it, and P17 passes it at
-  global route (record `runs/p13_part_r2.rst`). T24, the top on P16's
-  views, had the same fault and is to be run again.
-- A height cut of the partition instead of the width cut would give a
-  smaller top nearer the 6:1 strip (design review, row V6); it is to be
-  tried in the next partition run.
+- No run of release 2.0 has yet reached sign-off. Run RH2, the release run
+  rehearsed on a clean clone of the height cut, built the partition to GDS
+  (106 minutes on 12 threads) and the top to global route, and was stopped
+  by the end of its session in the top's detailed route. Its partition ECO
+  failed (46 router markers on the nets that it routed again), and the
+  partition's final setup was -1.3 ps at SS before the ECO (record
+  `runs/rh2_rehearsal.rst`).
+- The run time: RH2's stages would have taken about 7 hours, over the six
+  that the specification allows (section Release 2.0, Run time). The top
+  ran on 8 threads where 12 were asked for, the partition's detailed route
+  took 75 minutes, and the top's global route needs 21 minutes because of
+  an overflow at u_part1's pins. The next run carries the fixes named in
+  the record; its time is not yet measured.
+- Not yet run: the top's ECO rounds and sign-off, both levels' sign-off
+  under the release bars, the own checks and power by group on release
+  2.0's final databases.
 - Each spare group's TIELO drives all 37 of the group's inputs, and
   whether sign-off's electrical check accepts it is not yet known (row V5).
 - At the top, the delay cells off the scan links rose from 822 to 1,310 in
