@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
 
-.PHONY: all test ci model bench early signoff signoff-r11 clean
+.PHONY: all test ci model bench early signoff signoff-r11 signoff-r12 clean
 
 all: signoff
 
@@ -14,6 +14,7 @@ include flow/vbe_top/top.mk
 include scripts/checks.mk
 include scripts/sram_views.mk
 include eco/eco.mk
+include eco/r12.mk
 include flow/vbe_part_r2/part.mk
 include flow/vbe_top_r2/top.mk
 
@@ -38,6 +39,11 @@ signoff:
 signoff-r11:
 	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff.sh
 
+# release 1.2: release 1.1's partition rebuilt, a new run of the top on the
+# repaired RTL, the sign-off command on both, and our own checks
+signoff-r12:
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_r12.sh
+
 # hand-off views of both levels, each read back once
 # make handoff [PART_FINAL=stem] [TOP_FINAL=stem] [HANDOFF=folder]
 HANDOFF ?= build/handoff
@@ -61,4 +67,4 @@ test ci:
 
 clean:
 	rm -rf build/vbe_part build/vbe_top build/signoff build/sram_views build/handoff \
-	  build/vbe_top_eco1 build/handoff_eco1 build/r2
+	  build/vbe_top_eco1 build/handoff_eco1 build/r2 build/r12 build/handoff_r12

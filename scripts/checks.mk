@@ -279,3 +279,20 @@ spares-selftest: part2-place
 	    { echo "FAIL selftest spare_check: no FAIL line for $$item"; exit 1; }; \
 	done
 	@echo "PASS selftest spare_check: failed as it should (released gates, a missing group, a used output)"
+
+# Wait bound of release 1.2's output sender in random simulation (interface
+# specification, section Where requests meet), and the same check on release
+# 1.1's sender, which must fail it
+# make sender-wait [SENDER_RTL=dir]
+.PHONY: sender-wait sender-wait-selftest
+SENDER_RTL ?= build/r12/src/rtl
+SENDER_WAIT_LIMIT = 10
+
+sender-wait:
+	bash tests/sender_wait/check.sh --rtl $(SENDER_RTL) --limit $(SENDER_WAIT_LIMIT) \
+	  --work build/sender_wait --owed
+
+sender-wait-selftest: eco1-sources
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,sender_wait_r11,bash tests/sender_wait/check.sh \
+	  --rtl build/vbe_top_eco1/src/rtl --limit $(SENDER_WAIT_LIMIT) --work build/sender_wait_selftest,FAIL sender wait: at most)

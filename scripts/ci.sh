@@ -7,20 +7,7 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
+source scripts/run_steps.sh
 
 # signoff exits 0 on PASS, OPEN and PARTIAL; anything else fails the step
 signoff_step() {
@@ -53,6 +40,15 @@ step "top size" signoff_step build/ci/size_top.log run signoff/vbe_top.toml --on
 step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_top.toml --early build/vbe_top/synth.v --out build/signoff/ci_early_top
 step "ECO 1 synthesis" make eco1-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run signoff/vbe_top_eco1.toml --early build/vbe_top_eco1/synth.v --out build/signoff/ci_early_top_eco1
+
+# Release 1.2: the repaired top's RTL and bench, and its synthesis
+step "release 1.2 sources" make r12-sources
+step "sender wait bound, release 1.2" make sender-wait
+step "sender wait check on release 1.1's sender" make sender-wait-selftest
+step "four-state reset check, release 1.2 RTL" make xcheck XCHECK_RTL=build/r12/src/rtl XCHECK_WORK=build/ci/xcheck_r12
+step "bench on the release 1.2 RTL" signoff_step build/ci/bench_r12.log run signoff/vbe_top_r12.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_r12
+step "release 1.2 top synthesis" make r12-top-synth PART_BUILD_VIEWS_STAGE=place R12_TOP_THREADS=${CI_THREADS:-8}
+step "early sign-off, release 1.2 top" signoff_step build/ci/early_top_r12.log run signoff/vbe_top_r12.toml --early build/r12/vbe_top/synth.v --out build/signoff/ci_early_top_r12
 
 # Release 2.0: the partition through placement with its chains and spare
 # cells, then the top's synthesis against the placed partition's views
