@@ -328,7 +328,10 @@ Clocks
 ======
 
 ``core_clk`` and ``hclk`` are asynchronous, and the block makes its
-crossings between them, so the chip need not relate the two.
+crossings between them, so the chip need not relate the two. Either clock
+may run slower than its rated frequency in the table below, and ``hclk``
+may stop while ``hresetn`` is high. The interface specification, section
+Configuration and status transfer, gives the handshake timing that follows.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -477,9 +480,12 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and
 released inside through a two-stage synchronizer on the domain's clock. In
 functional mode the chip can therefore release a reset at any time relative
-to the clock. Every flop other than the synchronizers has a synchronous
-reset, and the minimum lengths below are counted in clock edges, so each
-clock must run while its reset is low. The derivation of both lengths is in
+to the clock. Every flop has a synchronous reset except the synchronizers,
+the AHB slave's address and response flops, which take the first transfer
+after ``hresetn`` rises before the synchronizer releases, and the
+configuration handshake's toggles and data, which a reset holds still. The
+minimum lengths below are counted in clock edges, so each clock must run
+while its reset is low. The derivation of both lengths is in
 the interface specification, section Resets.
 
 .. list-table:: Resets
@@ -489,20 +495,22 @@ the interface specification, section Resets.
      - Minimum low time
      - After the release
    * - ``core_rst_n``
-     - 16 core_clk cycles (19 ns)
+     - 16 core_clk cycles (13.5 ns)
      - The top leaves reset two edges after the pin rises, partitions 1 and
        2 five edges after it and partitions 0 and 3 six. ``s_axis_tready``
-       rises at most three edges plus one handshake round trip (about
-       15 ns) after the pin.
+       rises at most 17.6 ns after the pin, with the registers as they
+       stand when the pin rises.
    * - ``hresetn``
      - 8 hclk cycles (20 ns)
-     - A transfer in the first cycle after the release completes normally,
-       with up to two wait states.
+     - An address phase on the first ``hclk`` edge after the release is
+       taken and answered as at any other time. STATUS and the counters
+       read 0 for at most 25.9 ns.
 
 The resets can be applied in either order, alone or together. Note that the
-core waits for the first configuration transfer from the fabric side before
-``s_axis_tready`` rises, so the stream does not start until ``hclk`` runs
-and ``hresetn`` is high. A core reset alone keeps the AHB register values,
+core waits for a configuration transfer from the fabric side started after
+its own release before ``s_axis_tready`` rises, so the stream does not start
+until ``hclk`` runs and ``hresetn`` is high. When ``core_rst_n`` rises
+first, ``s_axis_tready`` rises at most 30.1 ns after ``hresetn``. A core reset alone keeps the AHB register values,
 and a fabric reset alone lets the stripes under way finish and then disables
 every partition at its next stripe.
 

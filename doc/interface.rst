@@ -282,9 +282,9 @@ counters. A mismatch judged on that same edge still sets the error, so that
 no error is lost to a clear. Software that clears the counters at every
 frame should read STATUS first, since an error set between that read and the
 clear is cleared with the counters. A core reset clears the errors and the
-beat counts. ``hresetn`` clears only the hclk side's snapshot, so the
-errors are kept in the core, and the first snapshot after the release
-shows them again, at most 33 ns after ``hresetn`` rises. A STATUS read of
+beat counts. ``hresetn`` only hides the hclk side's snapshot, so the
+errors are kept in the core, and the first snapshot shown after the release
+shows them again, at most 25.9 ns after ``hresetn`` rises. A STATUS read of
 0 right after ``hresetn`` therefore does not mean that no error is set.
 
 Interleave
@@ -487,22 +487,28 @@ read as 0, and writes to them are ignored. Counters are 32 bits and wrap.
      - 0
 
 WIDTH and HEIGHT are at 0x010, 0x014, 0x020, 0x024, 0x030, 0x034, 0x040 and
-0x044. Every other address is unmapped. STATUS bit busy[p] is the
-partition's ``busy``, queue not empty[p] says that the partition's input
-queue in the top holds a beat, and discarding[p] is set from the first beat
-of a discarded stripe until the next stripe for p is accepted with p
-enabled. Length error[p] is set by a row of the wrong length on TDEST p (see
-Row length check). STATUS and the counters read from the latest status snapshot (see
-the next section), and the counters count only pixels of stripes that were
-not discarded.
+0x044. Every other address is unmapped. STATUS bit busy[p] is set while
+partition p, or its distributor, gatherer or output queue in the top, holds
+pixels of p. The sender is not included, so busy[p] can clear while up to
+four beats of p still wait for ``m_axis_tready``. Queue not empty[p] says
+that the partition's input queue in the top holds a beat, and discarding[p]
+is set from the first beat of a discarded stripe until the next stripe for p
+is accepted with p enabled. Length error[p] is set by a row of the wrong
+length on TDEST p (see Row length check). STATUS and the counters read from
+the latest status snapshot (see the next section), and read 0 after
+``hresetn`` until the first snapshot taken after it (see Fabric reset
+alone). The counters count only pixels of stripes that were not discarded. At most 135 beats accepted
+at ``s_axis`` for p can have pixels that IN_PIXELS_p has not yet counted,
+and at most 1,087 pixels counted in OUT_PIXELS_p can still wait for
+``m_axis``.
 
 A transfer is a cycle with ``hsel``, ``hready`` and ``htrans`` NONSEQ or
-SEQ. IDLE and BUSY get OKAY with no wait state. A write to WIDTH or HEIGHT
-gets exactly one wait state, because its value is checked in a register
-before the slave answers, so it takes two data-phase cycles when it is
-accepted. Up to two wait states are added to a transfer in the first two
-cycles after ``hresetn`` is released (see Resets). Every other transfer
-completes with no wait state. Bursts are taken as single transfers. The
+SEQ. IDLE and BUSY get OKAY with no wait state. A word write to WIDTH or
+HEIGHT gets exactly one wait state, because its value is checked in a
+register before the slave answers, so it takes two data-phase cycles when it
+is accepted. Every other transfer completes with no wait state, also one
+whose address phase is on the first ``hclk`` edge after ``hresetn`` rises
+(see Resets). Bursts are taken as single transfers. The
 slave answers ERROR for:
 
 * ``hsize`` other than a word,
@@ -513,11 +519,12 @@ slave answers ERROR for:
 * a HEIGHT write whose bits 12:0 are below 16.
 
 An ERROR takes two cycles of the data phase, the first with ``hreadyout``
-low and ``hresp`` high and the second with both high. A rejected WIDTH or
-HEIGHT write therefore takes three cycles: the wait state with ``hresp``
-low, then the two ERROR cycles. A register keeps its
-value after an ERROR. A read that follows a write to the same register
-returns the written value.
+low and ``hresp`` high and the second with both high. Only a WIDTH or
+HEIGHT write refused for its value has the wait state first, with ``hresp``
+low, so it takes three cycles. One refused for its size or address gets the
+two ERROR cycles at once. A write answered ERROR has no effect (an errored
+COUNTER_CLEAR clears nothing). A read that follows a write to the same
+register returns the written value.
 
 
 Configuration and status transfer
@@ -534,12 +541,17 @@ release 1.1, the four length errors) and
 toggles its acknowledge. The hclk side sees the synchronized acknowledge
 equal its request, captures the snapshot and starts the next transfer in
 the same step. The core's copy is therefore never more than one round trip
-old, and a reset of either side alone heals itself within one round trip.
+old. A reset of either side holds that side of the handshake still and
+moves neither toggle nor any data register, so the other side never sees a
+transfer that was not made, and the handshake goes on from where it stood
+once the reset ends.
 
 Each direction crosses a two-flop synchronizer, with one more edge when the
 toggle lands close to an edge, and the receiving side acts on the next edge.
-A round trip is therefore at most 4 core_clk and 4 hclk cycles, 13.4 ns.
-The figures below follow from it.
+A round trip is therefore at most 4 core_clk plus 4 hclk cycles, 13.4 ns
+at the rated frequencies. Either clock may run slower than its rated
+frequency, and the figures below, given at the rated frequencies, then
+follow from the longer round trip.
 
 .. list-table:: Handshake timing
    :header-rows: 1
@@ -550,7 +562,8 @@ The figures below follow from it.
      - 13.4 ns (4 core_clk + 4 hclk cycles)
    * - A written value reaches the core's copy, after the write's data phase
      - two round trips, 27 ns
-   * - Age of the snapshot that a STATUS or counter read returns
+   * - Age of the snapshot that a STATUS or counter read returns, at the
+       read's address phase, where the slave loads ``hrdata``
      - two round trips and one core_clk cycle, 28 ns
    * - Counter reads (and, from release 1.1, the length errors in STATUS)
        show a clear, after the COUNTER_CLEAR data phase
@@ -559,8 +572,13 @@ The figures below follow from it.
 A transfer carries the registers as they stand when it starts, so a value
 that stands for less than a round trip may never reach the core. The slave
 never waits for the handshake. With the core in reset, reads return the last
-snapshot, and writes land in the registers and reach the core after it
-leaves reset.
+snapshot taken before it, and writes land in the registers. After its
+release the core drops the first transfer that it takes, because that one
+may have started before the release, and its copy becomes valid with the
+next. The first stripe after a core reset therefore uses the registers as
+they stand when ``core_rst_n`` rises, or later. ``hclk`` may stop while ``hresetn`` is high. The core keeps
+its copy and keeps streaming, and for two round trips after ``hclk``
+restarts a read may return a snapshot taken before or during the stop.
 
 
 Where requests meet
@@ -572,25 +590,38 @@ Where requests meet
    * - Case
      - Outcome
    * - Complete output beats of two or more partitions in one cycle
-     - The sender picks them round robin. With ``m_axis_tready`` high, a
-       waiting partition is sent within four beats. The order between
+     - The sender reads them round robin. A waiting partition that is
+       passed over because a gatherer write holds its memory is owed a
+       read, and while any partition is owed the sender reads only owed
+       partitions, so a run of writes cannot pass it over again. A
+       partition waits from the cycle its queue holds a complete beat, and
+       again after each of its beats while its queue is not empty. While it
+       waits, at most ten beats of other partitions leave ``m_axis`` before
+       its own, whatever ``m_axis_tready`` does. Up to four of them may
+       have been read already when it began to wait. The order between
        TDESTs is free, and within one TDEST beats stay in order.
    * - An input beat for a partition whose queue is full
      - ``s_axis_tready`` stays low until that partition's distributor reads
        a word, and every later beat waits behind it.
    * - Distributor read and receiver write on one input staging memory in
        one cycle
-     - The read goes first. The receiver holds the beat in its skid buffer,
-       and ``s_axis_tready`` falls only when that buffer is full.
+     - The read goes first. The receiver holds the beat in its skid buffer
+       of four beats, and ``s_axis_tready`` falls only when that buffer is
+       full.
    * - Both distributors of one input memory in one cycle
      - The order is free. A distributor needs a word at most every
        eighth cycle, and twice in three cycles at a row end, so neither
        keeps the other waiting long enough to lose a pixel.
    * - Gatherer write and sender read on one output staging memory in one
        cycle
-     - The write goes first, and the sender sends the beat a cycle later.
+     - The write goes first. The sender reads another partition in that
+       cycle, or none while a partition is owed, and reads the waiting one
+       once the memory is free.
    * - Both gatherers of one output memory in one cycle
-     - The order is free. Each writes at most one word in eight cycles.
+     - The order is free. Each gatherer takes at most one word in eight
+       cycles into its write register, but a write that waited for a full
+       output queue can be followed by the next two cycles later, so one
+       memory can be busy with writes for up to four cycles in a row.
    * - COUNTER_CLEAR against a counter increment in the same core cycle
      - The clear wins, and the event of that cycle is not counted. Clears
        written before the next handshake transfer starts are merged into
@@ -605,15 +636,19 @@ Where requests meet
        distributor does not matter. Values written in separate transfers may
        reach the core in different handshake transfers, so software that
        changes width and height together writes both and waits two round
-       trips before it sends the stripe.
+       trips before it sends the stripe. The first stripe after a core reset
+       uses the registers as they stand when ``core_rst_n`` rises, or later
+       (see Core reset alone).
    * - Stripe for a disabled partition
      - If the partition is disabled when the stripe's first beat is
        accepted, the whole stripe (that beat and every later beat for the
        TDEST up to the next beat with ``s_axis_tuser[0]`` set) is accepted
-       at full rate and discarded. ``s_axis_tready`` never waits for it, no
-       output or count is produced, STATUS shows discarding, and the other
-       partitions keep running. Enabling the partition takes effect at its
-       next stripe, and disabling it lets a stripe under way finish.
+       and discarded. ``s_axis_tready`` never waits for the dropped stripe
+       itself, but its beats can wait behind earlier beats in the skid
+       buffer. No output or count is produced, STATUS shows discarding,
+       and the other partitions keep running. Enabling the partition takes
+       effect at its next stripe, and disabling it lets a stripe under way
+       finish.
 
 
 Resets
@@ -634,17 +669,21 @@ Core reset alone
 All core_clk state clears, which includes the queues, the partitions, the
 counters, the length errors and beat counts of the row length check, and the
 core's copy of the configuration. Stripes in flight are
-lost. The AHB registers keep their values, and reads return the last
-snapshot until the handshake refreshes it. After the release the top leaves
+lost. The AHB registers keep their values, and writes made during the reset
+land in them. Reads return the last snapshot taken before the reset until
+the first handshake transfer after the release, which brings the core's
+state just out of reset. After the release the top leaves
 reset two edges after ``core_rst_n`` rises, partitions 1 and 2 five edges
 after it and partitions 0 and 3 six (synchronizer 2, distribution 2, link
 stage 1, pin flop 1). Each distributor waits 8 cycles after its own release
 before it sends, so every partition is out of reset first. ``s_axis_tready``
-rises once the receiver is out of reset and the first handshake transfer
-after the release has loaded the core's copy of the configuration, at most
-three edges plus one round trip (15.9 ns) after ``core_rst_n`` rises. This
-keeps the first stripe after a reset from being sampled against reset
-values.
+rises once the receiver is out of reset and the core's copy holds a
+handshake transfer started after the release, at most nine core_clk edges
+plus four hclk edges (17.6 ns) after ``core_rst_n`` rises, with ``hclk``
+running at its rated frequency (one round trip more otherwise). The first stripe after the
+reset is therefore sampled against the registers as they stand when
+``core_rst_n`` rises, or later, and never against reset values or older
+ones.
 
 The minimum length follows from how far the reset has to travel and what it
 has to clear. Counted in core_clk edges:
@@ -680,13 +719,20 @@ than the pin, which is further margin.
 Fabric reset alone
 ------------------
 
-All hclk state clears. The registers return to their reset values and the
-snapshot to zero. The core keeps streaming with its copy until the first
-handshake transfer after the release delivers the reset values, and from
-then on every partition is disabled at its next stripe start. Stripes under
-way finish. A transfer in the first cycle after ``hresetn`` rises is
-completed normally, and the slave may add up to two wait states to it while
-its own reset synchronizer releases.
+The registers return to their reset values, and STATUS and the counters
+read 0 until the second handshake transfer after the release brings a
+snapshot taken after it, at most five hclk edges plus one round trip (25.9
+ns) after ``hresetn`` rises. The core keeps streaming with its copy until
+the first handshake transfer after the release delivers the reset values,
+and from then on every partition is disabled at its next stripe start.
+Stripes under way finish.
+
+An address phase on any ``hclk`` edge after ``hresetn`` rises, the first
+included, is taken and answered as at any other time, with no added wait
+state. The slave's address and response flops have no reset, so they take
+that transfer while the reset synchronizer still holds the registers, and
+its write lands in them. In reset the master issues only IDLE, which
+returns those flops to idle within two edges.
 
 .. list-table:: hresetn minimum length
    :header-rows: 1
@@ -695,20 +741,17 @@ its own reset synchronizer releases.
      - Edges
    * - Reset synchronizer, two stages
      - 2
-   * - One edge to clear
-     - 1
-   * - Acknowledge synchronizer of the handshake, which has no reset, two
-       stages to carry the core's present acknowledge
+   * - Synchronizer that holds the handshake's hclk side still, two stages
      - 2
-   * - Compare on the hclk side
+   * - One edge to clear the registers and the handshake's flags
      - 1
    * - Margin
-     - 2
+     - 3
    * - Total
      - 8
 
-``hresetn`` must be low for at least 8 hclk cycles (20 ns), so that the
-hclk side restarts the handshake from known state.
+``hresetn`` must be low for at least 8 hclk cycles (20 ns). The slave's
+address and response flops return to idle in the first two of them.
 
 First transfer after a reset
 ----------------------------
@@ -717,9 +760,12 @@ After either reset, the first transfer on each port may come in the first
 cycle after the release. A beat offered on ``s_axis`` then is accepted when
 ``s_axis_tready`` rises and is processed normally. ``m_axis_tready`` may be
 high from the first cycle, and ``m_axis_tvalid`` stays low until an output
-beat is complete. An AHB-Lite transfer in that cycle completes as above.
-Resets applied together behave as each alone, and the core then waits for
-the fabric side's first transfer before ``s_axis_tready`` rises.
+beat is complete. An AHB-Lite address phase on the first ``hclk`` edge
+after ``hresetn`` rises is taken and answered as at any other time. Resets
+applied together behave as each alone. When ``core_rst_n`` rises first, the
+core waits for the fabric side's transfers, and ``s_axis_tready`` rises at
+most five hclk edges, five core_clk edges and one round trip (30.1 ns)
+after ``hresetn`` rises.
 
 
 Scan and test

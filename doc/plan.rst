@@ -1414,6 +1414,65 @@ the 184 of the logic, 10 input buffers, 18 repeaters on the two selects,
 the leaf buffer, 4 buffers at the far scan splices and 6 hold buffers.
 
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with five repairs of the top's RTL, made where
+the design broke the interface specification in ways that release 1.1's
+bench could not see: its AHB-Lite bus had a single slave, its stripes
+after a core reset were offered only once the configuration had settled,
+and its resets never fell inside a handshake transfer. The partitions are
+not touched. The repairs are patches applied after ECO 1's to a copy of the
+sources (``make r12-sources``), and the top is laid out again by release
+1.0's top flow on that copy (``make r12-top-eco3``), so release 1.1's files
+stay as they are.
+
+.. list-table:: Release 1.2 repairs
+   :header-rows: 1
+
+   * - Where
+     - Release 1.1
+     - Release 1.2
+   * - ``vbe_ahb_regs``
+     - The address and response flops were held in reset by the
+       synchronized reset for two edges after ``hresetn`` rose, so an
+       address phase on those edges was lost and completed with OKAY.
+     - Those flops have no reset and take the transfer. The master's IDLE
+       in reset returns them to idle. A transfer taken while the
+       synchronizer still holds the registers is marked early and its
+       write lands.
+   * - ``vbe_cfg_sync``, core side
+     - The core's acknowledge was reset, so a transfer launched during a
+       core reset, with the registers as they stood then, made the core's
+       first copy after the release.
+     - The core drops the first transfer that it takes after its release
+       and marks its copy valid with the next, which was launched after
+       the release.
+   * - ``vbe_cfg_sync``, snapshot
+     - A core reset cleared the snapshot, which the hclk side then took.
+     - The snapshot changes only at a capture. The hclk side shows none
+       until its second transfer after its own release.
+   * - ``vbe_cfg_sync``, data
+     - ``hresetn`` reloaded the data register and a core reset the
+       snapshot while the other side could be sampling them, and the
+       asynchronously asserted reset drove a clock gate's enable.
+     - Neither reset moves a toggle or a data register. The hclk side is
+       stopped by a two-flop copy of its reset, so the gate's enable
+       changes only on clock edges. Two assertions in the module check
+       that the data hold still while the other side may sample them.
+   * - ``vbe_axis_tx``
+     - A partition passed over because its memory had a gather write lost
+       its turn.
+     - It is owed a turn and is read first once its memory is free. The
+       pointer does not move for an owed read.
+
+The handshake's toggles now have no reset, because any pair of values is a
+state of the handshake. In four-state simulation they stay unknown, so the
+four-state reset check sees ``s_axis_tready`` held low there and does not
+exercise the handshake. The bench and the gate-level runs from random
+states do.
+
+
 Release 2.0
 ===========
 

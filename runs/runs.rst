@@ -501,3 +501,13 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T25 <rh2_rehearsal.rst>`_
+   * - V2
+     - vbe_top
+     - release 1.2's repairs: four new bench tests fail on release 1.1's RTL and pass on release 1.2's with every other run, coverage and mutants; sender wait at most 9 beats in 1.6 x 10^7 random cycles (limit 10), release 1.1's sender 257
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `V2 <v2_repairs.rst>`_

@@ -50,6 +50,38 @@ top's own sign-off is no longer run: the command runs on `vbe_part` and on
 the ECO'd top, and our own checks run on the ECO'd top, whose views are
 the ones that release 1.1 hands off.
 
+Release 1.2 is release 1.1 with five repairs of the top's RTL, and it
+is **not yet laid out or signed off**. Release 1.1 breaks the interface
+specification in five places, all in the top: an AHB-Lite transfer on the
+first two hclk edges after `hresetn` rises is lost, the first stripe after
+a core reset is framed with a copy older than the writes made during the
+reset, STATUS and the counters read 0 during a core reset, either reset
+can change handshake data that the other clock may be sampling, and the
+output round robin can pass a waiting partition over. The repairs are
+patches after ECO 1's (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by
+`make r12-sources`), described in the specification, section Release 1.2,
+and the interface specification states the repaired behaviour. They are
+delivered in a new run of the top on release 1.1's partition, by release
+1.0's top flow in `build/r12/` (`eco/r12.mk`, `make signoff-r12`,
+`scripts/signoff_r12.sh`, checked by `signoff/vbe_top_r12.toml`), so
+release 1.1's files stay as they are. Closed so far (record
+`runs/v2_repairs.rst`):
+
+- Four new bench tests (`ahb_release`, `first_stripe`, `snapshot_resets`,
+  `round_robin`, added to four of the twelve runs) fail on release 1.1's
+  RTL for the stated reasons and pass on release 1.2's, with the other
+  runs, coverage and mutants (`signoff run signoff/vbe_top_r12.toml --only
+  lock,design,bench,coverage,mutants`, in CI). Two assertions in
+  `vbe_cfg_sync` check that handshake data hold still while the other
+  side may sample them, under resets swept over every phase of the
+  handshake.
+- The sender's wait bound, ten beats of other partitions, is checked by
+  random simulation of the sender (`make sender-wait`, 1.6 x 10^7 cycles,
+  at most 9 seen), and release 1.1's sender fails the same check (257
+  beats, `make sender-wait-selftest`). Both are in CI.
+
+Open: see Open items, section Release 1.2, open.
+
 Release 2.0 is under way and is **not signed off**; release 1.1 above
 stays the release that is handed off. Release 2.0 implements both levels
 again from release 1.1's function (the RTL and bench that `make
@@ -201,6 +233,35 @@ on their typical-only views and are estimates.
 - The RTL is frozen at commit 545b246, with one change since for the top's
   scan wiring (see the specification, section RTL freeze).
 
+### Release 1.2, open
+
+- The top's new run and its sign-off: run T26 started the top on release
+  1.2's RTL in this form, and no run has yet reached sign-off, so release
+  1.2 has no SIGNOFF PASS. Its figures, the scan chain lengths that the
+  interface specification gives and the hand-off views are release 1.1's
+  until that run lands.
+- Run time: `make signoff-r12` rebuilds release 1.1's partition on 8
+  threads (about 84 minutes in R2) and then runs the top's whole flow and
+  its three ECO rounds (R2 at 8 threads: 7,411 and 5,827 s) and the
+  sign-off. At 8 threads that is about 6 hours, at the limit of a
+  session; more threads for the top are untested.
+- The wait bound of ten beats is derived from the sender's logic and
+  checked by random simulation, not proved: the formal runs on the sender
+  (SBY, BMC and PDR) reached no verdict in 25 minutes each. Release 1.2's
+  sender gives up a read slot while an owed partition's memory is busy;
+  in random simulation its beats per run came within 2.5% of release
+  1.1's (on other seeds, so not a like-for-like figure), and the bench's
+  workload still gives 4 pixels per cycle.
+- The handshake's toggles have no reset, so in the four-state reset
+  check they stay unknown and `s_axis_tready` stays low: that check does
+  not exercise the handshake. The bench and the gate-level runs from
+  random states do.
+- The bench's `tlast` clear sweep now holds core_clk low while it writes
+  CTRL and COUNTER_CLEAR, so that both land on one core_clk edge; the
+  specification allows either clock to run slower than rated.
+- Gate-level runs of the new tests have not been run yet; sign-off's
+  gatesim runs them with the final netlist.
+
 ### Release 2.0, open
 
 - No run of release 2.0 has yet reached sign-off. Run RH2, the release run
@@ -228,8 +289,12 @@ on their typical-only views and are estimates.
 
 ## Build and sign-off
 
-`make signoff-r11` (`scripts/signoff.sh`) is release 1.1's run, and
-`make signoff` (`scripts/signoff_r2.sh`) release 2.0's. Release 2.0 adds
+`make signoff-r11` (`scripts/signoff.sh`) is release 1.1's run, `make
+signoff-r12` (`scripts/signoff_r12.sh`) release 1.2's and `make signoff`
+(`scripts/signoff_r2.sh`) release 2.0's. Release 1.2 adds `eco/r12.mk` and
+its patches and calls release 1.0's top stages with another work folder
+and RTL on make's command line, so it changes no file that release 1.1's
+stages hash. Release 2.0 adds
 flow files of its own and leaves every file that release 1.1's stages hash
 as it was at commit d6d2665 (82 files, the stage input lists of
 `flow/vbe_part/part.mk`, `flow/vbe_part/views.mk`, `flow/vbe_top/top.mk`
