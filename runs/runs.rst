@@ -511,3 +511,13 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `V2 <v2_repairs.rst>`_
+   * - T26
+     - vbe_top
+     - release 1.2's top, new run of release 1.0's flow on release 1.1's partition (8 threads): global route without overflow, setup -24.9 ps on one distributor endpoint before the ECO rounds; not yet through detailed route, no sign-off
+     - -24.9 (global route estimate)
+     - .
+     - +10.0 (global route estimate)
+     - .
+     - .
+     - .
+     - `T26 <t26_top_r12.rst>`_

@@ -235,9 +235,11 @@ on their typical-only views and are estimates.
 
 ### Release 1.2, open
 
-- The top's new run and its sign-off: run T26 started the top on release
-  1.2's RTL in this form, and no run has yet reached sign-off, so release
-  1.2 has no SIGNOFF PASS. Its figures, the scan chain lengths that the
+- The top's new run and its sign-off: run T26 (record
+  `runs/t26_top_r12.rst`) took the top on release 1.2's RTL through global
+  route (no overflow, setup -24.9 ps on one distributor endpoint before
+  the ECO rounds, hold +10.0 ps) and into detailed route; no run has yet
+  reached the ECO rounds or sign-off, so release 1.2 has no SIGNOFF PASS. Its figures, the scan chain lengths that the
   interface specification gives and the hand-off views are release 1.1's
   until that run lands.
 - Run time: `make signoff-r12` rebuilds release 1.1's partition on 8
