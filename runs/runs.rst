@@ -521,3 +521,13 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T26 <t26_top_r12.rst>`_
+   * - R3
+     - both
+     - release 1.2: ``make signoff-r12`` on 12 threads for the top; partition equal to R1 and R2 and SIGNOFF PASS under the release bars (29 passed); top through detailed route (0 markers) to its final database; first ECO round's route left 33 markers after DRT-1231 and a restart, no sign-off of the top
+     - -30.8 (top, final database before the rounds), -31.4 (flat)
+     - .
+     - -36.7 (top, before the rounds), -37.4 (flat)
+     - no overflow
+     - 33 (first ECO round)
+     - .
+     - `R3 <r3_release.rst>`_

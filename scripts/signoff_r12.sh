@@ -7,8 +7,10 @@ cd "$(dirname "$0")/.."
 
 threads=8
 top_threads=${NUM_THREADS:-8}
-# extra arguments for both sign-off runs: SIGNOFF_ARGS="--release --record"
-# applies the release bars and writes the figures to runs/signoff.csv
+# extra arguments for both sign-off runs: SIGNOFF_ARGS=--release applies
+# the release bars, which compare the figures with runs/signoff.csv. The
+# command refuses --record beside --release, so the record is written in a
+# run of its own (SIGNOFF_RECORD below).
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
@@ -59,7 +61,13 @@ r12_config=signoff/vbe_top_r12.toml
 r12_checks=build/own_checks_r12
 step "top IR sources as floorplanned" make bump-sources TOP_CONFIG=$r12_config \
   TOP_BUMPS=build/r12/vbe_top/bumps.toml
+# SIGNOFF_RECORD=1 writes the top's first record rows in a run of their own
+# ahead of its sign-off, for a run whose release bars have no rows to compare.
 r12_signoff() {
+  if [ -n "${SIGNOFF_RECORD:-}" ]; then
+    step "signoff vbe_top_r12 record" signoff run signoff/vbe_top_r12.toml -j $eco_signoff_jobs \
+      --record --only bench,size,layout,timing --out build/signoff/vbe_top_r12_record
+  fi
   step "signoff vbe_top_r12" verdict vbe_top_r12 $eco_signoff_jobs
 }
 branch r12_signoff r12_signoff
