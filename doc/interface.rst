@@ -590,16 +590,15 @@ Where requests meet
    * - Case
      - Outcome
    * - Complete output beats of two or more partitions in one cycle
-     - The sender reads them round robin. A waiting partition that is
-       passed over because a gatherer write holds its memory is owed a
-       read, and while any partition is owed the sender reads only owed
-       partitions, so a run of writes cannot pass it over again. A
-       partition waits from the cycle its queue holds a complete beat, and
-       again after each of its beats while its queue is not empty. While it
-       waits, at most ten beats of other partitions leave ``m_axis`` before
-       its own, whatever ``m_axis_tready`` does. Up to four of them may
-       have been read already when it began to wait. The order between
-       TDESTs is free, and within one TDEST beats stay in order.
+     - The sender reads them in one fixed rotation of TDEST 0 to 3,
+       starting after the partition it read last. A partition waits from
+       the cycle its queue holds a complete beat, and again after each of
+       its reads while its queue is not empty. While a partition waits, at
+       most three beats of other partitions are read before its own, after
+       the beats that the sender had already read when it began to wait (up
+       to four), whatever ``m_axis_tready`` does. So at most seven beats of
+       others leave ``m_axis`` before its own. Within one TDEST beats stay
+       in order.
    * - An input beat for a partition whose queue is full
      - ``s_axis_tready`` stays low until that partition's distributor reads
        a word, and every later beat waits behind it.
@@ -614,9 +613,9 @@ Where requests meet
        keeps the other waiting long enough to lose a pixel.
    * - Gatherer write and sender read on one output staging memory in one
        cycle
-     - The write goes first. The sender reads another partition in that
-       cycle, or none while a partition is owed, and reads the waiting one
-       once the memory is free.
+     - The write goes first. The sender reads no other partition
+       meanwhile and reads the waiting one once its memory is free, so the
+       rotation above holds.
    * - Both gatherers of one output memory in one cycle
      - The order is free. Each gatherer takes at most one word in eight
        cycles into its write register, but a write that waited for a full

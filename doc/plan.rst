@@ -1462,9 +1462,11 @@ stay as they are.
        that the data hold still while the other side may sample them.
    * - ``vbe_axis_tx``
      - A partition passed over because its memory had a gather write lost
-       its turn.
-     - It is owed a turn and is read first once its memory is free. The
-       pointer does not move for an owed read.
+       its turn, and the partitions read in its place could be read again
+       before it.
+     - The sender serves one fixed rotation. While a gather write holds
+       the next partition's memory it waits, so each other partition is
+       read at most once between two reads of a waiting one.
 
 The handshake's toggles now have no reset, because any pair of values is a
 state of the handshake. In four-state simulation they stay unknown, so the

@@ -140,74 +140,68 @@ diff -ruN pa/rtl/vbe_ahb_regs.sv pb/rtl/vbe_ahb_regs.sv
 diff -ruN pa/rtl/vbe_axis_tx.sv pb/rtl/vbe_axis_tx.sv
 --- a/rtl/vbe_axis_tx.sv
 +++ b/rtl/vbe_axis_tx.sv
-@@ -5,7 +5,8 @@
- // robin among those whose memory is free, capture the read data into a
- // three-entry FIFO and move its head into the port register whenever that
- // register is empty or its beat is taken. Reads are issued while the FIFO
+@@ -1,11 +1,16 @@
+ // Output stream sender and OUT memory port control
+ //
+ // Gather writes take an OUT memory ahead of our reads, round robin between the
+-// two partitions of a memory. We pick a partition with a complete beat round
+-// robin among those whose memory is free, capture the read data into a
+-// three-entry FIFO and move its head into the port register whenever that
+-// register is empty or its beat is taken. Reads are issued while the FIFO
 -// has room for the read in flight, which keeps one beat a cycle.
-+// has room for the read in flight, which keeps one beat a cycle. A partition
-+// passed over for a gather write keeps its turn until it is read.
++// two partitions of a memory. We read the partitions with a complete beat in
++// one fixed rotation, capture the read data into a three-entry FIFO and move
++// its head into the port register whenever that register is empty or its beat
++// is taken. Reads are issued while the FIFO has room for the read in flight,
++// which keeps one beat a cycle while the memories are free. The next
++// partition in the rotation is read when its memory is free. While a gather
++// write holds that memory the sender waits and reads no other partition, so
++// no partition gets a second turn while another waits. This costs up to a
++// fifth of the read slots in a drain, well above the half that four
++// partitions at one pixel a cycle need.
  module vbe_axis_tx (
    input  logic                clk,
    input  logic                rst_n,
-@@ -70,6 +71,9 @@
+@@ -69,7 +74,7 @@
+   logic       in_flight;
    logic [1:0] in_flight_dest;
    logic       room;
-   logic [3:0] eligible;
-+  logic [3:0] owed;
-+  logic [3:0] candidate;
-+  logic [3:0] passed;
+-  logic [3:0] eligible;
++  logic       waiting;
    logic [1:0] last_dest;
    logic       read;
    logic [1:0] read_dest;
-@@ -83,14 +87,25 @@
+@@ -79,22 +84,25 @@
+   always_comb begin
+     for (int p = 0; p < 4; p++) begin
+       queue_not_empty[p] = (write_ptr[p] != read_ptr[p]);
+-      eligible[p] = queue_not_empty[p] && !write_busy[p/2] && room;
      end
    end
  
-+  // Owed turns go before any other, also while their memory is busy, which
-+  // costs the read slot but keeps a write burst from passing them over again.
-+  assign candidate = |owed ? (eligible & owed) : eligible;
-+
-   // round robin, starting after the last partition served
-+  // Waiting partitions ahead of the one read were held off by a gather write
-+  // and become owed. The pointer stays put while an owed turn is served, so
-+  // nobody else gains a turn from the skip.
+-  // round robin, starting after the last partition served
++  // Rotation: the first partition after the last one read whose queue holds
++  // a complete beat. Between two reads of a partition that waits, each other
++  // partition is read at most once, so at most three beats of others.
    always_comb begin
-     read = 1'b0;
+-    read = 1'b0;
++    waiting = 1'b0;
      read_dest = 2'd0;
-+    passed = 4'd0;
      for (int i = 4; i >= 1; i--) begin
 -      if (eligible[2'(last_dest + 2'(i))]) begin
-+      if (candidate[2'(last_dest + 2'(i))]) begin
-         read = 1'b1;
+-        read = 1'b1;
++      if (queue_not_empty[2'(last_dest + 2'(i))]) begin
++        waiting = 1'b1;
          read_dest = 2'(last_dest + 2'(i));
-+        passed = 4'd0;
-+      end else begin
-+        passed[2'(last_dest + 2'(i))] = queue_not_empty[2'(last_dest + 2'(i))];
        end
      end
    end
-@@ -98,13 +113,19 @@
+ 
++  assign read = waiting && room && !write_busy[read_dest[1]];
++
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        last_dest <= 2'd3;
-+      owed <= 4'd0;
-       read_ptr <= '0;
-       in_flight <= 1'b0;
-       in_flight_dest <= 2'd0;
-     end else begin
-       in_flight <= read;
--      if (read) begin
-+      if (read && owed[read_dest]) begin
-+        owed[read_dest] <= 1'b0;
-+      end else if (read) begin
-         last_dest <= read_dest;
-+        owed <= owed | passed;
-+      end
-+      if (read) begin
-         in_flight_dest <= read_dest;
-         read_ptr[read_dest] <= read_ptr[read_dest] + 8'd1;
-       end
 diff -ruN pa/rtl/vbe_cfg_sync.sv pb/rtl/vbe_cfg_sync.sv
 --- a/rtl/vbe_cfg_sync.sv
 +++ b/rtl/vbe_cfg_sync.sv

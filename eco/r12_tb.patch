@@ -182,7 +182,7 @@
        // earlier, and a set bit on the next beat shows that it did not act
        // later, so that beat tells whether a mismatch wins over the clear.
        for (int i = 0; i < 4; i++) begin
-@@ -2738,6 +2777,729 @@
+@@ -2738,6 +2777,806 @@
      check_counters("tlast, last stripes");
    endtask
  
@@ -779,20 +779,33 @@
 +  endtask
 +
 +  // Round robin on m_axis after a stall
-+  // Beats of other partitions that leave between two beats of a partition
-+  // that waits, counted from the cycle m_axis_tready rises. The limit is the
-+  // worst count measured on the repaired sender.
-+  localparam int ROUND_ROBIN_LIMIT = 6;
++  // Beats of other partitions that leave while a partition with a backlog
++  // waits, counted from the cycle m_axis_tready rises. Between two of its
++  // beats the rotation lets three others go. Before its first beat read
++  // after the stall, the beats that the sender had read before may leave as
++  // well.
++  localparam int ROUND_ROBIN_GAP = 3;
++  localparam int ROUND_ROBIN_FIRST = 7;
++
++  // Beats in the sender when the stall ends (three in its FIFO and one in
++  // the port register). They were read while the queues were still filling,
++  // so they end no wait and start none.
++  localparam int READ_AHEAD_BEATS = 4;
 +
 +  // Beats of each partition counted after the stall. Every output queue
 +  // holds 128 beats when the stall ends, so all of these are backlog.
 +  localparam int BACKLOG_BEATS = 64;
 +
++  // stall in the middle of a run
++  localparam real ROUND_ROBIN_STALL_NS = 20000.0;
++
 +  bit round_robin_watch = 0;
 +  logic [3:0] round_robin_mask = 4'h0;
 +  int round_robin_others[4];
 +  int round_robin_sent[4];
-+  int round_robin_worst[4];
++  int round_robin_total;
++  int round_robin_gap[4];
++  int round_robin_gap_beat[4];
 +  int round_robin_first[4];
 +  string round_robin_order;
 +  int round_robin_logged;
@@ -805,96 +818,158 @@
 +        round_robin_order = $sformatf("%s %0d", round_robin_order, dest);
 +        round_robin_logged++;
 +      end
-+      for (int p = 0; p < 4; p++) begin
-+        if (p == dest || !round_robin_mask[p] || round_robin_sent[p] >= BACKLOG_BEATS)
-+          continue;
-+        round_robin_others[p]++;
-+        if (round_robin_others[p] > round_robin_worst[p])
-+          round_robin_worst[p] = round_robin_others[p];
-+        if (round_robin_others[p] == ROUND_ROBIN_LIMIT + 1)
-+          fail($sformatf("tdest %0d waits with a backlog while %0d beats of other partitions leave (its beat %0d after the stall)",
-+                         p, round_robin_others[p], round_robin_sent[p]));
++      for (int p = 0; p < 4; p++)
++        if (p != dest && round_robin_mask[p] && round_robin_sent[p] < BACKLOG_BEATS)
++          round_robin_others[p]++;
++
++      if (round_robin_total >= READ_AHEAD_BEATS && round_robin_sent[dest] < BACKLOG_BEATS) begin
++        if (round_robin_sent[dest] == 0) begin
++          round_robin_first[dest] = round_robin_others[dest];
++        end else if (round_robin_others[dest] > round_robin_gap[dest]) begin
++          round_robin_gap[dest] = round_robin_others[dest];
++          round_robin_gap_beat[dest] = round_robin_sent[dest];
++        end
++        round_robin_sent[dest]++;
 +      end
-+      if (round_robin_sent[dest] == 0)
-+        round_robin_first[dest] = round_robin_others[dest];
 +      round_robin_others[dest] = 0;
-+      round_robin_sent[dest]++;
++      round_robin_total++;
 +    end
 +  end
 +
-+  task automatic round_robin_case(logic [3:0] mask);
-+    stripe_record list[$];
++  // A partition whose output queue is full stops taking pixels, so its
++  // distributor stalls in every cycle.
++  task automatic check_queues_full(logic [3:0] mask, output bit full);
 +    logic [31:0] stalls_before[4];
 +    logic [31:0] stalls_after[4];
 +    longint cycle_before;
 +    longint cycle_after;
++    for (int p = 0; p < 4; p++)
++      ahb_read(addr_stall(p), stalls_before[p]);
++    cycle_before = core_cycle;
++    repeat (200) @(posedge core_clk);
++    for (int p = 0; p < 4; p++)
++      ahb_read(addr_stall(p), stalls_after[p]);
++    cycle_after = core_cycle;
++    full = 1;
++    for (int p = 0; p < 4; p++)
++      if (mask[p] && (stalls_after[p] - stalls_before[p]) * 4 < (cycle_after - cycle_before) * 3)
++        full = 0;
++  endtask
++
++  // Output beats that the partitions still owe
++  function automatic string beats_left(logic [3:0] mask);
++    int left;
++    string text;
++    text = "";
++    for (int p = 0; p < 4; p++)
++      if (mask[p]) begin
++        left = 0;
++        foreach (expected_queue[p][i])
++          left += records[expected_queue[p][i]].expected.size() - records[expected_queue[p][i]].received;
++        text = $sformatf("%s %0d", text, left);
++      end
++    return text;
++  endfunction
++
++  // With lead 0, m_axis_tready is low from the start until every output
++  // queue is full. Otherwise it is high for lead cycles after the first beat
++  // is offered, so that every stripe is producing output, and then low for
++  // ROUND_ROBIN_STALL_NS.
++  task automatic round_robin_case(logic [3:0] mask, int lead);
++    stripe_record list[$];
 +    longint stall_start;
++    longint drain_start;
++    realtime stall_time;
 +    bit full;
 +    bit draining;
-+    string worst;
++    string gap;
 +    string first;
++    string kind;
 +
 +    for (int p = 0; p < 4; p++)
 +      if (mask[p])
 +        list.push_back(new_record(make_stripe(p, p, 512, 64, PIXELS_RANDOM, RADIUS_TRIANGLE, 7)));
-+    sink_force_low = 1;
++    sink_force_low = (lead == 0);
++    sink_force_high = (lead != 0);
 +    send_stripes(list, 1);
-+    stall_start = core_cycle;
 +
-+    // A partition whose output queue is full stops taking pixels, so its
-+    // distributor stalls in every cycle.
-+    do begin
-+      for (int p = 0; p < 4; p++)
-+        ahb_read(addr_stall(p), stalls_before[p]);
-+      cycle_before = core_cycle;
-+      repeat (200) @(posedge core_clk);
-+      for (int p = 0; p < 4; p++)
-+        ahb_read(addr_stall(p), stalls_after[p]);
-+      cycle_after = core_cycle;
-+      full = 1;
-+      for (int p = 0; p < 4; p++)
-+        if (mask[p] && (stalls_after[p] - stalls_before[p]) * 4 < (cycle_after - cycle_before) * 3)
-+          full = 0;
-+    end while (!full && core_cycle - stall_start < 20000);
++    if (lead == 0) begin
++      kind = "stall from the start";
++      stall_start = core_cycle;
++      do
++        check_queues_full(mask, full);
++      while (!full && core_cycle - stall_start < 20000);
++    end else begin
++      kind = $sformatf("stall after %0d cycles", lead);
++      do
++        @(posedge core_clk);
++      while (!m_axis_tvalid);
++      repeat (lead) @(posedge core_clk);
++      sink_force_high = 0;
++      sink_force_low = 1;
++      stall_start = core_cycle;
++      stall_time = $realtime;
++
++      // queues measured in the stall's last cycles
++      #(ROUND_ROBIN_STALL_NS - 500 * core_period_ns);
++      check_queues_full(mask, full);
++      if ($realtime < stall_time + ROUND_ROBIN_STALL_NS)
++        #(stall_time + ROUND_ROBIN_STALL_NS - $realtime);
++      @(posedge core_clk);
++    end
 +    if (!full)
-+      fail($sformatf("output queues of partitions 0x%h not all full after %0d cycles of m_axis_tready low",
-+                     mask, core_cycle - stall_start));
-+    note($sformatf("partitions 0x%h: m_axis_tready low for %0d cycles until every output queue was full", mask,
-+                   core_cycle - stall_start));
++      fail($sformatf("partitions 0x%h, %s: output queues not all full after %0d cycles of m_axis_tready low",
++                     mask, kind, core_cycle - stall_start));
++    note($sformatf("partitions 0x%h, %s: m_axis_tready low for %0d cycles, output beats left:%s", mask, kind,
++                   core_cycle - stall_start, beats_left(mask)));
 +
 +    @(posedge core_clk);
 +    round_robin_mask = mask;
 +    round_robin_order = "";
 +    round_robin_logged = 0;
++    round_robin_total = 0;
 +    for (int p = 0; p < 4; p++) begin
 +      round_robin_others[p] = 0;
 +      round_robin_sent[p] = 0;
-+      round_robin_worst[p] = 0;
++      round_robin_gap[p] = 0;
++      round_robin_gap_beat[p] = 0;
 +      round_robin_first[p] = 0;
 +    end
 +    round_robin_watch = 1;
 +    sink_force_low = 0;
 +    sink_force_high = 1;
++    drain_start = core_cycle;
 +    do begin
 +      @(posedge core_clk);
 +      draining = 0;
 +      for (int p = 0; p < 4; p++)
 +        if (mask[p] && round_robin_sent[p] < BACKLOG_BEATS)
 +          draining = 1;
-+    end while (draining && core_cycle - stall_start < 40000);
++    end while (draining && core_cycle - drain_start < 5000);
 +    round_robin_watch = 0;
-+    worst = "";
++    gap = "";
 +    first = "";
 +    for (int p = 0; p < 4; p++)
 +      if (mask[p]) begin
-+        worst = $sformatf("%s %0d", worst, round_robin_worst[p]);
++        gap = $sformatf("%s %0d", gap, round_robin_gap[p]);
 +        first = $sformatf("%s %0d", first, round_robin_first[p]);
 +      end
-+    note($sformatf("partitions 0x%h: tdest order after the stall:%s", mask, round_robin_order));
-+    note($sformatf("partitions 0x%h: most beats of others while each partition waits:%s", mask, worst));
-+    note($sformatf("partitions 0x%h: beats of others before the first beat of each partition:%s", mask, first));
++    note($sformatf("partitions 0x%h, %s: tdest order after the stall:%s", mask, kind, round_robin_order));
++    note($sformatf("partitions 0x%h, %s: beats of others before each partition's first beat read after the stall:%s",
++                   mask, kind, first));
++    note($sformatf("partitions 0x%h, %s: most beats of others between two beats of each partition:%s", mask, kind, gap));
++    for (int p = 0; p < 4; p++) begin
++      if (!mask[p])
++        continue;
++      if (round_robin_first[p] > ROUND_ROBIN_FIRST)
++        fail($sformatf("partitions 0x%h, %s: tdest %0d waits with a backlog while %0d beats of other partitions leave before its first beat read after the stall, limit %0d",
++                       mask, kind, p, round_robin_first[p], ROUND_ROBIN_FIRST));
++      if (round_robin_gap[p] > ROUND_ROBIN_GAP)
++        fail($sformatf("partitions 0x%h, %s: tdest %0d waits with a backlog while %0d beats of other partitions leave between its beats %0d and %0d after the stall, limit %0d",
++                       mask, kind, p, round_robin_gap[p], round_robin_gap_beat[p], round_robin_gap_beat[p] + 1, ROUND_ROBIN_GAP));
++    end
 +    if (draining)
-+      fail($sformatf("partitions 0x%h: backlog not drained", mask));
++      fail($sformatf("partitions 0x%h, %s: backlog not drained", mask, kind));
 +
 +    // the rest of the stripes is not needed
 +    sink_force_high = 0;
@@ -905,14 +980,16 @@
 +    int width[4] = '{512, 512, 512, 512};
 +    int height[4] = '{64, 64, 64, 64};
 +    configure_all(width, height, 4'hF);
-+    round_robin_case(4'hF);
-+    round_robin_case(4'b1101);
++    round_robin_case(4'hF, 0);
++    round_robin_case(4'b1101, 0);
++    round_robin_case(4'hF, $urandom_range(5500, 5000));
++    round_robin_case(4'b1101, $urandom_range(5500, 5000));
 +  endtask
 +
    // A run may name several tests, separated by commas, which then follow
    // each other in one simulation.
    task automatic run_test();
-@@ -2768,6 +3530,10 @@
+@@ -2768,6 +3607,10 @@
          "model": test_model();
          "workload": test_workload();
          "tlast": test_tlast();

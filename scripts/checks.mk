@@ -280,19 +280,40 @@ spares-selftest: part2-place
 	done
 	@echo "PASS selftest spare_check: failed as it should (released gates, a missing group, a used output)"
 
+# Release 1.2's first sender, with owed turns, which the checks of the
+# sender below must fail: release 1.2's RTL with tests/sender_owed's patch
+SENDER_OWED = build/sender_owed
+
+sender-owed-sources: r12-sources
+	@rm -rf $(SENDER_OWED) && mkdir -p $(SENDER_OWED) && cp -r $(R12_SOURCES)/rtl $(SENDER_OWED)/ && \
+	  patch -s -d $(SENDER_OWED) -p1 --no-backup-if-mismatch < tests/sender_owed/owed_turns.patch
+
 # Wait bound of release 1.2's output sender in random simulation (interface
-# specification, section Where requests meet), and the same check on release
-# 1.1's sender, which must fail it
+# specification, section Where requests meet), and the same check on the
+# senders of release 1.1 and of release 1.2 with owed turns, which must fail it
 # make sender-wait [SENDER_RTL=dir]
-.PHONY: sender-wait sender-wait-selftest
+.PHONY: sender-owed-sources sender-wait sender-wait-selftest sender-rotation sender-rotation-selftest
 SENDER_RTL ?= build/r12/src/rtl
-SENDER_WAIT_LIMIT = 10
+SENDER_WAIT_LIMIT = 7
 
-sender-wait:
-	bash tests/sender_wait/check.sh --rtl $(SENDER_RTL) --limit $(SENDER_WAIT_LIMIT) \
-	  --work build/sender_wait --owed
+sender-wait: r12-sources
+	bash tests/sender_wait/check.sh --rtl $(SENDER_RTL) --limit $(SENDER_WAIT_LIMIT) --work build/sender_wait
 
-sender-wait-selftest: eco1-sources
+sender-wait-selftest: eco1-sources sender-owed-sources
 	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,sender_wait_owed,bash tests/sender_wait/check.sh \
+	  --rtl $(SENDER_OWED)/rtl --limit $(SENDER_WAIT_LIMIT) --work build/sender_wait_selftest_owed,FAIL sender wait: at most)
 	@$(call expect_failure,sender_wait_r11,bash tests/sender_wait/check.sh \
 	  --rtl build/vbe_top_eco1/src/rtl --limit $(SENDER_WAIT_LIMIT) --work build/sender_wait_selftest,FAIL sender wait: at most)
+
+# Read rotation of release 1.2's output sender, proved with SymbiYosys
+# (interface specification, section Where requests meet), and the
+# counterexample on the sender with owed turns
+# make sender-rotation [SENDER_RTL=dir]
+sender-rotation: r12-sources
+	bash tests/sender_rotation/check.sh --rtl $(SENDER_RTL) --work build/sender_rotation
+
+sender-rotation-selftest: sender-owed-sources
+	@mkdir -p $(SELFTEST)
+	@$(call expect_failure,sender_rotation_owed,bash tests/sender_rotation/check.sh \
+	  --rtl $(SENDER_OWED)/rtl --work build/sender_rotation_selftest,FAIL sender rotation: g_partition.*\.rotation fails at step)

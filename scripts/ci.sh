@@ -44,7 +44,9 @@ step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run si
 # Release 1.2: the repaired top's RTL and bench, and its synthesis
 step "release 1.2 sources" make r12-sources
 step "sender wait bound, release 1.2" make sender-wait
-step "sender wait check on release 1.1's sender" make sender-wait-selftest
+step "sender wait check on the senders of release 1.1 and with owed turns" make sender-wait-selftest
+step "sender rotation proof, release 1.2" make sender-rotation
+step "sender rotation proof on the sender with owed turns" make sender-rotation-selftest
 step "four-state reset check, release 1.2 RTL" make xcheck XCHECK_RTL=build/r12/src/rtl XCHECK_WORK=build/ci/xcheck_r12
 step "bench on the release 1.2 RTL" signoff_step build/ci/bench_r12.log run signoff/vbe_top_r12.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_r12
 step "release 1.2 top synthesis" make r12-top-synth PART_BUILD_VIEWS_STAGE=place R12_TOP_THREADS=${CI_THREADS:-8}

@@ -3,6 +3,8 @@
 // Four gatherer models drive vbe_axis_tx and m_axis_tready is random in
 // several biased modes. For every partition we count the beats of the others
 // that leave m_axis while it waits, as in the formal harness of the sender.
+// We also count the cycles in which a beat could have left m_axis and none
+// did.
 #include "Vtx.h"
 #include "Vtx___024root.h"
 #include "verilated.h"
@@ -162,7 +164,7 @@ struct Loads {
 // trace of the recent cycles
 struct Step {
   uint64_t cycle;
-  uint8_t ready, request, grant, not_empty, fill[4], read_dest, valid, dest, owed, last_dest, others[4];
+  uint8_t ready, request, grant, not_empty, fill[4], read_dest, valid, dest, last_dest, others[4];
 };
 
 static const int RING = 1 << 14;
@@ -192,6 +194,8 @@ int main(int argc, char** argv) {
   int worst_gap[4] = {}, worst_first[4] = {};
   int worst = -1;
   uint64_t beats = 0;
+  uint64_t slots = 0, lost = 0;
+  uint8_t ready_history = 0, readable_history = 0;
   int order[8], order_head = 0, order_tail = 0;
 
   Ready ready;
@@ -225,7 +229,7 @@ int main(int argc, char** argv) {
                    p, others[p], (unsigned long long)window_start[p], first[p] ? "queue empty before" : "own beat left",
                    (unsigned long long)cycle);
           worst_trace += line;
-          worst_trace += "cycle    tready wreq grant qne fill(p0..p3)    read valid dest owed last others\n";
+          worst_trace += "cycle    tready wreq grant qne fill(p0..p3)    read valid dest last others\n";
           uint64_t from = window_start[p] > 4 ? window_start[p] - 4 : 0;
           if (cycle - from >= (uint64_t)(open ? 96 : RING)) from = cycle - (open ? 96 : RING) + 1;
           std::string previous;
@@ -233,10 +237,10 @@ int main(int argc, char** argv) {
           for (uint64_t c = from; c < cycle; c++) {
             const Step& s = ring[c % RING];
             char body[200];
-            snprintf(body, sizeof body, "%d      %x    %x     %x   %3d %3d %3d %3d  %s    %d     %s    %x    %d    %d %d %d %d",
+            snprintf(body, sizeof body, "%d      %x    %x     %x   %3d %3d %3d %3d  %s    %d     %s    %d    %d %d %d %d",
                      s.ready, s.request, s.grant, s.not_empty, s.fill[0], s.fill[1], s.fill[2], s.fill[3],
                      s.read_dest < 4 ? std::to_string(s.read_dest).c_str() : "-", s.valid,
-                     s.valid ? std::to_string(s.dest).c_str() : "-", s.owed, s.last_dest,
+                     s.valid ? std::to_string(s.dest).c_str() : "-", s.last_dest,
                      s.others[0], s.others[1], s.others[2], s.others[3]);
             if (previous == body && c + 1 < cycle) { repeats++; continue; }
             if (repeats) { snprintf(line, sizeof line, "  ... same for %d more cycles\n", repeats); worst_trace += line; repeats = 0; }
@@ -276,11 +280,6 @@ int main(int argc, char** argv) {
     const uint8_t not_empty = top.queue_not_empty;
     const bool fire = top.m_axis_tvalid && tready;
     const int dest = top.m_axis_tdest;
-#ifdef REPAIRED
-    const uint8_t owed = root->vbe_axis_tx__DOT__owed;
-#else
-    const uint8_t owed = 0;
-#endif
     const uint8_t last_dest = root->vbe_axis_tx__DOT__last_dest;
 
     // wait counts
@@ -302,6 +301,20 @@ int main(int argc, char** argv) {
       }
     }
     beats += fire;
+
+    // A beat read in one cycle leaves m_axis three cycles later at the
+    // earliest. A slot is a cycle with m_axis_tready high since then and, in
+    // the cycle of the read, a complete beat in a queue whose memory no
+    // gather write held.
+    bool readable = false;
+    for (int p = 0; p < 4; p++)
+      if (((not_empty >> p) & 1) && !((request >> (p & 2)) & 3)) readable = true;
+    ready_history = (uint8_t)((ready_history << 1) | tready);
+    readable_history = (uint8_t)((readable_history << 1) | readable);
+    if ((ready_history & 0xf) == 0xf && (readable_history & 0x8)) {
+      slots++;
+      lost += !fire;
+    }
 
     // gatherers
     uint8_t fills[4];
@@ -335,7 +348,7 @@ int main(int argc, char** argv) {
 
     Step& s = ring[cycle % RING];
     s = Step{cycle, (uint8_t)tready, request, grant, not_empty, {fills[0], fills[1], fills[2], fills[3]},
-             (uint8_t)read_dest, (uint8_t)top.m_axis_tvalid, (uint8_t)dest, owed, last_dest,
+             (uint8_t)read_dest, (uint8_t)top.m_axis_tvalid, (uint8_t)dest, last_dest,
              {sat(others[0]), sat(others[1]), sat(others[2]), sat(others[3])}};
   }
 
@@ -345,10 +358,11 @@ int main(int argc, char** argv) {
     if (first[p] && others[p] > worst_first[p]) worst_first[p] = others[p];
     if (trace_name && others[p] > worst && (first[p] || !trace_first)) dump(p, cycles, false, true);
   }
-  printf("seed %llu profile %d cycles %llu beats %llu gap %d %d %d %d first %d %d %d %d\n",
+  printf("seed %llu profile %d cycles %llu beats %llu gap %d %d %d %d first %d %d %d %d slots %llu lost %llu\n",
          (unsigned long long)seed, profile, (unsigned long long)cycles, (unsigned long long)beats,
          worst_gap[0], worst_gap[1], worst_gap[2], worst_gap[3],
-         worst_first[0], worst_first[1], worst_first[2], worst_first[3]);
+         worst_first[0], worst_first[1], worst_first[2], worst_first[3],
+         (unsigned long long)slots, (unsigned long long)lost);
   if (trace_name && worst >= 0) {
     FILE* file = fopen(trace_name, "w");
     fputs(worst_trace.c_str(), file);

@@ -75,10 +75,23 @@ release 1.1's files stay as they are. Closed so far (record
   `vbe_cfg_sync` check that handshake data hold still while the other
   side may sample them, under resets swept over every phase of the
   handshake.
-- The sender's wait bound, ten beats of other partitions, is checked by
-  random simulation of the sender (`make sender-wait`, 1.6 x 10^7 cycles,
-  at most 9 seen), and release 1.1's sender fails the same check (257
-  beats, `make sender-wait-selftest`). Both are in CI.
+- The output sender serves the partitions in one fixed rotation and waits
+  while a gather write holds the next partition's memory, so while a
+  partition waits at most three beats of other partitions are read before
+  its own, after up to four that the sender had already read (interface
+  specification, section Where requests meet). Release 1.2's first sender,
+  with owed turns, let a waiting partition see five beats of others (record
+  `runs/v3_sender.rst`). The rule is proved by SymbiYosys on the sender
+  (`make sender-rotation`, PDR in 3 s), which finds a counterexample on the
+  sender with owed turns (`make sender-rotation-selftest`). Random
+  simulation of the sender (`make sender-wait`, 1.6 x 10^7 cycles) sees at
+  most 6 beats of others leave while a partition waits, against 7 allowed;
+  the sender with owed turns fails it with 9 and release 1.1's with 257
+  (`make sender-wait-selftest`). The bench's `round_robin` test drains a
+  full backlog after a stall from the start and after a stall of 20 us in
+  mid-stripe, with four and with three partitions; it fails on the sender
+  with owed turns (5 beats of others between two beats) and passes on this
+  one (at most 3). All of these are in CI.
 
 Open: see Open items, section Release 1.2, open.
 
@@ -247,13 +260,14 @@ on their typical-only views and are estimates.
   its three ECO rounds (R2 at 8 threads: 7,411 and 5,827 s) and the
   sign-off. At 8 threads that is about 6 hours, at the limit of a
   session; more threads for the top are untested.
-- The wait bound of ten beats is derived from the sender's logic and
-  checked by random simulation, not proved: the formal runs on the sender
-  (SBY, BMC and PDR) reached no verdict in 25 minutes each. Release 1.2's
-  sender gives up a read slot while an owed partition's memory is busy;
-  in random simulation its beats per run came within 2.5% of release
-  1.1's (on other seeds, so not a like-for-like figure), and the bench's
-  workload still gives 4 pixels per cycle.
+- The sender gives up the read slot while a gather write holds the next
+  partition's memory. In the random simulation of the sender it sent a
+  beat in 82% to 98% of the cycles where a readable beat and
+  `m_axis_tready` allowed one, by profile (release 1.1: 100%). Four
+  partitions need about half a beat a cycle, and the bench's workload still
+  gives 4.000 pixels per cycle. The proof assumes a reset only at the
+  start and models the gatherers as `vbe_gather` behaves (a request only
+  with room in the queue, held until granted).
 - The handshake's toggles have no reset, so in the four-state reset
   check they stay unknown and `s_axis_tready` stays low: that check does
   not exercise the handshake. The bench and the gate-level runs from
