@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/sram_views.mk
 include eco/eco.mk
 include eco/r12.mk
+include eco/r12_skew.mk
 include flow/vbe_part_r2/part.mk
 include flow/vbe_top_r2/top.mk
 
