@@ -1474,6 +1474,32 @@ four-state reset check sees ``s_axis_tready`` held low there and does not
 exercise the handshake. The bench and the gate-level runs from random
 states do.
 
+Core clock skew in the new layout
+---------------------------------
+
+The requirements' core clock skew of 100 ps is judged flat, over the
+partitions' registers and the top's own. The partitions are hardened and
+unchanged, so only the top's register leaves can move. The new layout of
+the top read 112.3 ps at SS on its final database in run R3 (before its ECO
+rounds) and 114.5 ps in run R5's flat estimate after the tree. In R5 the
+latest registers were gatherer entries of ``gen_lane[1]``, gated branches
+whose branch points the tree builder had put 30 to 40 um away, below the
+buffers that the tree step adds on long leaf nets.
+
+Release 1.2's ECO rounds therefore start with a skew repair on the
+extraction that each round reads (``eco/r12_clock_skew.tcl``). Its aim is
+the partitions' mean register arrival at SS: each partition's core_clk pin
+arrival plus the mean insertion that the partition's flow writes beside its
+slow view. A leaf of the top's registers that arrives more than 40 ps after
+that aim takes its driver's clock input from a net higher up the same
+branch, through buffers only, so that no clock gate is passed, and the
+buffers left without load are removed; a leaf more than 55 ps before it
+gets one buffer of the tree's kind ahead of its driver. With the
+partitions' registers at -42 to +30 ps about the aim in R5, the window
+keeps the flat skew at most 95 ps. The round's slew, setup and hold
+repairs follow and see the new arrivals. Own check: flat timing and skew
+(``make flat-timing``) on the final database.
+
 
 Release 2.0
 ===========

@@ -531,3 +531,43 @@ the run did not reach the stage that gives the figure.
      - 33 (first ECO round)
      - .
      - `R3 <r3_release.rst>`_
+   * - V3
+     - vbe_top
+     - release 1.2's output sender in one rotation: SymbiYosys proves at most 3 reads of others while a partition waits (PDR, 3 s) and finds the sender with owed turns; random wait at most 6 beats (limit 7); the bench's round_robin stall cases pass (3 beats of others) and fail on the sender with owed turns (5)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `V3 <v3_sender.rst>`_
+   * - R4
+     - both
+     - release 1.2 with the sender in one rotation, ``make signoff-r12`` on 12 threads for the top; stopped by the end of its session after the top's tree; log lost
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `R4 <r6_release.rst>`_
+   * - R5
+     - both
+     - R4 resumed on its build folder: the top through global route (1,220 s); flat estimate after the tree 114.5 ps of core_clk skew at SS (limit 100) from 57 gatherer registers below long-leaf buffers; stopped by a restart of the machine in the top's detailed route
+     - -0.7 (flat estimate after the tree)
+     - .
+     - +12.8 SS, +2.3 FF (flat estimate)
+     - .
+     - .
+     - .
+     - `R5 <r6_release.rst>`_
+   * - R6
+     - both
+     - R4's run again on c854410 (ECO rounds with the skew repair), new machine, empty build folder: partition equal to R1 to R3, SIGNOFF PASS under the release bars (29 passed); top through global route (no overflow) and detailed route (0 markers, 138 min); flat estimate after the tree equal to R5's; all 11 chains shift on the global-route netlist; stopped by the end of the session while the top's final database was written, so no ECO round and no sign-off of the top
+     - -69.4 (top, global route estimate)
+     - .
+     - +10.0 (top, global route estimate)
+     - 0
+     - 0 (top's detailed route)
+     - .
+     - `R6 <r6_release.rst>`_

@@ -248,18 +248,40 @@ on their typical-only views and are estimates.
 
 ### Release 1.2, open
 
-- The top's new run and its sign-off: run T26 (record
-  `runs/t26_top_r12.rst`) took the top on release 1.2's RTL through global
-  route (no overflow, setup -24.9 ps on one distributor endpoint before
-  the ECO rounds, hold +10.0 ps) and into detailed route; no run has yet
-  reached the ECO rounds or sign-off, so release 1.2 has no SIGNOFF PASS. Its figures, the scan chain lengths that the
-  interface specification gives and the hand-off views are release 1.1's
-  until that run lands.
-- Run time: `make signoff-r12` rebuilds release 1.1's partition on 8
-  threads (about 84 minutes in R2) and then runs the top's whole flow and
-  its three ECO rounds (R2 at 8 threads: 7,411 and 5,827 s) and the
-  sign-off. At 8 threads that is about 6 hours, at the limit of a
-  session; more threads for the top are untested.
+- The top's layout and sign-off. No run has yet reached the top's ECO
+  rounds or its sign-off, so release 1.2 has no SIGNOFF PASS of the top
+  and its figures and hand-off views are not yet those of a final
+  database. The scan chain lengths that the interface specification gives
+  for release 1.2 (chains 8 to 10 of 4,454, 4,454 and 679 flops) are read
+  from R6's global-route netlist. Run R6 (record
+  `runs/r6_release.rst`, `make signoff-r12 NUM_THREADS=12
+  SIGNOFF_ARGS=--release SIGNOFF_RECORD=1` on commit c854410) rebuilt
+  release 1.1's partition (the same files as R1 to R3) with SIGNOFF PASS
+  under the release bars (29 passed, `runs/reports/signoff_vbe_part_r6.txt`),
+  took the top through global route (no overflow; setup -69.4 ps on 5
+  distributor endpoints by the flow's estimate before detailed route, hold
+  +10.0 ps) and through detailed route with no marker left (138 minutes),
+  and was writing the top's final database when the session's time ran
+  out. Run R3's final database, with release 1.2's first sender, read
+  setup -30.8 ps and hold -36.7 ps before the ECO rounds that are there to
+  repair them.
+- Core clock skew: R3's final database read 112.3 ps at SS (limit 100 ps)
+  and the flat estimate after the top's tree 114.5 ps in R5 and again in R6
+  (`runs/reports/flat_estimate_r12_cts_r6.txt`). The ECO rounds now start
+  with a skew repair of the top's register leaves (`eco/r12_clock_skew.tcl`,
+  specification, section Core clock skew in the new layout). It has been
+  tried only outside the flow on the tree stage's database with placement
+  parasitics (predicted top registers -38.8 to +36.8 ps about the aim,
+  window -55 to +40 ps); on a routed database it has not yet run.
+- Run time: `make signoff-r12` is longer than a session on the slower
+  machines of this kind. In R6 the partition to GDS took 7,919 s (R3:
+  4,042 s), the top to global route 2,587 s (R3: 1,558 s) and the top's
+  detailed route 138 minutes (R3: 69, with release 1.2's first sender); with
+  R3's stage times the whole run would take about 4.5 hours and with R6's
+  about 8 (estimates: neither run reached the end).
+  The partition's detailed route, its ECO's, the top's and the top's ECO
+  rounds' run one after another, since two of these routers do not fit the
+  machine's 48 GB together (about 20 and 27 GB at their peaks).
 - The sender gives up the read slot while a gather write holds the next
   partition's memory. In the random simulation of the sender it sent a
   beat in 82% to 98% of the cycles where a readable beat and
@@ -310,7 +332,12 @@ signoff-r12` (`scripts/signoff_r12.sh`) release 1.2's and `make signoff`
 (`scripts/signoff_r2.sh`) release 2.0's. Release 1.2 adds `eco/r12.mk` and
 its patches and calls release 1.0's top stages with another work folder
 and RTL on make's command line, so it changes no file that release 1.1's
-stages hash. Release 2.0 adds
+stages hash. Its ECO rounds route with `eco/r12_eco_route.tcl` (the route
+step started again while a neighbour's pin loses its access point) and
+edit with `eco/r12_eco_skew.tcl`, which repairs the top's core_clk leaves
+(`eco/r12_clock_skew.tcl`) ahead of release 1.0's edit step; both are
+wired in by `eco/r12.mk` and `eco/r12_skew.mk` for release 1.2's work
+folder only. Release 2.0 adds
 flow files of its own and leaves every file that release 1.1's stages hash
 as it was at commit d6d2665 (82 files, the stage input lists of
 `flow/vbe_part/part.mk`, `flow/vbe_part/views.mk`, `flow/vbe_top/top.mk`
