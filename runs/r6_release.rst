@@ -161,17 +161,45 @@ FF, core_clk skew 114.5 ps at SS (arrivals 489.0 to 603.5 ps) and 82.5 ps
 at FF over 50,255 registers. R5's databases are lost, so the two trees
 are compared by these figures only, not by their files.
 
-The top's routed database before its final stage, with the layers that
-the flow's final picture shows: ``runs/vbe_top_r12_r6_routed.png`` (from
+The top's routed database, with the layers that the flow's final picture
+shows: ``runs/vbe_top_r12_r6_routed.png`` (from
 the final report's ``final_all`` picture, scaled down).
+
+The top's final database before the ECO rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's final stage ended at 10:18 UTC. Its files were copied aside and
+judged by the own check flat timing and skew (``make flat-timing``, lines
+in ``runs/reports/flat_timing_r12_final_r6.txt``), beside the first ECO
+round's start:
+
+.. list-table:: R6, flat timing before the ECO rounds (func)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - setup
+     - -81.8 ps (TNS -1,357.1 ps)
+     - +173.4 ps
+   * - hold
+     - -18.6 ps
+     - -12.6 ps
+   * - core_clk skew over 50,255 registers
+     - 106.0 ps (arrivals 431.3 to 537.3 ps, mean 500.5 ps, -69.2 / +36.8)
+     - 68.3 ps
+
+Shift mode passes at both corners (hold +5.3 ps at SS, +1.5 ps at FF).
+After routing the early side binds: the late registers of the estimate
+came in, and the skew repair's window (-55 to +40 ps about the partitions'
+mean register arrival) now has early leaves to pad.
 
 What R6 does not show
 ~~~~~~~~~~~~~~~~~~~~~
 
-The session's time ran out while the top's final stage wrote its
-database, so R6 has no final database of release 1.2's top that it
-judged, no ECO round (and so no run of the skew repair on a routed
-database), no record or sign-off of the top and no own check on a final
-database. The next run starts from an empty build folder and repeats
+The session's time ran out as the first ECO round started, so R6 has no
+ECO round (and so no run of the skew repair on a routed database), no
+record or sign-off of the top and no own check on a final database of the
+release. The next run starts from an empty build folder and repeats
 every stage.
 

@@ -563,10 +563,10 @@ the run did not reach the stage that gives the figure.
      - `R5 <r6_release.rst>`_
    * - R6
      - both
-     - R4's run again on c854410 (ECO rounds with the skew repair), new machine, empty build folder: partition equal to R1 to R3, SIGNOFF PASS under the release bars (29 passed); top through global route (no overflow) and detailed route (0 markers, 138 min); flat estimate after the tree equal to R5's; all 11 chains shift on the global-route netlist; stopped by the end of the session while the top's final database was written, so no ECO round and no sign-off of the top
-     - -69.4 (top, global route estimate)
-     - .
-     - +10.0 (top, global route estimate)
+     - R4's run again on c854410 (ECO rounds with the skew repair), new machine, empty build folder: partition equal to R1 to R3, SIGNOFF PASS under the release bars (29 passed); top through global route (no overflow) and detailed route (0 markers, 138 min); flat estimate after the tree equal to R5's; all 11 chains shift on the global-route netlist; flat timing on the top's final database before the ECO rounds: core_clk skew 106.0 ps SS, 68.3 ps FF; stopped by the end of the session as the first ECO round started, so no sign-off of the top
+     - -81.8 (flat, before the ECO rounds)
+     - -1,357.1 (flat)
+     - -18.6 SS, -12.6 FF (flat, before the ECO rounds)
      - 0
      - 0 (top's detailed route)
      - .

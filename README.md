@@ -260,13 +260,18 @@ on their typical-only views and are estimates.
   under the release bars (29 passed, `runs/reports/signoff_vbe_part_r6.txt`),
   took the top through global route (no overflow; setup -69.4 ps on 5
   distributor endpoints by the flow's estimate before detailed route, hold
-  +10.0 ps) and through detailed route with no marker left (138 minutes),
-  and was writing the top's final database when the session's time ran
-  out. Run R3's final database, with release 1.2's first sender, read
+  +10.0 ps) and through detailed route with no marker left (138 minutes)
+  to its final database, and was stopped by the end of the session as the
+  first ECO round started. Flat timing on that database before the rounds:
+  setup -81.8 ps at SS, hold -18.6 ps at SS and -12.6 ps at FF, core_clk
+  skew 106.0 ps at SS (limit 100) and 68.3 ps at FF
+  (`runs/reports/flat_timing_r12_final_r6.txt`); the rounds are there to
+  repair them. Run R3's final database, with release 1.2's first sender, read
   setup -30.8 ps and hold -36.7 ps before the ECO rounds that are there to
   repair them.
-- Core clock skew: R3's final database read 112.3 ps at SS (limit 100 ps)
-  and the flat estimate after the top's tree 114.5 ps in R5 and again in R6
+- Core clock skew: the top's final database before the ECO rounds read
+  106.0 ps at SS in R6 (limit 100 ps; R3, with the first sender, 112.3 ps)
+  and the flat estimate after the tree 114.5 ps in R5 and R6
   (`runs/reports/flat_estimate_r12_cts_r6.txt`). The ECO rounds now start
   with a skew repair of the top's register leaves (`eco/r12_clock_skew.tcl`,
   specification, section Core clock skew in the new layout). It has been
