@@ -19,6 +19,11 @@ mkdir -p build/signoff_logs
 
 source scripts/run_steps.sh
 
+# The top's flow stages and ECO rounds run OpenROAD with the jemalloc
+# allocator (flow/common/openroad_jemalloc.sh): less processor time and
+# memory in detailed routing. The partition's stages keep the C library's.
+top_openroad=OPENROAD_EXE=$PWD/flow/common/openroad_jemalloc.sh
+
 # The sign-off checks' results do not depend on their number of cores (the
 # flow's stages do). The top's sign-off runs when nothing but the light own
 # checks runs beside it, so it takes ECO_SIGNOFF_JOBS cores (default 14 of
@@ -42,7 +47,7 @@ partition_eco() {
 branch partition_eco partition_eco
 
 step "release 1.2 sources" make r12-sources
-step "vbe_top 1.2 to global route" make r12-top-grt R12_TOP_THREADS=$top_threads
+step "vbe_top 1.2 to global route" env $top_openroad make r12-top-grt R12_TOP_THREADS=$top_threads
 join_branches
 
 partition_signoff() {
@@ -51,10 +56,10 @@ partition_signoff() {
   step "signoff vbe_part" verdict vbe_part
 }
 branch partition_signoff partition_signoff
-step "vbe_top 1.2 to GDS" make r12-top-final R12_TOP_THREADS=$top_threads
+step "vbe_top 1.2 to GDS" env $top_openroad make r12-top-final R12_TOP_THREADS=$top_threads
 join_branches
 
-step "vbe_top 1.2 ECO, three rounds" make r12-top-eco3 R12_TOP_THREADS=$top_threads
+step "vbe_top 1.2 ECO, three rounds" env $top_openroad make r12-top-eco3 R12_TOP_THREADS=$top_threads
 
 r12_final=build/r12/vbe_top/signoff/final
 r12_config=signoff/vbe_top_r12.toml
