@@ -73,7 +73,17 @@ define top_eco_round
 endef
 endif
 
+# The top is placed, clocked and routed against release 1.1's partition
+# views as committed in eco/r12_part_views (the files that make
+# part-build-views writes from the routed partition), so that the top's flow
+# need not wait for the partition's, which it repeats byte for byte. make
+# r12-part-views-check compares the two sets once the partition is built.
+R12_PART_VIEWS := $(abspath eco/r12_part_views)
+R12_PART_VIEW_FILES = vbe_part.lef vbe_part_slow.lib vbe_part_typical.lib vbe_part_fast.lib \
+	vbe_part_slow.insertion vbe_part_typical.insertion vbe_part_fast.insertion
+
 R12_TOP_ARGS = TOP_WORK=$(R12_TOP_WORK) TOP_THREADS=$(R12_TOP_THREADS) \
+	TOP_PART_VIEWS=$(R12_PART_VIEWS) \
 	TOP_ECO_SETTINGS='$(R12_ECO_SETTINGS)' \
 	VERILOG_FILES='$(addprefix $(R12_SOURCES)/rtl/,$(VBE_TOP_RTL))' \
 	TOP_SYNTH_IN='$(TOP_SETTINGS) eco/r12.mk eco/rtl.patch eco/r12_rtl.patch $(addprefix rtl/,$(VBE_TOP_RTL)) \
@@ -82,3 +92,44 @@ R12_TOP_ARGS = TOP_WORK=$(R12_TOP_WORK) TOP_THREADS=$(R12_TOP_THREADS) \
 R12_TOP_STAGES = synth floorplan place cts grt route final eco eco2 eco3
 $(addprefix r12-top-,$(R12_TOP_STAGES)): r12-top-%: r12-sources
 	$(MAKE) --no-print-directory top-$* $(R12_TOP_ARGS)
+
+# The committed views against the ones that the partition's flow writes
+# (R12_VIEWS_BUILT, default the build's): every file byte for byte.
+R12_VIEWS_BUILT ?= $(PART_BUILD_VIEWS)
+.PHONY: r12-part-views-check r12-part-views-selftest
+r12-part-views-check:
+	@status=0; \
+	for file in $(R12_PART_VIEW_FILES); do \
+	  if [ ! -s $(R12_PART_VIEWS)/$$file ]; then \
+	    echo "FAIL release 1.2 partition views: no committed $$file"; status=1; \
+	  elif [ ! -s $(R12_VIEWS_BUILT)/$$file ]; then \
+	    echo "FAIL release 1.2 partition views: no $(R12_VIEWS_BUILT)/$$file"; status=1; \
+	  elif cmp -s $(R12_PART_VIEWS)/$$file $(R12_VIEWS_BUILT)/$$file; then \
+	    echo "PASS release 1.2 partition views: $$file equal"; \
+	  else \
+	    echo "FAIL release 1.2 partition views: $$file differs from $(R12_VIEWS_BUILT)/$$file"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The check on bad inputs: one view changed by one digit, one missing
+R12_VIEWS_SELFTEST = build/r12/views_selftest
+r12-part-views-selftest:
+	@rm -rf $(R12_VIEWS_SELFTEST) && mkdir -p $(R12_VIEWS_SELFTEST)/changed $(R12_VIEWS_SELFTEST)/missing
+	@cp $(addprefix $(R12_PART_VIEWS)/,$(R12_PART_VIEW_FILES)) $(R12_VIEWS_SELFTEST)/changed/
+	@cp $(addprefix $(R12_PART_VIEWS)/,$(R12_PART_VIEW_FILES)) $(R12_VIEWS_SELFTEST)/missing/
+	@sed -i '0,/[0-9]/s/[0-9]/x/' $(R12_VIEWS_SELFTEST)/changed/vbe_part_fast.lib
+	@rm $(R12_VIEWS_SELFTEST)/missing/vbe_part.lef
+	@for case in changed:'vbe_part_fast.lib differs' missing:'no .*vbe_part.lef'; do \
+	  name=$${case%%:*}; want=$${case#*:}; \
+	  if $(MAKE) --no-print-directory r12-part-views-check R12_VIEWS_BUILT=$(R12_VIEWS_SELFTEST)/$$name \
+	      > $(R12_VIEWS_SELFTEST)/$$name.log 2>&1; then \
+	    echo "FAIL selftest views_$$name: the check passed a bad input"; exit 1; \
+	  elif grep -q "$$want" $(R12_VIEWS_SELFTEST)/$$name.log; then \
+	    echo "PASS selftest views_$$name: failed as it should ($$want)"; \
+	  else \
+	    echo "FAIL selftest views_$$name: no '$$want' in $(R12_VIEWS_SELFTEST)/$$name.log"; exit 1; \
+	  fi; \
+	done
+	@$(MAKE) --no-print-directory r12-part-views-check R12_VIEWS_BUILT=$(R12_PART_VIEWS) > $(R12_VIEWS_SELFTEST)/same.log \
+	  && echo "PASS selftest views_same: the committed views equal themselves"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Release 1.2 sign-off: release 1.1's partition rebuilt to GDS on release
-# 1.0's 8 threads, a new run of the top on the repaired RTL, the sign-off
-# command on both, then our own checks on the final data. Every step runs, and the summary lists the ones that failed.
+# 1.0's 8 threads, a new run of the top on the repaired RTL beside it, the
+# sign-off command on both, then our own checks on the final data. Every
+# step runs, and the summary lists the ones that failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,34 +33,70 @@ top_openroad=OPENROAD_EXE=$PWD/flow/common/openroad_jemalloc.sh
 eco_signoff_jobs=${ECO_SIGNOFF_JOBS:-14}
 
 # layouts
-# The partition's ECO runs beside the top's flow up to global routing, and
-# its views and sign-off beside the top's detailed routing, so that the two
-# detailed routers (about 20 and 24 GB) never run at once. The top is laid
-# out on the views of the partition before its ECO and is timed on the
-# views after it from its own ECO on. Release 1.0's stages run exactly as
-# in its release run, so that they give the same databases.
-step "vbe_part to GDS" make part-final NUM_THREADS=$threads
-step "vbe_part views for the top's layout" make part-build-views NUM_THREADS=$threads
+# The partition and the top are laid out side by side. The partition's
+# chain (release 1.0's stages, exactly as in its release run, so that they
+# give release 1.1's databases) runs in a branch: to GDS, its views,
+# checked equal to the ones that the top is built on (eco/r12_part_views),
+# its ECO, its final views and its sign-off. The top's flow starts at once
+# on the committed views; its detailed route runs beside the partition's
+# and its ECO's on route_threads threads, so that the two routers fit the
+# machine's memory together. The top's final stage reads the partition's
+# GDS after its ECO, and its ECO rounds the partition's final views: each
+# waits for the partition's chain to mark that step done.
+route_threads=${R12_ROUTE_THREADS:-8}
+sync=build/signoff_logs/r12_sync
+rm -rf "$sync"
+mkdir -p "$sync"
 
-partition_eco() {
-  step "vbe_part ECO" make part-eco NUM_THREADS=$threads
+# a step of the partition's chain; the chain stops at the first failure
+partition_step() {
+  local before=$failed
+  step "$@"
+  if [ "$failed" -gt "$before" ]; then
+    touch "$sync/stopped"
+    return 1
+  fi
 }
-branch partition_eco partition_eco
 
-step "release 1.2 sources" make r12-sources
-step "vbe_top 1.2 to global route" env $top_openroad make r12-top-grt R12_TOP_THREADS=$top_threads
-join_branches
-
-partition_signoff() {
-  step "vbe_part final views" make part-views NUM_THREADS=$threads
+partition_chain() {
+  partition_step "vbe_part to GDS" make part-final NUM_THREADS=$threads || return
+  partition_step "vbe_part views for the top's layout" make part-build-views NUM_THREADS=$threads || return
+  partition_step "vbe_part views equal those of release 1.2's top" make r12-part-views-check || return
+  partition_step "vbe_part ECO" make part-eco NUM_THREADS=$threads || return
+  touch "$sync/part_eco"
+  partition_step "vbe_part final views" make part-views NUM_THREADS=$threads || return
+  touch "$sync/part_views"
   step "SRAM power views" make sram-views
   step "signoff vbe_part" verdict vbe_part
 }
-branch partition_signoff partition_signoff
-step "vbe_top 1.2 to GDS" env $top_openroad make r12-top-final R12_TOP_THREADS=$top_threads
-join_branches
 
-step "vbe_top 1.2 ECO, three rounds" env $top_openroad make r12-top-eco3 R12_TOP_THREADS=$top_threads
+# wait for a mark of the partition's chain; fails if the chain stopped
+await() {
+  local mark=$1
+  until [ -e "$sync/$mark" ]; do
+    if [ -e "$sync/stopped" ]; then
+      echo "the partition's chain stopped before $mark"
+      return 1
+    fi
+    sleep ${R12_AWAIT_SECONDS:-30}
+  done
+}
+
+# a command once the partition's chain has marked a step done
+after() {
+  local mark=$1
+  shift
+  await "$mark" && "$@"
+}
+
+branch partition_chain partition_chain
+
+step "release 1.2 sources" make r12-sources
+step "vbe_top 1.2 to global route" env $top_openroad make r12-top-grt R12_TOP_THREADS=$top_threads
+step "vbe_top 1.2 detailed route" env $top_openroad make r12-top-route R12_TOP_THREADS=$route_threads
+step "vbe_top 1.2 to GDS" after part_eco env $top_openroad make r12-top-final R12_TOP_THREADS=$top_threads
+step "vbe_top 1.2 ECO, three rounds" after part_views env $top_openroad make r12-top-eco3 R12_TOP_THREADS=$top_threads
+join_branches
 
 r12_final=build/r12/vbe_top/signoff/final
 r12_config=signoff/vbe_top_r12.toml

@@ -1,0 +1,1 @@
+171.70

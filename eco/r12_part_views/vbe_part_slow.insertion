@@ -1,0 +1,1 @@
+278.66

@@ -1,0 +1,1 @@
+210.76
