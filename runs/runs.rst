@@ -571,3 +571,23 @@ the run did not reach the stage that gives the figure.
      - 0 (top's detailed route)
      - .
      - `R6 <r6_release.rst>`_
+   * - R7
+     - both
+     - R6's run again (commit 1e580c8), new machine, empty build folder: partition to GDS in 8,790 s, equal to R1 to R6; a probe of the partition's first routing pass on jemalloc gave the same 17,708 markers with a fifth less processor time and 2.3 GB held after the pass against 18.1 GB; stopped by hand in the top's placement so that the top could run on jemalloc
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `R7 <r7_release.rst>`_
+   * - R8
+     - both
+     - R7's build folder on commit 10f88bc, the top's OpenROAD on jemalloc: partition ECO equal to R1 to R7 and SIGNOFF PASS under the release bars (29 passed); the top repeated R6's figures through global route (no overflow, 2,122 s) and detailed route (11,902, 1,395, 686, 7 and 0 markers; 2 h 06 min, peak 23.2 GB against 27.0) to its final database; the first ECO round's skew repair, on a routed database for the first time, moved 6 late leaves and left none outside its window (top's registers -54.7 to +51.3 ps about the aim before it); stopped in that round's detailed route at the end of the session's time
+     - -81.9 (top's final database, ECO round's reading)
+     - .
+     - -18.5 (same)
+     - 0
+     - 0 (top's detailed route)
+     - .
+     - `R8 <r7_release.rst>`_

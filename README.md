@@ -51,7 +51,14 @@ the ECO'd top, and our own checks run on the ECO'd top, whose views are
 the ones that release 1.1 hands off.
 
 Release 1.2 is release 1.1 with five repairs of the top's RTL, and it
-is **not yet laid out or signed off**. Release 1.1 breaks the interface
+is **not yet laid out or signed off**: no run has yet taken its top through
+the ECO rounds to sign-off. The last finished and signed-off layout is
+release 1.1's, commit a1e3f82 (run R2), and release 1.1 is the release that
+is handed off. Release 1.2's last run, R8 (record `runs/r7_release.rst`),
+rebuilt release 1.1's partition with SIGNOFF PASS under the release bars
+and took the top through detailed route with no marker left to its final
+database; it was stopped in the first ECO round's detailed route by the
+end of the session's time. Release 1.1 breaks the interface
 specification in five places, all in the top: an AHB-Lite transfer on the
 first two hclk edges after `hresetn` rises is lost, the first stripe after
 a core reset is framed with a copy older than the writes made during the
@@ -248,45 +255,46 @@ on their typical-only views and are estimates.
 
 ### Release 1.2, open
 
-- The top's layout and sign-off. No run has yet reached the top's ECO
-  rounds or its sign-off, so release 1.2 has no SIGNOFF PASS of the top
-  and its figures and hand-off views are not yet those of a final
-  database. The scan chain lengths that the interface specification gives
-  for release 1.2 (chains 8 to 10 of 4,454, 4,454 and 679 flops) are read
-  from R6's global-route netlist. Run R6 (record
-  `runs/r6_release.rst`, `make signoff-r12 NUM_THREADS=12
-  SIGNOFF_ARGS=--release SIGNOFF_RECORD=1` on commit c854410) rebuilt
-  release 1.1's partition (the same files as R1 to R3) with SIGNOFF PASS
-  under the release bars (29 passed, `runs/reports/signoff_vbe_part_r6.txt`),
-  took the top through global route (no overflow; setup -69.4 ps on 5
-  distributor endpoints by the flow's estimate before detailed route, hold
-  +10.0 ps) and through detailed route with no marker left (138 minutes)
-  to its final database, and was stopped by the end of the session as the
-  first ECO round started. Flat timing on that database before the rounds:
-  setup -81.8 ps at SS, hold -18.6 ps at SS and -12.6 ps at FF, core_clk
-  skew 106.0 ps at SS (limit 100) and 68.3 ps at FF
-  (`runs/reports/flat_timing_r12_final_r6.txt`); the rounds are there to
-  repair them. Run R3's final database, with release 1.2's first sender, read
-  setup -30.8 ps and hold -36.7 ps before the ECO rounds that are there to
-  repair them.
-- Core clock skew: the top's final database before the ECO rounds read
-  106.0 ps at SS in R6 (limit 100 ps; R3, with the first sender, 112.3 ps)
-  and the flat estimate after the tree 114.5 ps in R5 and R6
-  (`runs/reports/flat_estimate_r12_cts_r6.txt`). The ECO rounds now start
-  with a skew repair of the top's register leaves (`eco/r12_clock_skew.tcl`,
-  specification, section Core clock skew in the new layout). It has been
-  tried only outside the flow on the tree stage's database with placement
-  parasitics (predicted top registers -38.8 to +36.8 ps about the aim,
-  window -55 to +40 ps); on a routed database it has not yet run.
-- Run time: `make signoff-r12` is longer than a session on the slower
-  machines of this kind. In R6 the partition to GDS took 7,919 s (R3:
-  4,042 s), the top to global route 2,587 s (R3: 1,558 s) and the top's
-  detailed route 138 minutes (R3: 69, with release 1.2's first sender); with
-  R3's stage times the whole run would take about 4.5 hours and with R6's
-  about 8 (estimates: neither run reached the end).
-  The partition's detailed route, its ECO's, the top's and the top's ECO
-  rounds' run one after another, since two of these routers do not fit the
-  machine's 48 GB together (about 20 and 27 GB at their peaks).
+- The top's layout and sign-off. No run has yet taken the top through its
+  ECO rounds to sign-off, so release 1.2 has no SIGNOFF PASS of the top,
+  no own check on a final database of it, and no hand-off views.
+  Run R8 (`make signoff-r12 NUM_THREADS=12 SIGNOFF_ARGS=--release
+  SIGNOFF_RECORD=1` on commit 10f88bc, on the build folder of run R7,
+  which had built the partition to GDS from an empty one) rebuilt release
+  1.1's partition, the same files as R1 to R7, with SIGNOFF PASS under the
+  release bars (29 passed, 2,031 s). It took the top through global route
+  (no overflow; setup -69.4 ps on 5 distributor endpoints by the flow's
+  estimate before detailed route, as in R6) and through detailed route
+  with no marker left (2 h 06 min on 12 threads), reached its final
+  database (2 h 18 min for the stage) and was stopped in the first ECO
+  round's detailed route. The scan chain lengths that the interface
+  specification gives for release 1.2 (chains 8 to 10 of 4,454, 4,454 and
+  679 flops) are read from R6's global-route netlist, the same layout as
+  R8's to that stage; the final netlist's are not yet read.
+- Core clock skew (limit 100 ps across the hierarchy). The top's final
+  database before the ECO rounds read 106.0 ps at SS and 68.3 ps at FF in
+  run R6, with setup -81.8 ps and hold -18.6 ps at SS and -12.6 ps at FF
+  (`runs/reports/flat_timing_r12_final_r6.txt`); R8's top repeated R6's
+  figures through global and detailed route. The ECO rounds start with a repair of the
+  top's register leaves (`eco/r12_clock_skew.tcl`; specification, section
+  Core clock skew in the new layout). In R8's first round it ran on the
+  routed database for the first time (`runs/reports/eco1_edit_r8.txt`):
+  aim 486.6 ps at SS, the top's registers on 839 leaves at -54.7 to
+  +51.3 ps about it; it moved 6 late leaves of `gen_lane[1]`'s gatherer
+  one level up their branch (predicted +11.7 to +24.2 ps before wires),
+  padded none and left none outside the window. The step then estimated
+  setup +5.8 ps and hold +4.2 ps (from -81.9 and -18.5 ps) on nets without
+  parasitics. R8 was stopped in that round's detailed route, so the
+  repair's routed and extracted result is not yet known.
+- Run time. The release run lays out both levels side by side (section
+  Build and sign-off), which no run has yet done from its start. On this
+  machine kind R7 took the partition to GDS in 8,790 s (R3, a faster
+  machine: 4,042 s), and R8 the top to global route in 2,122 s beside the
+  partition's ECO and its detailed route in 2 h 06 min beside the
+  partition's sign-off. With R7's and R8's stage times the side-by-side
+  run would take about 6.5 hours on this machine kind and under 4 on a
+  machine as fast as R3's, against about 8 hours for the order before
+  it (estimates, `runs/r7_release.rst`, section Run time).
 - The sender gives up the read slot while a gather write holds the next
   partition's memory. In the random simulation of the sender it sent a
   beat in 82% to 98% of the cycles where a readable beat and
@@ -342,7 +350,24 @@ step started again while a neighbour's pin loses its access point) and
 edit with `eco/r12_eco_skew.tcl`, which repairs the top's core_clk leaves
 (`eco/r12_clock_skew.tcl`) ahead of release 1.0's edit step; both are
 wired in by `eco/r12.mk` and `eco/r12_skew.mk` for release 1.2's work
-folder only. Release 2.0 adds
+folder only. Release 1.2's run lays out the two levels side by side: the
+partition's chain (release 1.0's stages to GDS on 8 threads, its views,
+their comparison with the committed copy in `eco/r12_part_views`, its ECO,
+its final views and its sign-off) runs in a branch, and the top's flow
+starts at once on the committed views of the routed partition, which the
+partition's flow repeats byte for byte (`make r12-part-views-check`; the
+run fails if any file differs). The top's detailed route runs on
+`R12_ROUTE_THREADS` threads (default 8) beside the
+partition's, so that the two routers fit the machine's memory (by R7's
+and R8's peaks, about 22 GB for the partition's and 16 GB for the top's); its final stage waits
+for the partition's ECO and its ECO rounds for the partition's final
+views. The top's OpenROAD runs with the jemalloc allocator
+(`flow/common/openroad_jemalloc.sh`, Debian's `libjemalloc2`): on the
+partition's routing database the router's first pass gave the same
+markers with a fifth less processor time and gave back its memory between
+passes (run R7), and R8's top repeated R6's figures, made on the C
+library's allocator, through global and detailed route. The partition keeps the C library's
+allocator, so that it still gives release 1.1's files. Release 2.0 adds
 flow files of its own and leaves every file that release 1.1's stages hash
 as it was at commit d6d2665 (82 files, the stage input lists of
 `flow/vbe_part/part.mk`, `flow/vbe_part/views.mk`, `flow/vbe_top/top.mk`
