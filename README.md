@@ -453,8 +453,10 @@ stages.
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD
 with ORFS in `$FLOW_HOME`, Yosys with slang, Verilator, Icarus Verilog,
-KLayout and the ASAP7 kit in `$PDK_ROOT`. Only SIGNOFF PASS counts as signed
-off.
+KLayout and the ASAP7 kit in `$PDK_ROOT`, and for release 1.2's run
+(`make signoff-r12`) Debian's `libjemalloc2`, which
+`flow/common/openroad_jemalloc.sh` loads and without which it stops. Only
+SIGNOFF PASS counts as signed off.
 
 ## Test command
 
