@@ -82,12 +82,17 @@ R12_PART_VIEWS := $(abspath eco/r12_part_views)
 R12_PART_VIEW_FILES = vbe_part.lef vbe_part_slow.lib vbe_part_typical.lib vbe_part_fast.lib \
 	vbe_part_slow.insertion vbe_part_typical.insertion vbe_part_fast.insertion
 
+# TOP_SYNTH_IN is expanded in this make, where TOP_PART_VIEWS is still the
+# build's, so it names the committed slow view itself (R12_SYNTH_PART_LIB).
+# The partition's built views appear while the top is being laid out, and no
+# stage of the top may hash them: make r12-inputs-check.
+R12_SYNTH_PART_LIB = $(R12_PART_VIEWS)/vbe_part_slow.lib
 R12_TOP_ARGS = TOP_WORK=$(R12_TOP_WORK) TOP_THREADS=$(R12_TOP_THREADS) \
 	TOP_PART_VIEWS=$(R12_PART_VIEWS) \
 	TOP_ECO_SETTINGS='$(R12_ECO_SETTINGS)' \
 	VERILOG_FILES='$(addprefix $(R12_SOURCES)/rtl/,$(VBE_TOP_RTL))' \
 	TOP_SYNTH_IN='$(TOP_SETTINGS) eco/r12.mk eco/rtl.patch eco/r12_rtl.patch $(addprefix rtl/,$(VBE_TOP_RTL)) \
-	  constraints/vbe_top.sdc $(TOP_PART_LIB_SLOW) flow/vbe_top/scan_swap.tcl flow/common/scan_swap.tcl'
+	  constraints/vbe_top.sdc $(R12_SYNTH_PART_LIB) flow/vbe_top/scan_swap.tcl flow/common/scan_swap.tcl'
 
 R12_TOP_STAGES = synth floorplan place cts grt route final eco eco2 eco3
 $(addprefix r12-top-,$(R12_TOP_STAGES)): r12-top-%: r12-sources
@@ -133,3 +138,27 @@ r12-part-views-selftest:
 	done
 	@$(MAKE) --no-print-directory r12-part-views-check R12_VIEWS_BUILT=$(R12_PART_VIEWS) > $(R12_VIEWS_SELFTEST)/same.log \
 	  && echo "PASS selftest views_same: the committed views equal themselves"
+
+# The top's stages up to its final one, as make would run them (make -n):
+# none may name a view that the partition's flow writes, since the top is
+# laid out while the partition's chain writes them. The self-test gives
+# synthesis the built slow view, and the check must fail.
+.PHONY: r12-inputs-check r12-inputs-selftest
+r12-inputs-check:
+	@out=$$($(MAKE) --no-print-directory -n r12-top-final R12_SYNTH_PART_LIB='$(R12_SYNTH_PART_LIB)' 2>&1) || \
+	  { echo "FAIL release 1.2 top inputs: make -n r12-top-final failed"; exit 1; }; \
+	hits=$$(printf '%s\n' "$$out" | grep -E '^hash=' | grep -oE '$(PART_BUILD_VIEWS)/[^ ]*|$(PART_VIEWS)/[^ ]*' | sort -u); \
+	stages=$$(printf '%s\n' "$$out" | grep -cE '^hash='); \
+	if [ "$$stages" -lt 7 ]; then echo "FAIL release 1.2 top inputs: $$stages stage hashes in make -n, want 7"; exit 1; fi; \
+	if [ -n "$$hits" ]; then echo "FAIL release 1.2 top inputs: a stage hashes $$hits"; exit 1; fi; \
+	echo "PASS release 1.2 top inputs: $$stages stage hashes, none names the partition's built views"
+
+r12-inputs-selftest:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory r12-inputs-check R12_SYNTH_PART_LIB='$$(TOP_PART_LIB_SLOW)' > build/r12_inputs_selftest.log 2>&1; then \
+	  echo "FAIL selftest inputs_built_view: the check passed a stage that hashes the built view"; exit 1; \
+	elif grep -q 'a stage hashes .*views_build/vbe_part_slow.lib' build/r12_inputs_selftest.log; then \
+	  echo "PASS selftest inputs_built_view: failed as it should"; \
+	else \
+	  echo "FAIL selftest inputs_built_view: no finding in build/r12_inputs_selftest.log"; exit 1; \
+	fi

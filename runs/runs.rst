@@ -591,3 +591,13 @@ the run did not reach the stage that gives the figure.
      - 0 (top's detailed route)
      - .
      - `R8 <r7_release.rst>`_
+   * - R9
+     - both
+     - ``make signoff-r12`` on commit 65b06de from an empty build folder, the two levels side by side for the first time: the partition's views for the top equal the committed ones (all seven files), its files equal R1 to R8, SIGNOFF PASS under the release bars (29 passed); the top's routed database the same file as R8's (detailed route 4 h 03 min on 8 threads beside the partition's router, peak 22.5 GB, the two routers 41.8 GB together); the top's final stage began to lay the top out again from synthesis (a stage input named the partition's built view) and was stopped; went on from the final stage into the first ECO round (the same edit as R8; its route step started again after a neighbour's scan input lost its access point, and was running when the record was committed)
+     - -81.9 (top's final database, ECO round's reading)
+     - .
+     - -18.5 (same)
+     - 0
+     - 0 (top's detailed route)
+     - .
+     - `R9 <r9_release.rst>`_

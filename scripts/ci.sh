@@ -44,6 +44,8 @@ step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run si
 # Release 1.2: the repaired top's RTL and bench, and its synthesis
 step "release 1.2 sources" make r12-sources
 step "release 1.2 partition views check on bad inputs" make r12-part-views-selftest
+step "release 1.2 top stage inputs" make r12-inputs-check
+step "release 1.2 top stage inputs check on a bad input" make r12-inputs-selftest
 step "sender wait bound, release 1.2" make sender-wait
 step "sender wait check on the senders of release 1.1 and with owed turns" make sender-wait-selftest
 step "sender rotation proof, release 1.2" make sender-rotation

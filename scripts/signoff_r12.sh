@@ -92,6 +92,7 @@ after() {
 branch partition_chain partition_chain
 
 step "release 1.2 sources" make r12-sources
+step "release 1.2 top stage inputs" make r12-inputs-check
 step "vbe_top 1.2 to global route" env $top_openroad make r12-top-grt R12_TOP_THREADS=$top_threads
 step "vbe_top 1.2 detailed route" env $top_openroad make r12-top-route R12_TOP_THREADS=$route_threads
 step "vbe_top 1.2 to GDS" after part_eco env $top_openroad make r12-top-final R12_TOP_THREADS=$top_threads

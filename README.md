@@ -54,11 +54,16 @@ Release 1.2 is release 1.1 with five repairs of the top's RTL, and it
 is **not yet laid out or signed off**: no run has yet taken its top through
 the ECO rounds to sign-off. The last finished and signed-off layout is
 release 1.1's, commit a1e3f82 (run R2), and release 1.1 is the release that
-is handed off. Release 1.2's last run, R8 (record `runs/r7_release.rst`),
+is handed off. Release 1.2's last run, R9 (record `runs/r9_release.rst`),
 rebuilt release 1.1's partition with SIGNOFF PASS under the release bars
-and took the top through detailed route with no marker left to its final
-database; it was stopped in the first ECO round's detailed route by the
-end of the session's time. Release 1.1 breaks the interface
+and took the top through detailed route with no marker left, the same
+routed database as R8's, beside it. At the top's final stage R9 began to
+lay the top out again from synthesis, because a stage input list named a
+partition view that the run writes while the top is routed; it was
+stopped, the list was mended (`make r12-inputs-check` guards it), and R9
+went on from the top's final stage into its ECO rounds (record R9, section
+The top laid out again). When this
+was committed, R9 was in the first ECO round's detailed route. Release 1.1 breaks the interface
 specification in five places, all in the top: an AHB-Lite transfer on the
 first two hclk edges after `hresetn` rises is lost, the first stripe after
 a core reset is framed with a copy older than the writes made during the
@@ -257,44 +262,54 @@ on their typical-only views and are estimates.
 
 - The top's layout and sign-off. No run has yet taken the top through its
   ECO rounds to sign-off, so release 1.2 has no SIGNOFF PASS of the top,
-  no own check on a final database of it, and no hand-off views.
-  Run R8 (`make signoff-r12 NUM_THREADS=12 SIGNOFF_ARGS=--release
-  SIGNOFF_RECORD=1` on commit 10f88bc, on the build folder of run R7,
-  which had built the partition to GDS from an empty one) rebuilt release
-  1.1's partition, the same files as R1 to R7, with SIGNOFF PASS under the
-  release bars (29 passed, 2,031 s). It took the top through global route
-  (no overflow; setup -69.4 ps on 5 distributor endpoints by the flow's
-  estimate before detailed route, as in R6) and through detailed route
-  with no marker left (2 h 06 min on 12 threads), reached its final
-  database (2 h 18 min for the stage) and was stopped in the first ECO
-  round's detailed route. The scan chain lengths that the interface
-  specification gives for release 1.2 (chains 8 to 10 of 4,454, 4,454 and
-  679 flops) are read from R6's global-route netlist, the same layout as
-  R8's to that stage; the final netlist's are not yet read.
+  no own check on a final database of it, and no hand-off views. Run R9
+  (`make signoff-r12 NUM_THREADS=12 SIGNOFF_ARGS=--release
+  SIGNOFF_RECORD=1` on commit 65b06de, from an empty build folder, record
+  `runs/r9_release.rst`) laid out both levels side by side for the first
+  time: the partition's views for the top's layout equal the committed ones
+  that the top was built on (`make r12-part-views-check`, all seven files),
+  the partition's files equal those of R1 to R8, and its sign-off passed
+  under the release bars (29 passed). The top's routed database is the
+  same file as R8's (routed on 12 threads there, on 8 here).
+  R9 went on from the top's final stage (the same database as R8's)
+  into the ECO rounds; when this was committed it was in the first round's
+  detailed route, started again after a new cell had taken the last access
+  point of a neighbour's scan input.
+  The scan chain lengths that the interface specification gives for
+  release 1.2 (chains 8 to 10 of 4,454, 4,454 and 679 flops) are read from
+  R6's global-route netlist, the same layout as R8's and R9's to that
+  stage; the final netlist's are not yet read.
 - Core clock skew (limit 100 ps across the hierarchy). The top's final
   database before the ECO rounds read 106.0 ps at SS and 68.3 ps at FF in
   run R6, with setup -81.8 ps and hold -18.6 ps at SS and -12.6 ps at FF
-  (`runs/reports/flat_timing_r12_final_r6.txt`); R8's top repeated R6's
-  figures through global and detailed route. The ECO rounds start with a repair of the
-  top's register leaves (`eco/r12_clock_skew.tcl`; specification, section
-  Core clock skew in the new layout). In R8's first round it ran on the
-  routed database for the first time (`runs/reports/eco1_edit_r8.txt`):
-  aim 486.6 ps at SS, the top's registers on 839 leaves at -54.7 to
-  +51.3 ps about it; it moved 6 late leaves of `gen_lane[1]`'s gatherer
-  one level up their branch (predicted +11.7 to +24.2 ps before wires),
-  padded none and left none outside the window. The step then estimated
-  setup +5.8 ps and hold +4.2 ps (from -81.9 and -18.5 ps) on nets without
-  parasitics. R8 was stopped in that round's detailed route, so the
-  repair's routed and extracted result is not yet known.
-- Run time. The release run lays out both levels side by side (section
-  Build and sign-off), which no run has yet done from its start. On this
-  machine kind R7 took the partition to GDS in 8,790 s (R3, a faster
-  machine: 4,042 s), and R8 the top to global route in 2,122 s beside the
-  partition's ECO and its detailed route in 2 h 06 min beside the
-  partition's sign-off. With R7's and R8's stage times the side-by-side
-  run would take about 6.5 hours on this machine kind and under 4 on a
-  machine as fast as R3's, against about 8 hours for the order before
-  it (estimates, `runs/r7_release.rst`, section Run time).
+  (`runs/reports/flat_timing_r12_final_r6.txt`). The ECO rounds start with
+  a repair of the top's register leaves (`eco/r12_clock_skew.tcl`;
+  specification, section Core clock skew in the new layout). In R8's first
+  round it moved 6 late leaves of `gen_lane[1]`'s gatherer one level up
+  their branch and left no leaf outside its window, and the step estimated
+  setup +5.8 ps and hold +4.2 ps on nets without parasitics
+  (`runs/reports/eco1_edit_r8.txt`). R9's first round
+  gave the same lines; its routed and extracted result is not yet known.
+- Run time. The side-by-side order does not fit a session on this machine
+  kind. In R9 the partition's chain took 4 h 47 min and the top reached the
+  end of its detailed route after 4 h 51 min, of which 4 h 03 min in
+  detailed route on 8 threads (R8: 2 h 06 min on 12 threads): beside each
+  other each router took 17 to 30% more processor time than alone, and the
+  top's router ran on 8 threads for 1 h 41 min after the partition's had
+  ended. The two routers held up to 41.8 GB together, 4 GB under the
+  machine's memory, so the top's router cannot have more threads beside
+  the partition's. By R9's steps and the ratio of this machine's speed to
+  R2's, the whole run takes about 9 to 9.5 hours here and about 4.5 on a
+  machine as fast as R3's (estimates, record R9, section Run time). No
+  order of the steps fits six hours here: the top's own steps alone come
+  to about 6.5 hours, most of its detailed route's time going to a few
+  routing workers that hold 15 to 18 GB each, whose part of the block is
+  not yet found.
+- Gate-level runs. The twelve bench runs pass on R9's synthesized top
+  netlist from three random starts and from all ones, the four new tests
+  among them (`signoff run --only gatesim` while the routers ran,
+  `runs/reports/gatesim_synth_r9.txt`); the final netlist's runs are part
+  of the top's sign-off, not yet reached.
 - The sender gives up the read slot while a gather write holds the next
   partition's memory. In the random simulation of the sender it sent a
   beat in 82% to 98% of the cycles where a readable beat and
@@ -310,8 +325,6 @@ on their typical-only views and are estimates.
 - The bench's `tlast` clear sweep now holds core_clk low while it writes
   CTRL and COUNTER_CLEAR, so that both land on one core_clk edge; the
   specification allows either clock to run slower than rated.
-- Gate-level runs of the new tests have not been run yet; sign-off's
-  gatesim runs them with the final netlist.
 
 ### Release 2.0, open
 
@@ -358,8 +371,9 @@ starts at once on the committed views of the routed partition, which the
 partition's flow repeats byte for byte (`make r12-part-views-check`; the
 run fails if any file differs). The top's detailed route runs on
 `R12_ROUTE_THREADS` threads (default 8) beside the
-partition's, so that the two routers fit the machine's memory (by R7's
-and R8's peaks, about 22 GB for the partition's and 16 GB for the top's); its final stage waits
+partition's, so that the two routers fit the machine's memory (in R9 the
+top's router peaked at 22.5 GB on 8 threads and the partition's at 21.1
+GB, and the two held up to 41.8 GB together); its final stage waits
 for the partition's ECO and its ECO rounds for the partition's final
 views. The top's OpenROAD runs with the jemalloc allocator
 (`flow/common/openroad_jemalloc.sh`, Debian's `libjemalloc2`): on the
