@@ -1493,10 +1493,11 @@ arrival plus the mean insertion that the partition's flow writes beside its
 slow view. A leaf of the top's registers that arrives more than 40 ps after
 that aim takes its driver's clock input from a net higher up the same
 branch, through buffers only, so that no clock gate is passed, and the
-buffers left without load are removed; a leaf more than 55 ps before it
-gets one buffer of the tree's kind ahead of its driver. With the
-partitions' registers at -42 to +30 ps about the aim in R5, the window
-keeps the flat skew at most 95 ps. The round's slew, setup and hold
+buffers left without load are removed; a leaf more than 46 ps before it
+gets one buffer of the tree's kind ahead of its driver. In flat timing of
+the routed top after its first ECO round (run R9), the partitions'
+registers lay at -39.1 to +48.6 ps about the aim, so the window keeps the
+flat skew at most 94.6 ps while the partitions' registers stay there. The round's slew, setup and hold
 repairs follow and see the new arrivals. Own check: flat timing and skew
 (``make flat-timing``) on the final database.
 

@@ -9,12 +9,15 @@
 # R12_SKEW_WINDOW: the top's register leaves are kept between these two
 # arrivals at SS, in ps from the partitions' mean register arrival (each
 # partition's core_clk pin plus the mean insertion beside its slow view).
-# In run R5's flat estimate after the tree (SS), the partitions' registers
-# lay from -42 to +30 ps about it and the top's from -39 to +70 ps. With the
-# top's inside -55 to +40 ps, flat skew is at most 95 ps, under the limit
-# of 100, if the partitions' registers stay where they were.
+# In flat timing of the routed top after its first ECO round (run R9, SS),
+# the partitions' registers lay from -39.1 to +48.6 ps about it (aim 486.6
+# ps; u_part3 the earliest, u_part1 the latest) and the top's from -55.1 to
+# +39.0 ps. With the top's inside -46 to +40 ps, flat skew is at most 94.6
+# ps, under the limit of 100, while the partitions' registers stay there:
+# the partitions are not changed, and the rounds do not touch the top's
+# tree above the partitions' clock pins.
 ifeq ($(TOP_WORK),$(R12_TOP_WORK))
-R12_SKEW_WINDOW = -55 40
+R12_SKEW_WINDOW = -46 40
 TOP_ECO_IN += eco/r12_skew.mk eco/r12_eco_skew.tcl eco/r12_clock_skew.tcl
 $(eval r12_route_round = $(value top_eco_round))
 define top_eco_round

@@ -93,8 +93,60 @@ DRT-1231: a new cell had taken the last access point of the scan input of
 an untouched neighbour, ``gen_lane[2].u_dist.word_entries[93]``. The step
 listed it and stopped, and the recipe started the step again from the
 edited database with that instance's wires taken off (``eco/r12.mk``,
-``eco/r12_eco_route.tcl``). When this record was committed, at 12:15 UTC,
-the second attempt was running.
+``eco/r12_eco_route.tcl``). The second attempt (11:55 to 12:34) left
+1,035, 20, 24 and 0 markers after its four passes (the first 17 min 53 s,
+peak 21.9 GB) and ended with no marker on the 583 nets routed again
+(FLW-0935); the round's final report and GDS followed, and the round
+ended at 12:45.
+
+Flat timing and skew on the round's database (``make flat-timing``, on a
+copy taken out of ``signoff/`` before the second round could replace it;
+``final.odb`` b1b171562e4c; ``runs/reports/flat_timing_r12_eco1_r9.txt``),
+against R6's on the final database before the rounds:
+
+.. list-table:: Flat timing, first ECO round (R9) against the final database (R6)
+   :header-rows: 1
+
+   * - Figure
+     - R6, before the rounds
+     - R9, after the first round
+   * - core_clk skew, SS
+     - 106.0 ps (431.3 to 537.3 ps)
+     - 103.7 ps (431.5 to 535.2 ps), limit 100
+   * - core_clk skew, FF
+     - 68.3 ps
+     - 68.3 ps
+   * - setup, func, SS
+     - -81.8 ps
+     - -93.2 ps, TNS -175.7 ps (3 endpoints)
+   * - hold, func, SS and FF
+     - -18.6 and -12.6 ps
+     - +4.9 and +1.0 ps
+   * - shift, setup and hold
+     - pass (hold +5.3 ps SS, +1.5 ps FF)
+     - pass (hold +26.9 ps SS, +4.1 ps FF)
+
+The skew repair brought the top's late leaves in: the top's registers now
+lie from 431.5 to 525.6 ps, -55.1 to +39.0 ps about the aim of 486.6 ps. But
+the late end is now a partition's register, ``u_part1``'s at 535.2 ps
+(+48.6 ps), and the partitions' registers lie from -39.1 ps (``u_part3``)
+to +48.6 ps: the window of -55 to +40 ps rested on R5's estimate after the
+tree, -42 to +30 ps, and cannot give 100 ps or less on the routed top. Each
+partition's registers span about 68 ps, and the partitions' clock pins
+reach them up to 20 ps apart. The commit of this record sets the window's
+early bound to -46 ps (``eco/r12_skew.mk``; specification, section Core
+clock skew in the new layout), which keeps the flat skew at most 94.6 ps
+while the partitions' registers stay where R9 measured them; no run has
+used it yet.
+
+Setup got worse than the round's estimate (+5.8 ps on nets without
+parasitics): three endpoints fail, all ``gen_lane[3].u_dist.pix_in_data``
+bits from ``word_read_select[1]``, the worst -93.2 ps, through a repeater
+pair on a long net (``wire13469`` BUFx2, 49.8 ps, then ``wire12531``
+BUFx12f, 230.4 ps). The same distributor endpoint led setup at global
+route in R6 and R8. The second round, which repairs on this
+extraction, began at 12:45 with the old window and was still running when
+this record was committed.
 
 The partition
 -------------
@@ -235,5 +287,13 @@ sign-off). Most of the detailed route's time and all of its memory peak
 are in a few routing workers: in the first pass the steps from 30 to 40%
 and from 80 to 90% took 12 and 24 minutes and the router held 18.7 and
 20.7 GB, against about 5 GB between them, and the ECO round's first pass,
-which sweeps the whole block, held 20.1 GB at 11:46. Which part of the top
-those workers route was not found in this run.
+which sweeps the whole block, held 21.9 GB at its peak. Which workers
+those are was not traced in this run. A first look at where the router
+has most to do (``scripts/tile_density.py`` on R9's ``routed.odb``, 25 um
+tiles): the top's own logic sits in the centre, x = 400 to 625 um, where a
+column of tiles holds up to 78,216 instance pins against about 2,700 over a
+partition; the densest tile, x = 500 to 525 um and y = 75 to 100 um, holds
+4,718 instances and 17,570 pins with 66% of its area in cells (fill, tap
+and decap cells left out), and the next ones 35 to 50%
+(``runs/reports/tile_density_r9.txt``). Whether those tiles are the slow
+workers is not yet shown.

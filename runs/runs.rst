@@ -593,11 +593,11 @@ the run did not reach the stage that gives the figure.
      - `R8 <r7_release.rst>`_
    * - R9
      - both
-     - ``make signoff-r12`` on commit 65b06de from an empty build folder, the two levels side by side for the first time: the partition's views for the top equal the committed ones (all seven files), its files equal R1 to R8, SIGNOFF PASS under the release bars (29 passed); the top's routed database the same file as R8's (detailed route 4 h 03 min on 8 threads beside the partition's router, peak 22.5 GB, the two routers 41.8 GB together); the top's final stage began to lay the top out again from synthesis (a stage input named the partition's built view) and was stopped; went on from the final stage into the first ECO round (the same edit as R8; its route step started again after a neighbour's scan input lost its access point, and was running when the record was committed)
-     - -81.9 (top's final database, ECO round's reading)
-     - .
-     - -18.5 (same)
+     - ``make signoff-r12`` on commit 65b06de from an empty build folder, the two levels side by side for the first time: the partition's views for the top equal the committed ones (all seven files), its files equal R1 to R8, SIGNOFF PASS under the release bars (29 passed); the top's routed database the same file as R8's (detailed route 4 h 03 min on 8 threads beside the partition's router, peak 22.5 GB, the two routers 41.8 GB together); the top's final stage began to lay the top out again from synthesis (a stage input named the partition's built view) and was stopped; went on from the final stage through its first ECO round (the same edit as R8; route started again once after a neighbour's scan input lost its access point, then clean): flat skew 103.7 ps at SS (limit 100, the late end a partition's register at +48.6 ps about the aim), setup -93.2 ps, hold +4.9 / +1.0 ps; in the second round when the record was committed
+     - -93.2 (flat, after the first ECO round)
+     - -175.7 (same)
+     - +1.0 (flat, FF, same)
      - 0
-     - 0 (top's detailed route)
+     - 0 (first ECO round's route)
      - .
      - `R9 <r9_release.rst>`_

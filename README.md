@@ -62,8 +62,9 @@ lay the top out again from synthesis, because a stage input list named a
 partition view that the run writes while the top is routed; it was
 stopped, the list was mended (`make r12-inputs-check` guards it), and R9
 went on from the top's final stage into its ECO rounds (record R9, section
-The top laid out again). When this
-was committed, R9 was in the first ECO round's detailed route. Release 1.1 breaks the interface
+The top laid out again). Its first ECO
+round read flat core_clk skew 103.7 ps at SS (limit 100) and setup -93.2
+ps, with hold met; when this was committed R9 was in its second round. Release 1.1 breaks the interface
 specification in five places, all in the top: an AHB-Lite transfer on the
 first two hclk edges after `hresetn` rises is lost, the first stripe after
 a core reset is framed with a copy older than the writes made during the
@@ -272,9 +273,9 @@ on their typical-only views and are estimates.
   under the release bars (29 passed). The top's routed database is the
   same file as R8's (routed on 12 threads there, on 8 here).
   R9 went on from the top's final stage (the same database as R8's)
-  into the ECO rounds; when this was committed it was in the first round's
-  detailed route, started again after a new cell had taken the last access
-  point of a neighbour's scan input.
+  through its first ECO round (route started again once, after a new cell
+  had taken the last access point of a neighbour's scan input, and clean);
+  when this was committed it was in its second round.
   The scan chain lengths that the interface specification gives for
   release 1.2 (chains 8 to 10 of 4,454, 4,454 and 679 flops) are read from
   R6's global-route netlist, the same layout as R8's and R9's to that
@@ -289,7 +290,15 @@ on their typical-only views and are estimates.
   their branch and left no leaf outside its window, and the step estimated
   setup +5.8 ps and hold +4.2 ps on nets without parasitics
   (`runs/reports/eco1_edit_r8.txt`). R9's first round
-  gave the same lines; its routed and extracted result is not yet known.
+  gave the same lines, and on its routed and extracted database flat
+  timing read skew 103.7 ps at SS and 68.3 ps at FF, setup -93.2 ps on
+  three distributor endpoints of `gen_lane[3]`, hold +4.9 ps SS and +1.0
+  ps FF, and shift passing (`runs/reports/flat_timing_r12_eco1_r9.txt`).
+  The top's registers lay at -55.1 to +39.0 ps about the aim, but `u_part1`'s latest register lies +48.6 ps after it: the
+  partitions' registers span -39.1 to +48.6 ps on the routed top, not the
+  -42 to +30 ps of the estimate that set the window. The window's early
+  bound is now -46 ps (`eco/r12_skew.mk`), for at most 94.6 ps; no run has
+  used it yet.
 - Run time. The side-by-side order does not fit a session on this machine
   kind. In R9 the partition's chain took 4 h 47 min and the top reached the
   end of its detailed route after 4 h 51 min, of which 4 h 03 min in
@@ -303,8 +312,9 @@ on their typical-only views and are estimates.
   machine as fast as R3's (estimates, record R9, section Run time). No
   order of the steps fits six hours here: the top's own steps alone come
   to about 6.5 hours, most of its detailed route's time going to a few
-  routing workers that hold 15 to 18 GB each, whose part of the block is
-  not yet found.
+  routing workers that hold 15 to 18 GB each, not yet traced to a part of
+  the block; the top's own logic is packed into the centre, up to 66% of a
+  25 um tile in cells (record R9, `scripts/tile_density.py`).
 - Gate-level runs. The twelve bench runs pass on R9's synthesized top
   netlist from three random starts and from all ones, the four new tests
   among them (`signoff run --only gatesim` while the routers ran,
@@ -459,7 +469,7 @@ stages.
 | `tests/` | vectors written by the model, four-state check bench, bad inputs for the self-tests |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS settings and hooks per level, common hooks |
-| `scripts/` | CI and sign-off drivers, floorplan and legality checks, four-state, scan shift, flat timing, layout targets, IR maps and flat IR, SRAM power views, hand-off, reset bypass proof |
+| `scripts/` | CI and sign-off drivers, floorplan and legality checks, four-state, scan shift, flat timing, layout targets, IR maps and flat IR, SRAM power views, hand-off, reset bypass proof, tile density of a routed database |
 | `signoff/` | sign-off configuration per level, locked limits, pending list |
 | `runs/` | run table, run records, layout pictures, IR maps (`runs/ir/`), report excerpts |
 
