@@ -1004,6 +1004,9 @@ launch edge, so a chain still shifts one bit a cycle and keeps its length
 in flops. The chains hold 5,168 and 5,168 flops in the partition, as in release
 1.1, and 4,454, 4,453 and 674 in chains 8, 9 and 10 at the top, as in
 release 1.1's ECO'd top (T24).
+Each chain port of both levels has one buffer beside its pin (BUFx2 where
+the flow adds it), the only load of ``scan_in[i]`` and the only driver of
+``scan_out[i]``.
 
 Spare cells
 -----------

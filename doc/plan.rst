@@ -1635,6 +1635,16 @@ Links that part one level up, and the few below the margin, are left
 to hold repair. The scan wire grows a little: 2.55 um a link on average in
 the partition against 2.06, and 3.08 against 2.71 at the top.
 
+The chains join their ports after the flow's port buffering, so a chain
+port would have a buffer only where repair put one on a long wire, and
+sign-off wants a buffer at every port that switches. The same step
+therefore gives each chain port a BUFx2 beside its pin: the only load of
+``scan_in[i]`` and the only driver of ``scan_out[i]``, where the port does
+not already have one buffer alone. The port's own net is held
+(dont_touch), because the resizer's setup repair removes buffers, though
+none on a held net; the buffer itself stays free to be resized, since the
+resizer stops (RSZ-3006) where it would buffer a net ahead of a held cell.
+
 Run on R2's placed databases, the order left these links (P12 for the
 partition, T23 for the top).
 

@@ -317,3 +317,30 @@ sender-rotation-selftest: sender-owed-sources
 	@mkdir -p $(SELFTEST)
 	@$(call expect_failure,sender_rotation_owed,bash tests/sender_rotation/check.sh \
 	  --rtl $(SENDER_OWED)/rtl --work build/sender_rotation_selftest,FAIL sender rotation: g_partition.*\.rotation fails at step)
+
+# Release 2.0's chain-order step on a small chain (tests/scan_order): the
+# step keeps every functional connection, where a buffer on the old last
+# flop's QN also feeds logic, and gives each chain port one buffer on a
+# held net. The selftest runs it on two copies of the step, one that takes
+# the chain's end above such a buffer and one that leaves scan_in on its
+# first flop, and each must fail.
+.PHONY: scan-order-test scan-order-selftest
+SCAN_ORDER_TEST = build/scan_order_test
+scan_order_check = SCAN_ORDER=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -exit -no_init -no_splash tests/scan_order/check.tcl
+
+scan-order-test:
+	@mkdir -p $(SCAN_ORDER_TEST)
+	@$(call scan_order_check,flow/common/scan_order.tcl) > $(SCAN_ORDER_TEST)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(SCAN_ORDER_TEST)/check.log; \
+	  grep -q '^PASS scan order: 4 of 4' $(SCAN_ORDER_TEST)/check.log && [ $$status -eq 0 ]
+
+scan-order-selftest:
+	@mkdir -p $(SELFTEST) $(SCAN_ORDER_TEST)
+	@grep -q 'if {$$loads > ' flow/common/scan_order.tcl && \
+	  grep -v 'if {$$loads > ' flow/common/scan_order.tcl > $(SCAN_ORDER_TEST)/tail_above_buffer.tcl
+	@grep -q 'if {\[llength $$loads\] == 1 && \[scan_order_is_buffer' flow/common/scan_order.tcl && \
+	  sed 's/if {\[llength $$loads\] == 1 && \[scan_order_is_buffer/if {1 || [scan_order_is_buffer/' \
+	  flow/common/scan_order.tcl > $(SCAN_ORDER_TEST)/no_port_buffer.tcl
+	@$(call expect_failure,scan_order_tail,$(call scan_order_check,$(SCAN_ORDER_TEST)/tail_above_buffer.tcl),FAIL functional sources kept)
+	@$(call expect_failure,scan_order_port,$(call scan_order_check,$(SCAN_ORDER_TEST)/no_port_buffer.tcl),FAIL scan_in\[0\] meets one buffer)

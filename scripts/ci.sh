@@ -62,6 +62,8 @@ step "partition 2.0 floorplan and scan targets" make part2-check
 step "partition 2.0 legal placement and supplies" make part2-check-legal
 step "partition 2.0 spare cells" make part2-spares
 step "spare cell check on a bad input" make spares-selftest
+step "chain-order step on a small chain" make scan-order-test
+step "chain-order step check on bad copies of the step" make scan-order-selftest
 step "cell class count on a bad input" make cell-classes-selftest
 step "early sign-off, partition 2.0" signoff_step build/ci/early_part2.log run signoff/vbe_part_r2.toml --early build/r2/vbe_part/placed.odb --out build/signoff/ci_early_part2
 step "partition 2.0 views" make part2-place-views NUM_THREADS=${CI_THREADS:-8}

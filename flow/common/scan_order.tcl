@@ -64,7 +64,10 @@ foreach entry $::env(SCAN_CHAINS) {
 
 # The head of a chain is the net on its first SI, which may be a buffered
 # copy of the scan_in port; the tail is the pin (an output buffer's input or
-# the scan_out port) fed by the last flop's QN.
+# the scan_out port) fed by the last flop's QN. The tail moves up through a
+# buffer only while the net below that buffer feeds the chain's end alone:
+# a buffer whose output also reaches logic (a repair buffer on the last
+# flop's QN) carries that flop's function, and must stay on that flop.
 proc scan_order_ends {block index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -95,6 +98,11 @@ proc scan_order_ends {block index} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq "NULL"} { error "scan_order: scan_out\[$index\] has no driver" }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > ([lindex $tail 0] eq "iterm" ? 1 : 0)} { break }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} { break }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -321,5 +329,82 @@ foreach key [lsort [dict keys $bins]] {
   utl::info FLW 943 "scan_order: links at level [lindex $key 0] with hold slack [lindex $key 1] ps: [dict get $bins $key]"
 }
 utl::info FLW 942 "scan_order: $lockups lockup latches on links that part two or more levels up with hold slack under $threshold ps."
+
+# a buffer at each chain port
+# The chains join their ports after buffer_ports has run, so a chain port
+# has a buffer only where repair puts one on a long wire, and sign-off's
+# electrical check wants a buffer or pad at each port that switches. Each
+# chain port gets a buffer beside its pin, the only load of an input port
+# and the only driver of an output port. The port's own net is held: the
+# resizer's setup repair removes buffers (UnbufferMove), but none on a held
+# net. The buffer itself stays free, since the resizer stops with RSZ-3006
+# where it would buffer a net ahead of a held cell.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+if {$port_buffer eq "NULL"} { error "scan_order: no BUFx2_ASAP7_75t_R" }
+set core [$block getCoreArea]
+proc scan_order_port_place {inst bterm core} {
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+proc scan_order_is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+set port_buffers 0
+dict for {clock indices} $chains {
+  foreach index $indices {
+    # input: one buffer, the port net's only load
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] == 1 && [scan_order_is_buffer [[lindex $loads 0] getInst]]} {
+      set inst [[lindex $loads 0] getInst]
+    } else {
+      set inst [odb::dbInst_create $block $port_buffer "scan_in_${index}_buffer"]
+      set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $buffered
+      scan_order_port_place $inst $bterm $core
+      incr port_buffers
+    }
+    $net setDoNotTouch 1
+
+    # output: one buffer, the port net's driver and nothing else on it;
+    # the port keeps its net, and what was on it moves behind the buffer
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set net [$bterm getNet]
+    set driver NULL
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr others }
+    }
+    if {$driver ne "NULL" && $others == 0 && [scan_order_is_buffer [$driver getInst]]} {
+      set inst [$driver getInst]
+    } else {
+      set inst [odb::dbInst_create $block $port_buffer "scan_out_${index}_buffer"]
+      set chain_net [odb::dbNet_create $block "scan_out_${index}_chain"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+      }
+      [$inst findITerm A] connect $chain_net
+      [$inst findITerm Y] connect $net
+      scan_order_port_place $inst $bterm $core
+      incr port_buffers
+    }
+    $net setDoNotTouch 1
+  }
+}
+utl::info FLW 944 "scan_order: $port_buffers buffers added at chain ports; each chain port has one buffer, and its port net is held."
 global_connect
 estimate_parasitics -placement

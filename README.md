@@ -26,7 +26,8 @@ own checks on the ECO'd top pass in the same run: the four-state reset
 check on the patched RTL, scan shift through every chain of both final
 netlists, flat timing and skew, layout targets, the reset bypass proof,
 the hand-off views read back, and flat IR. The run took 7 h 08 min (25,710 s) on 8
-threads (`runs/r2_release.rst`). `signoff/pending` holds no row.
+threads (`runs/r2_release.rst`). `signoff/pending` holds no row of
+release 1.1; its rows are release 2.0's (see Release 2.0, open).
 
 The ECO'd top that R2 built is the one that was first signed off stage by
 stage in run T22 (record `runs/t15_top_eco1.rst`, layout
@@ -150,7 +151,7 @@ passed, vbe_top SIGNOFF PASS with 29 passed. Our own checks in that run
 pass: the four-state reset check, scan shift through every chain of both
 final netlists, flat timing and skew, layout targets, the shift mode's
 reset bypass proof, the hand-off views read back, and flat IR at 1.25
-times the virus power. `signoff/pending` holds no row.
+times the virus power. `signoff/pending` holds no row of release 1.0.
 
 R1 gave the same design as the runs that first reached SIGNOFF PASS stage
 by stage: the partition equal to run P11 (the routed database of run P8
@@ -338,24 +339,52 @@ on their typical-only views and are estimates.
 
 ### Release 2.0, open
 
-- No run of release 2.0 has yet reached sign-off. Run RH2, the release run
-  rehearsed on a clean clone of the height cut, built the partition to GDS
-  (106 minutes on 12 threads) and the top to global route, and was stopped
-  by the end of its session in the top's detailed route. Its partition ECO
-  failed (46 router markers on the nets that it routed again), and the
-  partition's final setup was -1.3 ps at SS before the ECO (record
-  `runs/rh2_rehearsal.rst`).
+- A `make signoff` run of commit c9aafa5 from a clean checkout, made
+  outside this machine, reached the sign-off of both levels. The project
+  holds only its three failed sign-off items (record
+  `runs/p19_scan_ports.rst`, section What failed), not the rest of its
+  reports, its own checks or its times:
+  - `vbe_top_r2` setup at SS, -41.8 ps from
+    `gen_lane[3].u_dist.word_read_select[0]` to
+    `gen_lane[3].u_dist.pix_in_data[10]`, 3 of 20,276 endpoints, -73.65 ps
+    in all. Open, in `signoff/pending`: the same distributor path as
+    release 1.2's miss (run R9), not repaired by the top's ECO rounds; no
+    fix has been tried.
+  - `vbe_top_r2` equiv, `u_cfg_sync.status_core_q[297]`'s next state
+    differs from the synthesised netlist. Cause found and fixed: release
+    2.0's chain-order step (`flow/common/scan_order.tcl`) moved a chain's
+    end past a repair buffer on the old last flop's QN that also fed logic,
+    which then read another flop. On T27's placed top the step as at
+    c9aafa5 failed the sign-off command's equiv on
+    `u_cfg_sync.status_core_q[135]` and the step as now passes it. No run
+    has yet taken the top to a final database with the fix, so the row
+    stays in `signoff/pending` until one passes.
+  - `vbe_part_r2` electrical, `scan_in[1]` met its first flop's scan input
+    with no buffer: the chains join their ports after the flow's port
+    buffering. The chain-order step now gives every chain port one buffer
+    and holds the port's net against the resizer's buffer removal.
+    No run has yet taken the partition through sign-off with it.
+  `make scan-order-test` runs the step on a small chain and checks that no
+  functional connection moves and that each chain port has one buffer;
+  `make scan-order-selftest` shows it failing on the step without each of
+  the two repairs (both in CI).
+- Run RH2, the release run rehearsed on a clean clone of the height cut,
+  built the partition to GDS (106 minutes on 12 threads) and the top to
+  global route, and was stopped by the end of its session in the top's
+  detailed route (record `runs/rh2_rehearsal.rst`).
 - The run time: RH2's stages would have taken about 7 hours, over the six
   that the specification allows (section Release 2.0, Run time). The top
   ran on 8 threads where 12 were asked for, the partition's detailed route
   took 75 minutes, and the top's global route needs 21 minutes because of
-  an overflow at u_part1's pins. The next run carries the fixes named in
-  the record; its time is not yet measured.
-- Not yet run: the top's ECO rounds and sign-off, both levels' sign-off
-  under the release bars, the own checks and power by group on release
-  2.0's final databases.
+  an overflow at u_part1's pins. The time of the run of c9aafa5 is not held
+  here.
+- Not run on this machine: the top's detailed route, ECO rounds and
+  sign-off, the own checks and power by group on release 2.0's final
+  databases.
 - Each spare group's TIELO drives all 37 of the group's inputs, and
-  whether sign-off's electrical check accepts it is not yet known (row V5).
+  whether sign-off's electrical check accepts it is not yet known here (row
+  V5): the run of c9aafa5 failed electrical only at the partition's
+  `scan_in[1]`, but its full report is not held here.
 - At the top, the delay cells off the scan links rose from 822 to 1,310 in
   T24 (trees without dummy loads, new outline); not yet explained.
 - The figures of release 2.0 above come from development runs, not from a
