@@ -547,7 +547,8 @@ placed in run T24), with only the requirements beside them.
        capacitance or fanout limit on it cannot be repaired.
      - medium
      - Sign-off's electrical check on both levels decides.
-     - open: signoff electrical on vbe_part_r2 and vbe_top_r2
+     - partition: signoff electrical on vbe_part_r2 passes (run P19, 13
+       of 13 items); top: open, signoff electrical on vbe_top_r2
    * - V6
      - The width-only shrink takes 380 um2 from the central band too, and a
        4.61 um height cut gives a smaller top (170,467 against 171,133 um2)

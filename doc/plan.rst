@@ -1635,6 +1635,11 @@ Links that part one level up, and the few below the margin, are left
 to hold repair. The scan wire grows a little: 2.55 um a link on average in
 the partition against 2.06, and 3.08 against 2.71 at the top.
 
+A chain's new end is joined where its old end parted from the old last
+flop: the step walks back from ``scan_out`` through buffers only while the
+net below a buffer feeds the chain's end alone, so a buffer on the old last
+flop's QN that also feeds logic stays on that flop.
+
 The chains join their ports after the flow's port buffering, so a chain
 port would have a buffer only where repair put one on a long wire, and
 sign-off wants a buffer at every port that switches. The same step

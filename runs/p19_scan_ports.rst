@@ -115,19 +115,98 @@ on its first flop, and each fails as it should. Both are in CI.
 P19: the partition again
 ========================
 
-The partition of release 2.0 is being built again with the step as now
-(``make part2-final`` on 12 threads, then its ECO on 8 and its sign-off);
-its results follow in this record.
+Release 2.0's partition was built here from an empty build folder with the
+step as now, by the same make targets, in the same order and on the same
+threads as the partition's branch of ``make signoff``
+(``scripts/signoff_r2.sh``): ``make part2-final NUM_THREADS=12``, ``make
+part2-build-views NUM_THREADS=12``, ``make part2-eco NUM_THREADS=8``,
+``make part2-views NUM_THREADS=8``, ``make sram-views``, then ``signoff run
+signoff/vbe_part_r2.toml -j 8 --release``. The build folder was new on this
+machine (15 cores, 48 GB). Before the final version of the step, the tree
+stage ran once with the step as at c9aafa5 (the unbuffered ports above) and
+once with the buffer held (stopped at global route by RSZ-3006); the
+figures below are all from the run with the step as now.
+
+- Tree stage 123 s, with 3 lockup latches and the 2 port buffers; 334 hold
+  buffers after it. Global route 336 s (345,827 um), 126 hold buffers and
+  16 setup buffers in its repair.
+- Detailed route 56 min 31 s on 12 threads (8 h 33 min of processor
+  time, peak 22.7 GB), markers 14,894, 1,604, 965, 47, 3, 2, 2 and 0.
+  ``make part2-final`` took 4,121 s from the tree stage on.
+- The ECO read setup +26.4 ps and hold +6.1 ps on the final report's
+  parasitics and changed nothing (no net to route again).
+- The final netlist's chain ports: ``scan_in[0]`` on ``wire4551``,
+  ``scan_in[1]`` on ``scan_in_1_buffer``, ``scan_out[0]`` from
+  ``scan_out_0_buffer``, ``scan_out[1]`` from ``wire4549``.
+
+The first sign-off under the release bars (``-j 8 --release``, 04:17 to
+04:39 UTC) passed every check but ``record``::
+
+    PASS  electrical   13 of 13 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 316 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for vbe_part_r2: run once with --record, and commit it
+    SIGNOFF FAIL vbe_part_r2 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The command refuses ``--record`` with ``--release``, so a run of its own
+with ``--record`` (``-j 8``, SIGNOFF PASS, 28 passed) wrote the
+configuration's 15 figures to ``runs/signoff.csv``, and a second run under
+the release bars (``-j 12 --release``, 05:00 to 05:21 UTC;
+``runs/reports/signoff_vbe_part_r2_p19.txt``) passed::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vbe_part_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +26.4 ps, hold +6.1 ps, power 58.301 mW at the virus window
+(goal at most 59.53), die 28,394 um2, cell area 7,636.9 um2, 258,460 um of
+wire, 43,232 timed endpoints. This is the partition's sign-off on a build
+by the release targets, not a whole release run: the top was not laid out
+past global route here.
+
+T28: the top on P19's views, to global route
+============================================
+
+The top of release 2.0 was built here from synthesis to global route on
+P19's views of the routed partition, with the step as now (``make top2-grt
+NUM_THREADS=8``, from 04:10 to 04:48 UTC, beside P19's ECO and sign-off).
+It was not taken further: its detailed route alone took over an hour in
+earlier runs of this top. The step found every chain port of the top with
+one buffer already (``FLW-0944 ... 0 buffers added``) and put 10 lockup
+latches in. The sign-off command's ``equiv`` (on copies of
+``signoff/vbe_top_r2.toml`` that point at each database and at P19's
+views) passes on the tree database and on the global-route database, 6 of
+6 each.
+
+Global route: 405,461 um, no overflow left. Its repair left setup at
+-18.3 ps on one endpoint, ``gen_lane[3].u_dist.pix_in_data[14]``, the same
+distributor path that fails at sign-off in the run of c9aafa5. Read on the
+global-route database with its global-route parasitics (slow corner)::
+
+    _31650_/Y (OA222x2)      word entry select, at x = 519.5 um
+    place4340/Y (BUFx12)     at x = 561.2 um, 945.0 ps
+    _41480_/B (OA21x2)       at x = 799.8 um, slew 874.0 ps, wire 291.0 ps
+    pix_in_data[14]/D        1,334.4 ps, required 1,322.8 ps, slack -11.6 ps
+
+The distributor's word-entry and pixel select logic lies beside the
+staging SRAMs (x = 520 to 560 um), and its link flops at ``u_part3``'s pins
+(x = 800 um, the partition at x = 806.6 um), so about 240 um of wire lies
+inside the cycle after five levels of select logic. ``pix_in_data[10]``,
+the endpoint that fails in the run of c9aafa5, reads +11.0 ps here, from
+``word_read_select[2]`` through a chain of five repeaters along y = 160
+um, and on that path the capture clock (508.0 ps) arrives 56.9 ps before
+the launch clock (564.9 ps).
 
 Open
 ====
 
 - The top's setup at SS (-41.8 ps in the run of c9aafa5) is listed in
-  ``signoff/pending``. The path runs from ``word_read_select[0]``, which
-  selects one of the distributor's three 193-bit word entries for the
-  head, through the head's pixel field to the link flops at the
-  partition's pins; release 1.2's top misses on the same path (run R9,
-  -93.2 ps flat). No fix has been tried.
+  ``signoff/pending``: the distributor's select logic beside the staging
+  SRAMs and its link flops at the partition's pins (T28 above); release
+  1.2's top misses on the same path (run R9, -93.2 ps flat). No fix has
+  been tried.
 - The top's ``equiv`` on a final database with the new step has not been
-  run: the top was not laid out past global route here. The row stays in
-  ``signoff/pending`` until a run passes it.
+  run: the top was not laid out past global route here (it passes on T28's
+  tree and global-route databases). The row stays in ``signoff/pending``
+  until a run passes it on a final database.

@@ -601,3 +601,33 @@ the run did not reach the stage that gives the figure.
      - 0 (first ECO round's route)
      - .
      - `R9 <r9_release.rst>`_
+   * - T27
+     - vbe_top
+     - release 2.0's top placed on P19's placed-partition views; the chain-order step run alone on it: as at c9aafa5 it moved a chain's end past a repair buffer that also fed logic and the sign-off command's equiv failed on u_cfg_sync.status_core_q[135]; as now equiv passes (6 of 6); the tree stage does not complete on those views (clock_balance, a tap over 40 ps from its target)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `T27 <p19_scan_ports.rst>`_
+   * - P19
+     - vbe_part
+     - release 2.0's partition from an empty build folder with the chain-order step as now, by the partition branch of ``make signoff``: one buffer at each chain port, detailed route 56 min 31 s on 12 threads to 0 markers, ECO with nothing to change; sign-off under the release bars passed every check but record (no row yet in runs/signoff.csv), then after a --record run SIGNOFF PASS under the release bars, 29 passed, electrical 13 of 13 and equiv 6 of 6
+     - +26.4
+     - .
+     - +6.1
+     - .
+     - 0
+     - 7,636.9
+     - `P19 <p19_scan_ports.rst>`_
+   * - T28
+     - vbe_top
+     - release 2.0's top from synthesis to global route on P19's views with the chain-order step as now (8 threads): every chain port already had one buffer, 10 lockups; the sign-off command's equiv passes on the tree and global-route databases; global route 405,461 um without overflow, setup -18.3 ps after its repair on one distributor endpoint of gen_lane[3] (select logic beside the staging SRAMs, link flops 240 um away at u_part3's pins); not taken further
+     - -18.3 (global route)
+     - -18.3
+     - .
+     - 0
+     - .
+     - .
+     - `T28 <p19_scan_ports.rst>`_

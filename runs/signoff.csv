@@ -14,6 +14,21 @@ vbe_part,setup_slack_ns,0.023504
 vbe_part,synth_cells,48246
 vbe_part,timed_endpoints,43226
 vbe_part,wire_length_um,259562
+vbe_part_r2,bench_pixels_per_cycle,4
+vbe_part_r2,bench_window_end_ns,7973.1
+vbe_part_r2,bench_window_start_ns,1123.2
+vbe_part_r2,cell_area_um2,7636.87
+vbe_part_r2,core_area_um2,27665.1
+vbe_part_r2,die_area_um2,28393.9
+vbe_part_r2,excepted_endpoints,0
+vbe_part_r2,exceptions,4
+vbe_part_r2,hold_slack_ns,0.00606
+vbe_part_r2,period_ns,0.8417
+vbe_part_r2,power_mw,58.3009
+vbe_part_r2,setup_slack_ns,0.026418
+vbe_part_r2,synth_cells,48246
+vbe_part_r2,timed_endpoints,43232
+vbe_part_r2,wire_length_um,258465
 vbe_top,bench_pixels_per_cycle,4
 vbe_top,bench_window_end_ns,7973.1
 vbe_top,bench_window_start_ns,1123.2

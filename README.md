@@ -347,27 +347,33 @@ on their typical-only views and are estimates.
   - `vbe_top_r2` setup at SS, -41.8 ps from
     `gen_lane[3].u_dist.word_read_select[0]` to
     `gen_lane[3].u_dist.pix_in_data[10]`, 3 of 20,276 endpoints, -73.65 ps
-    in all. Open, in `signoff/pending`: the same distributor path as
-    release 1.2's miss (run R9), not repaired by the top's ECO rounds; no
-    fix has been tried.
+    in all: open, in `signoff/pending`. The distributor's select logic
+    lies beside the staging SRAMs and its link flops 240 um away at
+    `u_part3`'s pins (run T28 reads -18.3 ps on the same path at global
+    route); release 1.2's top misses on it too (run R9). No fix has been
+    tried.
   - `vbe_top_r2` equiv, `u_cfg_sync.status_core_q[297]`'s next state
-    differs from the synthesised netlist. Cause found and fixed: release
-    2.0's chain-order step (`flow/common/scan_order.tcl`) moved a chain's
-    end past a repair buffer on the old last flop's QN that also fed logic,
-    which then read another flop. On T27's placed top the step as at
-    c9aafa5 failed the sign-off command's equiv on
-    `u_cfg_sync.status_core_q[135]` and the step as now passes it. No run
-    has yet taken the top to a final database with the fix, so the row
-    stays in `signoff/pending` until one passes.
-  - `vbe_part_r2` electrical, `scan_in[1]` met its first flop's scan input
-    with no buffer: the chains join their ports after the flow's port
-    buffering. The chain-order step now gives every chain port one buffer
-    and holds the port's net against the resizer's buffer removal.
-    No run has yet taken the partition through sign-off with it.
-  `make scan-order-test` runs the step on a small chain and checks that no
-  functional connection moves and that each chain port has one buffer;
-  `make scan-order-selftest` shows it failing on the step without each of
-  the two repairs (both in CI).
+    differs from the synthesised netlist: in `signoff/pending` until a run
+    of the top passes it. The cause is in the chain-order step and is
+    fixed there (record P19): the step now parts a chain's end from its
+    old last flop below any buffer that also feeds logic. On T27's placed
+    top the sign-off command's equiv fails with the step as at c9aafa5 and
+    passes with the step as now, and it passes on T28's tree and
+    global-route databases; no run has taken the top past global route
+    with it.
+  - `vbe_part_r2` electrical, `scan_in[1]` meeting its first flop's scan
+    input with no buffer: fixed in the same step, which now gives every
+    chain port one buffer on a held port net. Run P19 built the partition
+    again here with it, by the partition's branch of `make signoff`, and
+    `signoff run signoff/vbe_part_r2.toml --release` gives SIGNOFF PASS,
+    29 passed, electrical and equiv among them, after a `--record` run of
+    the same database wrote `vbe_part_r2`'s figures to `runs/signoff.csv`
+    (`runs/reports/signoff_vbe_part_r2_p19.txt`). This is the partition's
+    sign-off of a build by its release targets, not of a whole release
+    run.
+  `make scan-order-test` runs the step on a small chain and checks both
+  repairs; `make scan-order-selftest` shows it failing on the step without
+  each of them (both in CI).
 - Run RH2, the release run rehearsed on a clean clone of the height cut,
   built the partition to GDS (106 minutes on 12 threads) and the top to
   global route, and was stopped by the end of its session in the top's
@@ -379,12 +385,13 @@ on their typical-only views and are estimates.
   an overflow at u_part1's pins. The time of the run of c9aafa5 is not held
   here.
 - Not run on this machine: the top's detailed route, ECO rounds and
-  sign-off, the own checks and power by group on release 2.0's final
-  databases.
-- Each spare group's TIELO drives all 37 of the group's inputs, and
-  whether sign-off's electrical check accepts it is not yet known here (row
-  V5): the run of c9aafa5 failed electrical only at the partition's
-  `scan_in[1]`, but its full report is not held here.
+  sign-off (run T28 took it to global route on P19's views), the own
+  checks and power by group on release 2.0's final databases.
+- Each spare group's TIELO drives all 37 of the group's inputs (row V5).
+  Sign-off's electrical check accepts it in the partition (run P19, 13 of
+  13 items); at the top it is not known here (the run of c9aafa5 failed
+  electrical only at the partition's `scan_in[1]`, but its full report is
+  not held here).
 - At the top, the delay cells off the scan links rose from 822 to 1,310 in
   T24 (trees without dummy loads, new outline); not yet explained.
 - The figures of release 2.0 above come from development runs, not from a
