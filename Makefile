@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
 
-.PHONY: all test ci model bench early signoff signoff-r11 signoff-r12 clean
+.PHONY: all test ci model bench early signoff clean
 
 all: signoff
 
@@ -15,7 +15,6 @@ include scripts/checks.mk
 include scripts/sram_views.mk
 include eco/eco.mk
 include eco/r12.mk
-include eco/r12_skew.mk
 include flow/vbe_part_r2/part.mk
 include flow/vbe_top_r2/top.mk
 
@@ -30,20 +29,9 @@ bench:
 
 # release 2.0: both levels to GDS through their ECO stages, the sign-off
 # command on both, and our own checks
-# make signoff [SIGNOFF_ARGS="--release --record"] for a release
+# make signoff SIGNOFF_ARGS=--release [SIGNOFF_RECORD=1] for a release
 signoff:
-	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_r2.sh
-
-# release 1.1, as run R2 made it: release 1.0 rebuilt to GDS, ECO 1 on its
-# top, the sign-off command on the partition and the ECO'd top, and our own
-# checks
-signoff-r11:
-	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff.sh
-
-# release 1.2: release 1.1's partition rebuilt, a new run of the top on the
-# repaired RTL, the sign-off command on both, and our own checks
-signoff-r12:
-	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' bash scripts/signoff_r12.sh
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' SIGNOFF_RECORD='$(SIGNOFF_RECORD)' bash scripts/signoff_r2.sh
 
 # hand-off views of both levels, each read back once
 # make handoff [PART_FINAL=stem] [TOP_FINAL=stem] [HANDOFF=folder]

@@ -26,7 +26,6 @@ step "four-state reset check" make xcheck
 # signed off in run R1. Coverage and mutants follow the patched RTL of ECO 1.
 step "bench on the RTL" signoff_step build/ci/bench.log run signoff/vbe_top.toml --only lock,design,bench -j ${CI_THREADS:-8} --out build/signoff/ci_bench
 step "ECO 1 sources" make eco1-sources
-step "ECO 1 logic mapped to cells" make eco1-logic
 step "four-state reset check, ECO 1 RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl XCHECK_WORK=build/ci/xcheck_eco1
 step "bench on the ECO 1 RTL" signoff_step build/ci/bench_eco1.log run signoff/vbe_top_eco1.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_eco1
 step "partition through placement" make part-place NUM_THREADS=${CI_THREADS:-8}
@@ -38,25 +37,21 @@ step "partition views" make part-views PART_VIEWS_STAGE=place NUM_THREADS=${CI_T
 step "top synthesis" make top-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
 step "top size" signoff_step build/ci/size_top.log run signoff/vbe_top.toml --only size --out build/signoff/ci_size_top
 step "early sign-off, top" signoff_step build/ci/early_top.log run signoff/vbe_top.toml --early build/vbe_top/synth.v --out build/signoff/ci_early_top
-step "ECO 1 synthesis" make eco1-synth PART_BUILD_VIEWS_STAGE=place NUM_THREADS=${CI_THREADS:-8}
-step "early sign-off, ECO 1 top" signoff_step build/ci/early_top_eco1.log run signoff/vbe_top_eco1.toml --early build/vbe_top_eco1/synth.v --out build/signoff/ci_early_top_eco1
 
-# Release 1.2: the repaired top's RTL and bench, and its synthesis
+# Release 1.2's repairs of the top's RTL, which release 2.0's top carries:
+# the sender's proofs and random runs, and the bench with the repairs'
+# tests, coverage and mutants through release 2.0's top configuration
 step "release 1.2 sources" make r12-sources
-step "release 1.2 partition views check on bad inputs" make r12-part-views-selftest
-step "release 1.2 top stage inputs" make r12-inputs-check
-step "release 1.2 top stage inputs check on a bad input" make r12-inputs-selftest
 step "sender wait bound, release 1.2" make sender-wait
 step "sender wait check on the senders of release 1.1 and with owed turns" make sender-wait-selftest
 step "sender rotation proof, release 1.2" make sender-rotation
 step "sender rotation proof on the sender with owed turns" make sender-rotation-selftest
 step "four-state reset check, release 1.2 RTL" make xcheck XCHECK_RTL=build/r12/src/rtl XCHECK_WORK=build/ci/xcheck_r12
-step "bench on the release 1.2 RTL" signoff_step build/ci/bench_r12.log run signoff/vbe_top_r12.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_r12
-step "release 1.2 top synthesis" make r12-top-synth PART_BUILD_VIEWS_STAGE=place R12_TOP_THREADS=${CI_THREADS:-8}
-step "early sign-off, release 1.2 top" signoff_step build/ci/early_top_r12.log run signoff/vbe_top_r12.toml --early build/r12/vbe_top/synth.v --out build/signoff/ci_early_top_r12
+step "bench on the release 1.2 RTL" signoff_step build/ci/bench_r12.log run signoff/vbe_top_r2.toml --only lock,design,bench,coverage,mutants -j ${CI_THREADS:-8} --out build/signoff/ci_bench_r12
 
 # Release 2.0: the partition through placement with its chains and spare
-# cells, then the top's synthesis against the placed partition's views
+# cells, then the top's synthesis on release 1.2's RTL against the placed
+# partition's views
 step "partition 2.0 through placement" make part2-place NUM_THREADS=${CI_THREADS:-8}
 step "partition 2.0 floorplan and scan targets" make part2-check
 step "partition 2.0 legal placement and supplies" make part2-check-legal

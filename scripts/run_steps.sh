@@ -1,4 +1,4 @@
-# Steps of a release run, sourced by scripts/signoff_r12.sh
+# Steps of a release run, sourced by scripts/signoff_r2.sh
 #
 # The caller sets threads and signoff_args, and keeps the counts passed,
 # failed and failures.

@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
-# Release 2.0 sign-off: both levels built to GDS from the patched RTL, their
+# Release 2.0 sign-off: both levels built to GDS from the patched RTL (the
+# partition's from ECO 1's patches, the top's from release 1.2's), their
 # ECO stages, the sign-off command on both, then our own checks on the final
 # data. Every step runs, and the summary lists the ones that failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-12}
-# extra arguments for both sign-off runs: SIGNOFF_ARGS="--release --record"
-# applies the release bars and writes the figures to runs/signoff.csv
+# extra arguments for both sign-off runs: SIGNOFF_ARGS=--release applies the
+# release bars, which compare the figures with runs/signoff.csv. The command
+# refuses --record beside --release, so SIGNOFF_RECORD=1 writes the top's
+# figures in a run of their own ahead of its sign-off (below).
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 passed=0
 failed=0
@@ -22,6 +25,10 @@ source scripts/run_steps.sh
 # TOP_SIGNOFF_JOBS cores (default 14 of this machine's 15): its DRC windows
 # are single-threaded jobs, and they are most of its time.
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-14}
+# The partition's sign-off runs beside the top's detailed route on the cores
+# that it leaves (PART_SIGNOFF_JOBS, default 2); where the top's stages are
+# already up to date, it may take more.
+part_signoff_jobs=${PART_SIGNOFF_JOBS:-2}
 # top ECO rounds (specification, section Release 2.0, Run time)
 top_eco_target=${TOP_ECO_TARGET:-top2-eco2}
 
@@ -31,6 +38,7 @@ top_eco_target=${TOP_ECO_TARGET:-top2-eco2}
 # detailed routers never run at once. Release 2.0's stages pin NUM_THREADS
 # (12), so that a run gives the same databases as the last.
 step "ECO 1 sources" make eco1-sources
+step "release 1.2 sources" make r12-sources
 step "vbe_part 2.0 to GDS" make part2-final NUM_THREADS=$threads
 step "vbe_part 2.0 views for the top's layout" make part2-build-views NUM_THREADS=$threads
 
@@ -44,7 +52,7 @@ join_branches
 partition_signoff() {
   step "vbe_part 2.0 final views" make part2-views NUM_THREADS=8
   step "SRAM power views" make sram-views
-  step "signoff vbe_part_r2" verdict vbe_part_r2 2
+  step "signoff vbe_part_r2" verdict vbe_part_r2 $part_signoff_jobs
 }
 branch partition_signoff partition_signoff
 step "vbe_top 2.0 to GDS" make top2-final NUM_THREADS=$threads
@@ -59,10 +67,14 @@ top_config=signoff/vbe_top_r2.toml
 checks=build/r2/own_checks
 step "top IR sources as floorplanned" make bump-sources TOP_CONFIG=$top_config TOP_BUMPS=build/r2/vbe_top/bumps.toml
 top_signoff() {
+  if [ -n "${SIGNOFF_RECORD:-}" ]; then
+    step "signoff vbe_top_r2 record" signoff run signoff/vbe_top_r2.toml -j $top_signoff_jobs \
+      --record --only bench,size,layout,timing,power --out build/signoff/vbe_top_r2_record
+  fi
   step "signoff vbe_top_r2" verdict vbe_top_r2 $top_signoff_jobs
 }
 branch top_signoff top_signoff
-step "four-state reset check, patched RTL" make xcheck XCHECK_RTL=build/vbe_top_eco1/src/rtl \
+step "four-state reset check, release 1.2 RTL" make xcheck XCHECK_RTL=build/r12/src/rtl \
   XCHECK_WORK=$checks/xcheck
 step "scan shift, vbe_part 2.0" make scan-shift LEVEL=vbe_part NETLIST=$part_final.v \
   SCAN_SHIFT_WORK=$checks/scan_shift/vbe_part

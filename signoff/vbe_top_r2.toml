@@ -1,7 +1,7 @@
 include = "signoff/vbe_top.limits.toml"
-# release 2.0: the top built again from the patched RTL and bench that
-# make eco1-sources writes, with release 2.0's partition
-design = "designs/vbe_top_eco1.json"
+# release 2.0: the top built again from release 1.2's repaired RTL and
+# bench, which make r12-sources writes, with release 2.0's partition
+design = "designs/vbe_top_r12.json"
 # the top is timed, extracted and checked flat with four partitions inside
 patience = 3
 

@@ -1,7 +1,8 @@
 # vbe_top flow targets of release 2.0, included from the root Makefile
 #
-# Built under build/r2/vbe_top from the patched RTL and release 2.0's
-# partition, with release 1.1's stage scripts and its ECO rounds.
+# Built under build/r2/vbe_top from the repaired RTL of release 1.2 (make
+# r12-sources) and release 2.0's partition, with release 1.1's stage
+# scripts and its ECO rounds.
 
 TOP2_WORK := $(abspath build/r2/vbe_top)
 TOP2_RESULTS = $(TOP2_WORK)/results/asap7/vbe_top/base
@@ -31,12 +32,13 @@ TOP2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP2_SETTINGS = $(TOP_SETTINGS) flow/vbe_top_r2/config.mk flow/vbe_top_r2/top.mk
 TOP2_VIEWS_IN = $(TOP2_PART_VIEWS)/vbe_part.lef $(TOP2_PART_VIEWS)/vbe_part_slow.lib \
 	$(TOP2_PART_VIEWS)/vbe_part_fast.lib
-TOP2_SYNTH_IN = $(TOP2_SETTINGS) $(addprefix $(ECO1_SOURCES)/rtl/,$(VBE_TOP_RTL)) \
+TOP2_SYNTH_IN = $(TOP2_SETTINGS) $(addprefix $(R12_SOURCES)/rtl/,$(VBE_TOP_RTL)) \
 	constraints/vbe_top.sdc $(TOP2_PART_VIEWS)/vbe_part_slow.lib \
 	flow/vbe_top/scan_swap.tcl flow/common/scan_swap.tcl
 TOP2_FLOORPLAN_IN = $(filter-out $(TOP_SETTINGS) $(TOP_PART_LEF) $(TOP_PART_LIB_SLOW) $(TOP_PART_LIB_FAST),$(TOP_FLOORPLAN_IN)) \
 	$(TOP2_SETTINGS) $(TOP2_VIEWS_IN)
-TOP2_PLACE_IN = $(TOP_PLACE_IN) $(TOP2_SETTINGS) flow/vbe_top_r2/global_place_post.tcl flow/common/spare_cells.tcl
+TOP2_PLACE_IN = $(TOP_PLACE_IN) $(TOP2_SETTINGS) flow/vbe_top_r2/global_place_post.tcl flow/vbe_top_r2/dist_flops.tcl \
+	flow/common/spare_cells.tcl
 TOP2_CTS_IN = $(filter-out $(TOP_PART_VIEWS)/%,$(TOP_CTS_IN)) $(TOP2_SETTINGS) \
 	$(TOP2_PART_VIEWS)/vbe_part_slow.insertion $(TOP2_PART_VIEWS)/vbe_part_fast.insertion \
 	flow/vbe_top_r2/pre_cts.tcl flow/vbe_top_r2/post_cts.tcl flow/common/scan_order.tcl \
@@ -64,7 +66,7 @@ endef
 TOP2_VIEWS_PREREQUISITE = $(if $(filter $(PART2_BUILD_VIEWS),$(TOP2_PART_VIEWS)),part2-build-views)
 TOP2_FINAL_VIEWS_PREREQUISITE = $(if $(filter $(PART2_VIEWS),$(TOP2_FINAL_VIEWS)),part2-views)
 
-top2-synth: eco1-sources $(TOP2_VIEWS_PREREQUISITE)
+top2-synth: r12-sources $(TOP2_VIEWS_PREREQUISITE)
 	$(call top2_stage,synth,$(TOP2_SYNTH_IN),,\
 	  $(TOP2_ORFS) clean_synth && \
 	  $(TOP2_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
