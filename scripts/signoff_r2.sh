@@ -25,18 +25,18 @@ source scripts/run_steps.sh
 # TOP_SIGNOFF_JOBS cores (default 14 of this machine's 15): its DRC windows
 # are single-threaded jobs, and they are most of its time.
 top_signoff_jobs=${TOP_SIGNOFF_JOBS:-14}
-# The partition's sign-off runs beside the top's detailed route on the cores
-# that it leaves (PART_SIGNOFF_JOBS, default 2); where the top's stages are
-# already up to date, it may take more.
+# The partition's sign-off runs beside the top's on the cores that it leaves
+# (PART_SIGNOFF_JOBS, default 2).
 part_signoff_jobs=${PART_SIGNOFF_JOBS:-2}
 # top ECO rounds (specification, section Release 2.0, Run time)
 top_eco_target=${TOP_ECO_TARGET:-top2-eco2}
 
 # layouts
 # The partition's ECO runs beside the top's flow up to global routing, and
-# its views and sign-off beside the top's detailed routing, so that two
-# detailed routers never run at once. Release 2.0's stages pin NUM_THREADS
-# (12), so that a run gives the same databases as the last.
+# its final views beside the top's detailed routing, so that two detailed
+# routers never run at once. Its sign-off runs beside the top's. Release
+# 2.0's stages pin NUM_THREADS (12), so that a run gives the same databases
+# as the last.
 step "ECO 1 sources" make eco1-sources
 step "release 1.2 sources" make r12-sources
 step "vbe_part 2.0 to GDS" make part2-final NUM_THREADS=$threads
@@ -49,18 +49,17 @@ branch partition_eco partition_eco
 step "vbe_top 2.0 to global route" make top2-grt NUM_THREADS=$threads
 join_branches
 
-partition_signoff() {
+partition_views() {
   step "vbe_part 2.0 final views" make part2-views NUM_THREADS=8
   step "SRAM power views" make sram-views
-  step "signoff vbe_part_r2" verdict vbe_part_r2 $part_signoff_jobs
 }
-branch partition_signoff partition_signoff
+branch partition_views partition_views
 step "vbe_top 2.0 to GDS" make top2-final NUM_THREADS=$threads
 join_branches
 
 step "vbe_top 2.0 ECO rounds" make $top_eco_target NUM_THREADS=$threads
 
-# the top's sign-off, and beside it the own checks that do not read it
+# both levels' sign-off, and beside them the own checks that do not read it
 part_final=build/r2/vbe_part/signoff/final
 top_final=build/r2/vbe_top/signoff/final
 top_config=signoff/vbe_top_r2.toml
@@ -74,6 +73,10 @@ top_signoff() {
   step "signoff vbe_top_r2" verdict vbe_top_r2 $top_signoff_jobs
 }
 branch top_signoff top_signoff
+partition_signoff() {
+  step "signoff vbe_part_r2" verdict vbe_part_r2 $part_signoff_jobs
+}
+branch partition_signoff partition_signoff
 step "four-state reset check, release 1.2 RTL" make xcheck XCHECK_RTL=build/r12/src/rtl \
   XCHECK_WORK=$checks/xcheck
 step "scan shift, vbe_part 2.0" make scan-shift LEVEL=vbe_part NETLIST=$part_final.v \
