@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/r12.mk
 include flow/vbe_part_r2/part.mk
 include flow/vbe_top_r2/top.mk
+include flow/vbe_top_r2/eco_skew.mk
 
 # reference model
 model:

@@ -28,8 +28,9 @@ top_signoff_jobs=${TOP_SIGNOFF_JOBS:-14}
 # The partition's sign-off runs beside the top's on the cores that it leaves
 # (PART_SIGNOFF_JOBS, default 2).
 part_signoff_jobs=${PART_SIGNOFF_JOBS:-2}
-# top ECO rounds (specification, section Release 2.0, Run time)
-top_eco_target=${TOP_ECO_TARGET:-top2-eco2}
+# top ECO rounds, the second with the core_clk skew repair (specification,
+# section Release 2.0, Clock skew)
+top_eco_target=${TOP_ECO_TARGET:-top2-skew}
 
 # layouts
 # The partition's ECO runs beside the top's flow up to global routing, and

@@ -5,7 +5,8 @@ These files laid out release 1.2's top by release 1.0's top flow, in
 ``build/r12``, with release 1.2's ECO rounds: the route step started again
 while a neighbour's pin loses its access point (``r12_eco_route.tcl``) and
 the repair of the top's core_clk leaves ahead of each round's edit
-(``r12_eco_skew.tcl``, ``r12_clock_skew.tcl``, ``r12_skew.mk``), against the
+(``r12_eco_skew.tcl``, ``r12_skew.mk``, and ``eco/r12_clock_skew.tcl``,
+which release 2.0's top now uses as ``flow/common/clock_skew.tcl``), against the
 committed views of release 1.1's partition (``r12_part_views``), run by
 ``signoff_r12.sh`` (``make signoff-r12``) with the top's OpenROAD on the
 jemalloc allocator (``openroad_jemalloc.sh``, Debian's ``libjemalloc2``)
@@ -16,8 +17,7 @@ They are not part of the build and CI does not run them. Release 2.0's top
 which ``make r12-sources`` (``eco/r12.mk``) still writes, and needs none of
 these files. They run as they are at commit 4e4a603, where they stood at
 ``eco/r12.mk`` (after its sources target, which stays there),
-``eco/r12_skew.mk``, ``eco/r12_eco_route.tcl``, ``eco/r12_clock_skew.tcl``,
-``eco/r12_eco_skew.tcl``, ``eco/r12_part_views``,
+``eco/r12_skew.mk``, ``eco/r12_eco_route.tcl``, ``eco/r12_eco_skew.tcl``, ``eco/r12_part_views``,
 ``flow/common/openroad_jemalloc.sh``, ``scripts/signoff_r12.sh`` and
 ``signoff/vbe_top_r12.toml``: check that commit out and run ``make
 signoff-r12`` there. ``top.mk`` here is the part

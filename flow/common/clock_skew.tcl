@@ -1,4 +1,4 @@
-# Release 1.2's clock skew repair on the routed top (procedures)
+# Clock skew repair on the routed top (procedures)
 #
 # The requirements' core clock skew (100 ps across the hierarchy) is judged
 # flat: the four partitions' registers and the top's own. The partitions
@@ -6,20 +6,12 @@
 # of core_clk (a net that drives register clock pins) is measured on the
 # final extraction at the slow corner, against the partitions' mean
 # register arrival (each partition's core_clk pin plus the mean insertion
-# that its flow writes beside the slow view, as the tree's taps aim at).
-# A leaf later than VBE_ECO_CLOCK_WINDOW's second figure takes its
-# driver's clock input from a net higher up the same branch, through
-# buffers only, so that no clock gate is passed; the buffers that then
-# drive nothing are removed. A leaf earlier than the first figure gets one
-# buffer of the tree's kind ahead of its driver's clock input.
-#
-# Why (run R5, the top's tree before routing, flat estimate): the tree
-# builder put the branch points of gen_lane[1]'s gated gatherer entries up
-# to 40 um from their registers, the tree step then buffered those long
-# leaves, and 57 registers below them came 60 to 70 ps after the mean
-# while their neighbours on shorter branches of the same tap came 40 ps
-# before it; flat skew was 114.5 ps at SS. In run R3 the final database
-# read 112.3 ps.
+# that its flow writes beside the slow view). A leaf later than
+# VBE_ECO_CLOCK_WINDOW's second figure takes its driver's clock input from
+# a net higher up the same branch, through buffers only, so that no clock
+# gate is passed; the buffers that then drive nothing are removed. A leaf
+# earlier than the first figure gets one buffer of the tree's kind ahead of
+# its driver's clock input.
 
 # rising core_clk arrival at a pin at the slow corner, midway between early
 # and late (ps)
@@ -67,19 +59,27 @@ proc skew_pin_name {iterm} {
 }
 
 # {leaf net name, driver instance, register clock pin names, earliest,
-# latest} for each core_clk leaf of the top's own registers
+# latest} for each core_clk leaf of the top's own registers. Each register
+# is measured as flat timing measures it: paths of the rising core_clk edge
+# alone, midway between early and late. Counted with both edges
+# (clock_arrival::latencies), the word FIFOs' gated registers read up to 44
+# ps later than flat timing reads them on run T29's final database.
 proc skew_leaves {} {
   set block [ord::get_db_block]
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  if {![dict exists $latencies core_clk]} { error "clock skew: no core_clk register" }
+  set skip [::clock_arrival::macros]
+  sta::worst_slack_cmd max
   set by_net [dict create]
-  dict for {pin corners} [dict get $latencies core_clk] {
-    if {![dict exists $corners slow]} { continue }
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set cell [[$pin instance] liberty_cell]
+    if {[$cell name] in $skip || [string match ICG* [$cell name]] || [get_property $cell is_memory]} { continue }
     set name [get_full_name $pin]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk slow]} { continue }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock skew: no net at $name" }
-    dict lappend by_net [[$iterm getNet] getName] [list [expr {[dict get $corners slow] * 1e12}] $name]
+    dict lappend by_net [[$iterm getNet] getName] [list [expr {[dict get $times core_clk slow] * 1e12}] $name]
   }
+  if {![dict size $by_net]} { error "clock skew: no core_clk register" }
   set leaves {}
   dict for {net_name sinks} $by_net {
     set driver [skew_driver [$block findNet $net_name]]
