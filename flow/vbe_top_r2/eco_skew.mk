@@ -1,11 +1,10 @@
-# The top's second ECO round of release 2.0, with the core_clk skew repair,
-# included from the root Makefile after flow/vbe_top_r2/top.mk
+# The top's ECO round of release 2.0 with the core_clk skew repair, included
+# from the root Makefile after flow/vbe_top_r2/top.mk
 #
-# The round is top.mk's second round with flow/vbe_top_r2/eco_skew.tcl as
-# its edit step: the repair of the top's register leaves
-# (flow/common/clock_skew.tcl) first, then the edit of flow/common/eco.tcl.
-# Its inputs are the rounds' own and these files, so the first round stays
-# as it was.
+# The round is top.mk's ECO round on the final database with
+# flow/vbe_top_r2/eco_skew.tcl as its edit step: the repair of the top's
+# register leaves (flow/common/clock_skew.tcl) first, then the edit of
+# flow/common/eco.tcl.
 #
 # TOP2_SKEW_WINDOW: the top's register leaves are kept between these two
 # arrivals at SS, in ps from the partitions' mean register arrival (their
@@ -22,7 +21,7 @@ TOP2_SKEW_IN = $(TOP2_ECO_IN) flow/vbe_top_r2/eco_skew.mk flow/vbe_top_r2/eco_sk
 .PHONY: top2-skew
 
 TOP2_SKEW = $(TOP2_WORK)/results/asap7/vbe_top/skew
-top2-skew: top2-eco
-	$(call top2_stage,skew,$(TOP2_SKEW_IN),$(TOP2_WORK)/eco.stamp,\
+top2-skew: top2-final $(TOP2_FINAL_VIEWS_PREREQUISITE)
+	$(call top2_stage,skew,$(TOP2_SKEW_IN),$(TOP2_WORK)/final.stamp,\
 	$(subst RUN_SCRIPT=$(abspath flow/common/eco.tcl),RUN_SCRIPT=$(abspath flow/vbe_top_r2/eco_skew.tcl),\
-	$(call top2_eco_round,skew,$(TOP2_SKEW),$(TOP2_ECO),VBE_ECO_CLOCK_WINDOW='$(TOP2_SKEW_WINDOW)')))
+	$(call top2_eco_round,skew,$(TOP2_SKEW),$(TOP2_RESULTS),VBE_ECO_CLOCK_WINDOW='$(TOP2_SKEW_WINDOW)')))
