@@ -1,16 +1,17 @@
-# Release 1.2's ECO route step: release 1.0's (flow/common/eco_route.tcl),
-# started again from the edited database when a pin loses its access
+# ECO route step (flow/common/eco_route.tcl), started again from the edited
+# database when a pin loses its access
 
 # A new cell can take the last access point of an untouched neighbour's pin,
-# and the router then stops with DRT-1231. Release 1.0's step takes the
-# wires off that neighbour's nets and runs the router again in the same
-# session, which then started from the global routes of the whole block
-# (run R3: 11,106 markers after its first pass, 33 after its eighth). Here
-# the neighbour is listed and the session stops instead, and the recipe
-# (eco/r12.mk) starts the step again, which takes the listed neighbours'
-# wires off right after reading the edited database.
+# and the router then stops with DRT-1231. eco_route.tcl takes the wires off
+# that neighbour's nets and runs the router again in the same session, which
+# then starts from the global routes of the whole block (release 1.2's run
+# R3: 11,106 markers after its first pass, 33 after its eighth; release
+# 2.0's run R10a: 11,210 after its first). Here the neighbour is listed
+# and the session stops instead, and the recipe starts the step again, which
+# takes the listed neighbours' wires off right after reading the edited
+# database.
 set access_list $::env(RESULTS_DIR)/6_0_eco_access.txt
-set release_route [file join [file dirname [file normalize [info script]]] .. flow common eco_route.tcl]
+set release_route [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
 rename read_db release_read_db
 proc read_db {args} {
