@@ -495,9 +495,10 @@ placed in run T24), with only the requirements beside them.
        start database that 1.1's configurations read.
      - high
      - Release 2.0 builds under build/r2 with flow variants of its own;
-       make signoff-r11 keeps release 1.1's run on its unchanged script.
-     - the files that 1.1's stages hash are unchanged since d6d2665
-       (README, section Build and sign-off)
+       release 1.1's run is commit a1e3f82, and ECO 1's metal change is
+       kept outside the build.
+     - closed: release 1.1's files were unchanged from d6d2665 to 4e4a603,
+       and release 1.1 rebuilds from commit a1e3f82 (run R2)
    * - R5
      - The six-hour release run had no budget.
      - medium

@@ -783,47 +783,43 @@ are timed with 3 ns of input and output delay in the 10 ns shift cycle.
 
    * - Bits
      - Clock
-     - Flops in release 1.0
      - Flops in release 1.1
      - Out against in, release 1.1
-     - Flops in release 1.2
-     - Out against in, release 1.2
+     - Flops in release 2.0
+     - Out against in, release 2.0
    * - 0 to 7
      - ``core_clk``
-     - 5,168
      - 5,168
      - true
      - 5,168
      - true
    * - 8
      - ``core_clk``
-     - 4,440
      - 4,454
      - true
      - 4,454
      - true
    * - 9
      - ``core_clk``
-     - 4,439
      - 4,453
      - inverted
      - 4,454
      - true
    * - 10
      - ``hclk``
-     - 670
      - 674
      - true
      - 679
      - inverted
 
-ECO 1 adds 14 flops to each of chains 8 and 9 and 4 to chain 10. Release
-1.2's repairs change the top's own flops, and its new layout stitches
-chains 8 to 10 again, so chain 9 returns its pattern true and chain 10
-inverted, the other way round from release 1.1: test patterns for
-release 1.1 do not fit release 1.2. Every scan flop inverts, so a chain
-with an odd number of flops returns its pattern inverted. A full load is
-still 5,168 shift cycles. Release 1.2's counts are those of its layout's
-chains as stitched at placement, read by the scan shift check (``make
-scan-shift``) from the global-route netlist of run R6; the later stages
-add buffers and no flop.
+Every scan flop inverts, so a chain with an odd number of flops returns its
+pattern inverted; the lockup latches that release 2.0 puts on some links
+(transparent while the launch clock is low) do not invert and hold no bit
+of the pattern. Release 1.2's repairs change the top's own flops and
+release 2.0 stitches every chain again in the order of the clock tree, so
+chain 9 returns its pattern true and chain 10 inverted, the other way round
+from release 1.1: test patterns for release 1.1 do not fit release 2.0. A
+full load is still 5,168 shift cycles. Release 2.0's counts are those of its
+final netlists, read by the scan shift check (``make scan-shift``) in
+release run R10, where every chain of both levels shifted its pattern
+through.

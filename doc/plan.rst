@@ -1423,9 +1423,9 @@ bench could not see: its AHB-Lite bus had a single slave, its stripes
 after a core reset were offered only once the configuration had settled,
 and its resets never fell inside a handshake transfer. The partitions are
 not touched. The repairs are patches applied after ECO 1's to a copy of the
-sources (``make r12-sources``), and the top is laid out again by release
-1.0's top flow on that copy (``make r12-top-eco3``), so release 1.1's files
-stay as they are.
+sources (``make r12-sources``), so release 1.1's files stay as they are.
+Release 1.2 has no layout of its own: its top's RTL is laid out in release
+2.0 (section Release 2.0).
 
 .. list-table:: Release 1.2 repairs
    :header-rows: 1
@@ -1474,45 +1474,31 @@ four-state reset check sees ``s_axis_tready`` held low there and does not
 exercise the handshake. The bench and the gate-level runs from random
 states do.
 
-Core clock skew in the new layout
----------------------------------
+Layout of release 1.2's RTL
+---------------------------
 
-The requirements' core clock skew of 100 ps is judged flat, over the
-partitions' registers and the top's own. The partitions are hardened and
-unchanged, so only the top's register leaves can move. The new layout of
-the top read 112.3 ps at SS on its final database in run R3 (before its ECO
-rounds) and 114.5 ps in run R5's flat estimate after the tree. In R5 the
-latest registers were gatherer entries of ``gen_lane[1]``, gated branches
-whose branch points the tree builder had put 30 to 40 um away, below the
-buffers that the tree step adds on long leaf nets.
-
-Release 1.2's ECO rounds therefore start with a skew repair on the
-extraction that each round reads (``eco/r12_clock_skew.tcl``). Its aim is
-the partitions' mean register arrival at SS: each partition's core_clk pin
-arrival plus the mean insertion that the partition's flow writes beside its
-slow view. A leaf of the top's registers that arrives more than 40 ps after
-that aim takes its driver's clock input from a net higher up the same
-branch, through buffers only, so that no clock gate is passed, and the
-buffers left without load are removed; a leaf more than 46 ps before it
-gets one buffer of the tree's kind ahead of its driver. In flat timing of
-the routed top after its first ECO round (run R9), the partitions'
-registers lay at -39.1 to +48.6 ps about the aim, so the window keeps the
-flat skew at most 94.6 ps while the partitions' registers stay there. The round's slew, setup and hold
-repairs follow and see the new arrivals. Own check: flat timing and skew
-(``make flat-timing``) on the final database.
+Release 1.2's RTL was first laid out by release 1.0's top flow on release
+1.1's partition, with ECO rounds that moved late register leaves of the top
+up their branch toward the partitions' mean arrival. That layout never met
+the core clock skew of 100 ps (106.0 ps at SS on its final database in run
+R6, 103.7 ps after the first ECO round of run R9) or setup on the
+distributor path (-93.2 ps in R9), and it is not part of the build. Release
+2.0's top is the layout of release 1.2's RTL (section Release 2.0).
 
 
 Release 2.0
 ===========
 
-Release 2.0 implements the whole block again from release 1.1's function,
-the RTL that ``make eco1-sources`` writes and the patched bench, to win back
-the power and area that release 1.0's implementation spent on hold repair,
-and to carry spare cells so that the next functional change can be made in
-metal alone. Its partition is still module ``vbe_part``. Both levels are
-built under ``build/r2/`` with flow settings of their own
+Release 2.0 implements the whole block again, to win back the power and
+area that release 1.0's implementation spent on hold repair, and to carry
+spare cells so that the next functional change can be made in metal alone.
+Its partition is still module ``vbe_part``, built from the RTL that ``make
+eco1-sources`` writes (release 1.1's, which release 1.2 does not change),
+and its top is built from release 1.2's RTL with the five repairs (``make
+r12-sources``, section Release 1.2); the bench is release 1.2's. Both levels
+are built under ``build/r2/`` with flow settings of their own
 (``flow/vbe_part_r2``, ``flow/vbe_top_r2``) that include release 1.1's and
-change only what this section names, so that release 1.1 still rebuilds.
+change only what this section names.
 
 Diagnosis
 ---------
@@ -1771,6 +1757,77 @@ Every channel stays at most 12 um wide, the supply bumps stay a 50 um array
 over the strip, and the IR sources are written from the new floorplan at
 the floorplan stage, as before.
 
+Distributor link flops
+----------------------
+
+Each distributor (``vbe_dist``) ends in its link flops, ``pix_in_data``,
+``pix_in_valid`` and the three framing bits, whose cycle holds the word
+FIFO's read select, the word and lane selects and the radius clamp: five
+levels of logic. Partitions 0 and 3 lie far from the centre, and their
+links have a retiming stage (``vbe_link_stage``) that the top places at the
+partition's pin edge after global placement (``flow/vbe_top/link_stages.tcl``);
+its own cycle holds only wire. Global placement does not see the stage
+move, and it left some of the distributor's link flops, each with the
+enable multiplexer that feeds it, out at the partition's pins, about 240
+um from the select logic beside the staging SRAMs. That wire then lay
+inside the logic's cycle, and the clock reached those flops from another
+branch of the tree, up to 56.9 ps before the launch.
+
+Release 2.0's top therefore brings each such flop, and every cell of the
+flops' fan-in cone that feeds nothing else, to within 40 um of the centre
+of its distributor's other registers, along the line between the two
+(``flow/vbe_top_r2/dist_flops.tcl``, after the link stages and before the
+chains are stitched; ``VBE_DIST_FLOP_REACH``). The wire to the partition
+then lies in the stage's cycle. Lanes 1 and 2 have no stage, and their link
+flops stay at their partitions' pins, as the link budget wants. The RTL,
+the latency and every figure of the interface specification are
+unchanged. Sign-off's setup check at SS is the test: before the step it
+failed on this path by 41.8 ps, in a ``make signoff`` run of commit c9aafa5
+from a clean checkout made outside this machine.
+
+Clock skew
+----------
+
+The core clock skew of 100 ps is judged flat, over the partitions' registers
+and the top's own, and only the top's registers can move once the
+partitions are hardened. The top's tree aims its taps at the partitions'
+mean register arrival, but on the routed and extracted top the spread
+widens: on run T29's final database flat timing read 124.0 ps at SS (76.8 ps
+at FF), where the estimate at global route had read 103.2 ps. The
+partitions' registers spanned 448.2 to 534.3 ps, u_part2 and u_part3 about
+25 ps ahead of u_part0 and u_part1 (global route took the non-default rule
+off u_part1's trunk net), and the top's 427.7 to 551.7 ps, with gatherer and
+distributor leaves at the early end and one leaf of the configuration
+snapshot (``u_cfg_sync.status_core_q``) at the late end.
+
+The top's second ECO round therefore starts with a skew repair on the
+extraction that it reads (``flow/common/clock_skew.tcl``, run by
+``flow/vbe_top_r2/eco_skew.tcl``; ``make top2-skew``). Its aim is the
+partitions' mean register arrival at SS, their core_clk pin arrivals plus
+the mean insertion beside the slow view (480.7 ps on T29). A top leaf with a
+register more than 57 ps after the aim takes its driver's clock input from a
+net higher up the same branch, through buffers only, and a leaf with one
+more than 37 ps before it gets one buffer of the tree's kind ahead of its
+driver. Registers are measured as flat timing measures them (the rising
+edge alone, midway between early and late). The partitions' registers lay
+at -32.5 to +53.6 ps about the aim on T29, so with the top's inside the
+window flat skew stays at most 94 ps. On T29 the window takes 68 early
+leaves (632 registers, at most 15.3 ps early) and one late one (20
+registers, 13.9 ps late). The round's slew, setup and hold repairs follow
+and see the new arrivals.
+
+The late leaf, 20 snapshot registers spread over 156 um of the north
+channel, is too wide for one buffer: after the first round it read 102.5 ps
+of clock slew at TT against the limit of 60 (run R10), and its slow edge
+kept it the latest register of the block. The second round
+(``flow/vbe_top_r2/eco_leaves.tcl``, ``make top2-leaves``) therefore cuts
+every register leaf wider than 60 um with a clock pin over the slew limit
+into groups by x, each no wider than 60 um, and gives each group beyond the
+first a copy of the leaf's buffer beside its middle register, on the same
+input net, so that no level is added. Then it makes the usual repairs.
+Own check: flat timing and skew (``make flat-timing``) on the final
+database.
+
 Spare cells
 -----------
 
@@ -1817,7 +1874,7 @@ free, because a held flop stops the tree builder. The flop is a plain
 DFFHQN, which the chain stitching never takes, so no spare joins a chain.
 An ECO that uses a group must first release the cell and the tie net.
 
-.. list-table:: Spare cells by level
+.. list-table:: Spare cells by level (partition run P19, top run T29, at placement)
    :header-rows: 1
 
    * - Level
@@ -1835,9 +1892,9 @@ An ECO that uses a group must first release the cell and the tie net.
    * - Top
      - 60
      - 60
-     - 22
-     - 42.02
-     - 0.79%
+     - 21
+     - 40.11
+     - 0.76%
 
 The share counts against the level's standard cells without fillers,
 decaps, taps and spares, and may not pass 1%. A pitch of 26 um in the

@@ -631,3 +631,33 @@ the run did not reach the stage that gives the figure.
      - .
      - .
      - `T28 <p19_scan_ports.rst>`_
+   * - T29a
+     - vbe_top
+     - release 2.0's top from synthesis on release 1.2's RTL (make r12-sources) and P19's views, 12 threads, with the first version of the distributors' link-flop step (flops and their own cones only): at placement, with ideal clocks, gen_lane[3].pix_in_data[23] and [27] miss through an inverter on QN shared by the link stage and the flop's own enable multiplexer, left at the stage; stopped in the tree stage
+     - -10.1 (placement, ideal clocks)
+     - .
+     - .
+     - .
+     - .
+     - .
+     - `T29 <r10_release.rst>`_
+   * - T29
+     - vbe_top
+     - the same from placement with the step as it stands (feedback cells moved too): placement +8.5 ps with ideal clocks, both lanes' link flops at least +69.4 ps; tree (23 lockups); global route 407,580 um without overflow in 4 min, setup +1.1 ps after its repair; detailed route 2 h 00 min to 0 markers; on the final database flat setup -20.5 ps (gen_lane[2], a lane without a link stage, capture clock 110 ps early), flat core_clk skew 124.0 ps at SS (estimate at global route 103.2 ps) and flat hold -3.0 ps at FF; the first ECO round (no skew repair) stopped in its route after DRT-1231 on gen_lane[1].u_dist.word_entries[336]/SE, and the run was stopped there
+     - -20.5 (final, flat)
+     - -359.9 (final, flat)
+     - -3.0 (final, flat, FF)
+     - 0
+     - 0
+     - .
+     - `T29 <r10_release.rst>`_
+   * - R10
+     - both
+     - release run on commit 06fc72a (make signoff, release bars, the top's figures recorded): every stage up to the top's final one up to date from P19 and T29; the top's ECO round with the skew repair first (route again from the edited database after DRT-1231, 27 min, 0 markers); vbe_part_r2 SIGNOFF PASS (29 passed); vbe_top_r2 fails clock slew (102.5 ps on one leaf of 20 registers), one data slew pin and setup at SS, equiv passes; flat skew 105.5 ps at SS; not signed off
+     - -6.7
+     - -13.8
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 6,006.2
+     - `R10 <r10_release.rst>`_

@@ -61,3 +61,21 @@ vbe_top_eco1,setup_slack_ns,0.010596
 vbe_top_eco1,synth_cells,28598
 vbe_top_eco1,timed_endpoints,40963
 vbe_top_eco1,wire_length_um,346163
+vbe_top_r2,bench_pixels_per_cycle,4
+vbe_top_r2,bench_tready_after_core_reset_ps,13367
+vbe_top_r2,bench_tready_after_fabric_reset_ps,23079
+vbe_top_r2,bench_window_end_ns,7973.1
+vbe_top_r2,bench_window_start_ns,1123.2
+vbe_top_r2,cell_area_um2,6006.17
+vbe_top_r2,core_area_um2,167956
+vbe_top_r2,die_area_um2,170492
+vbe_top_r2,excepted_endpoints,3698
+vbe_top_r2,exceptions,19
+vbe_top_r2,hold_slack_ns,0.001734
+vbe_top_r2,max_delays_ns,13.3417
+vbe_top_r2,period_ns,0.8417
+vbe_top_r2,power_mw,263.09
+vbe_top_r2,setup_slack_ns,-0.006706
+vbe_top_r2,synth_cells,28806
+vbe_top_r2,timed_endpoints,41034
+vbe_top_r2,wire_length_um,343360
