@@ -18,7 +18,6 @@ include eco/r12.mk
 include flow/vbe_part_r2/part.mk
 include flow/vbe_top_r2/top.mk
 include flow/vbe_top_r2/eco_skew.mk
-include flow/vbe_top_r2/eco_leaves.mk
 
 # reference model
 model:

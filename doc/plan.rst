@@ -1817,15 +1817,14 @@ registers, 13.9 ps late). The round's slew, setup and hold repairs follow
 and see the new arrivals.
 
 The late leaf, 20 snapshot registers spread over 156 um of the north
-channel, is too wide for one buffer: after the first round it read 102.5 ps
-of clock slew at TT against the limit of 60 (run R10), and its slow edge
-kept it the latest register of the block. The second round
-(``flow/vbe_top_r2/eco_leaves.tcl``, ``make top2-leaves``) therefore cuts
-every register leaf wider than 60 um with a clock pin over the slew limit
-into groups by x, each no wider than 60 um, and gives each group beyond the
-first a copy of the leaf's buffer beside its middle register, on the same
-input net, so that no level is added. Then it makes the usual repairs.
-Own check: flat timing and skew (``make flat-timing``) on the final
+channel, is too wide for one buffer: after the round it reads 102.5 ps of
+clock slew at TT against the limit of 60 (run R10), and its slow edge keeps
+it the latest register of the block, so flat skew stays over the limit
+(105.5 ps). Copies of the leaf buffer on the same input net, one for each
+60 um of the leaf (run R11), made it worse: the input net then spans 140 um
+unbuffered, the registers arrive up to 589.4 ps and flat hold fails, so that
+step is not in the flow. The leaf needs a buffer level of its own, or its
+registers placed together, and that repair is open. Own check: flat timing and skew (``make flat-timing``) on the final
 database.
 
 Spare cells
@@ -1952,11 +1951,8 @@ Run time
 --------
 
 Release 2.0's stages pin 12 threads, since its databases are new, and the
-top's ECO takes two rounds. Release 1.1 needed its third round for
-threshold-voltage swaps after 10.6 ps of setup margin; release 2.0's top
-carries fewer cells into detailed routing, and a third round can be added
-if the second leaves a miss. The serial path, from measured times where a
-run exists:
+top's ECO takes one round, with the skew repair first. The serial path, from
+measured times where a run exists:
 
 .. list-table:: Release run budget (minutes)
    :header-rows: 1
@@ -1966,32 +1962,33 @@ run exists:
      - Measured
    * - Partition to GDS
      - 65
-     - 61 (P16, detailed route 43)
+     - 61 (P16, detailed route 43); P19's detailed route 57
    * - Partition views for the top
      - 4
      - 3 (P16)
    * - Top to global route
      - 30
-     - 25 (T24)
+     - 34 (T29: synthesis and floorplan 3, placement 9, tree 7, global route 14)
    * - Top detailed route and final report
      - 90
-     - R2: 123 on 8 threads
-   * - Top ECO, two rounds
-     - 70
-     - R2: 97 for three rounds on 8 threads
-   * - Top sign-off
+     - 129 (T29: detailed route 120, four passes)
+   * - Top ECO, one round
+     - 40
+     - 47 (R10, with one restart of its route)
+   * - Both levels' sign-off, side by side
      - 45
-     - R2: 40 on 14 jobs
+     - over 74 at the top (R10, 11 jobs beside another run's route; stopped in its DRC)
    * - Flat IR and power by group
      - 5
      -
    * - In all
-     - 309
-     -
+     - 279
+     - at least 353 by the figures above
 
 The partition's ECO runs beside the top's flow up to global route on 8
-threads, where the top's stages are mostly single-threaded, and its views
-and sign-off beside the top's detailed route on the cores left over, so
-that two detailed routers never run at once. The own checks run beside the
-top's sign-off, as in release 1.1's run. The release run is rehearsed from the top's ECO on, on
-a clean clone, before it is run.
+threads, where the top's stages are mostly single-threaded, and its final
+views beside the top's detailed route, so that two detailed routers never
+run at once. The two levels' sign-off and the own checks run side by side
+at the end. By the measured figures a run from an empty build folder takes
+at least 5 h 53 min here, at the edge of the six hours that the run is
+given, and no run has yet gone from an empty build folder to the end.

@@ -38,8 +38,10 @@ hold buffers; its equiv passes on the final database (the pending row from
 the run of c9aafa5 is gone), and so do bench, gate-level runs, coverage,
 mutants, LVS, routing and IR. The own checks pass but flat timing: skew
 105.5 ps at SS (from 124.0 ps on T29's final database) and the same setup
-miss. Release run R11 adds a second ECO round that cuts wide register
-leaves.
+miss. R10 was stopped at 16:29 UTC in the top's DRC, the last check of its
+sign-off to report, so that release run R11, which adds a second ECO round
+that cuts wide register leaves, had the cores; R10's flat IR and power by
+group did not run.
 
 ::
 
@@ -216,3 +218,34 @@ the rising edge alone, the top's registers span 428.4 to 551.6 ps, as in flat
 timing (427.7 to 551.7). The repair now measures that way. The window -37 to
 +57 ps about the partitions' mean register arrival (480.7 ps) takes 68
 early leaves (632 registers, at most 15.3 ps early) and one late one.
+
+
+R11: a second ECO round that cut wide clock leaves, stopped
+===========================================================
+
+``make signoff`` with the same arguments on commit 4c0030e, from 15:43 UTC,
+with a second round (``make top2-leaves``) after the skew round. Its edit
+cut the register leaves wider than 60 um with a clock pin over the slew
+limit into groups by x, each group beyond the first with a copy of the
+leaf's buffer on the same input net::
+
+    eco: clock leaf eco_clknet_8122, 16 registers over 131.9 um, 86.9 ps at the slow corner, cut into 3 groups
+    eco: clock leaf eco_clknet_8123, 20 registers over 156.5 um, 110.5 ps at the slow corner, cut into 3 groups
+
+and its route took two passes to 0 markers, with no DRT-1231. Flat timing of
+its final database (the same command as the run's own check, run beside it
+on a copy) read::
+
+    FAIL flat hold func slow: WNS -38.0 ps, TNS -127.2 ps (limit 0)
+    FAIL flat skew func slow: core_clk skew 146.1 ps over 50255 registers (limit 100), arrivals 443.3 to 589.4 ps
+    FAIL flat hold func fast: WNS -46.1 ps, TNS -241.6 ps (limit 0)
+    PASS flat setup func slow: WNS 13.0 ps, TNS 0.0 ps (limit 0)
+
+The copies' input net now runs about 140 um without a buffer, from the leaf
+buffer's driver to copies at x = 285 to 423 um, so the snapshot registers
+arrive up to 589.4 ps, and the round's hold repair, which times the new
+clock nets without parasitics, did not see the hold misses that the late
+capture makes. R11 was stopped at 16:51 UTC before its sign-off; the round
+is taken out of the flow, and the build's final database of the top is the
+skew round's again. What the leaf needs is a buffer level of its own in
+front of the groups, or its 20 registers placed together.

@@ -661,3 +661,13 @@ the run did not reach the stage that gives the figure.
      - 0
      - 6,006.2
      - `R10 <r10_release.rst>`_
+   * - R11
+     - vbe_top
+     - release run on commit 4c0030e with a second ECO round that cut the wide register leaves into groups, each with a copy of the leaf buffer on the same input net: route to 0 markers, but on its final database flat skew 146.1 ps at SS (snapshot registers up to 589.4 ps behind an unbuffered 140 um input net) and flat hold -46.1 ps at FF; stopped before its sign-off, and the round taken out of the flow
+     - +13.0 (flat)
+     - 0.0 (flat)
+     - -46.1 (flat, FF)
+     - 0
+     - 0
+     - .
+     - `R11 <r10_release.rst>`_

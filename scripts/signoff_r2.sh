@@ -28,10 +28,9 @@ top_signoff_jobs=${TOP_SIGNOFF_JOBS:-14}
 # The partition's sign-off runs beside the top's on the cores that it leaves
 # (PART_SIGNOFF_JOBS, default 2).
 part_signoff_jobs=${PART_SIGNOFF_JOBS:-2}
-# the top's ECO rounds: the first with the core_clk skew repair, the second
-# with wide register leaves cut (specification, section Release 2.0, Clock
-# skew)
-top_eco_target=${TOP_ECO_TARGET:-top2-leaves}
+# the top's ECO round, with the core_clk skew repair first (specification,
+# section Release 2.0, Clock skew)
+top_eco_target=${TOP_ECO_TARGET:-top2-skew}
 
 # layouts
 # The partition's ECO runs beside the top's flow up to global routing, and
@@ -59,7 +58,7 @@ branch partition_views partition_views
 step "vbe_top 2.0 to GDS" make top2-final NUM_THREADS=$threads
 join_branches
 
-step "vbe_top 2.0 ECO rounds" make $top_eco_target NUM_THREADS=$threads
+step "vbe_top 2.0 ECO" make $top_eco_target NUM_THREADS=$threads
 
 # both levels' sign-off, and beside them the own checks that do not read it
 part_final=build/r2/vbe_part/signoff/final

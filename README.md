@@ -37,11 +37,15 @@ spread over 156 um, one data pin at 0.352 ns of slew (limit 0.32), and setup
 -6.7 ps at SS on a `u_rx` skid path through two hold buffers. Its equivalence
 passes on the final database, with the mended chain-order step, and so do
 its bench (16 of 16), gate-level runs, coverage, mutants, LVS, routing and
-IR. The distributor path that failed before passes. Our own checks in R10
+IR. The distributor path that failed before passes. R10 was stopped in the
+top's DRC, the last sign-off check to report, so the top's DRC, flat IR and
+power by group were not run on this layout. Our own checks in R10
 pass but flat timing: core_clk skew 105.5 ps at SS (limit 100, from 124.0 ps
 on T29's final database before the round) and the same setup miss. A second
-ECO round (`make top2-leaves`) cuts wide register leaves and repairs the
-rest; release run R11 is running it. The last finished and signed-off
+ECO round that cut the wide leaf into groups, each with a copy of the leaf
+buffer on the same input net, made it worse in release run R11 (flat skew
+146.1 ps, flat hold -46.1 ps at FF), was stopped and is not in the flow
+(record R10). The last finished and signed-off
 layout is release 1.1's, at commit a1e3f82 (run R2), and release 1.1 stays
 the release that is handed off.
 
@@ -115,9 +119,11 @@ and are estimates. Release 1.1's figures are in its record R2.
 
 ## Open items
 
-- The top's sign-off misses and the flat skew above, in `signoff/pending`;
-  the second ECO round (release run R11) is their repair and had not ended
-  when this was committed.
+- The top's sign-off misses and the flat skew above, in `signoff/pending`.
+  The clock slew and the skew come from one leaf of 20 snapshot registers
+  spread over 156 um of the north channel; it needs a buffer level of its
+  own or its registers placed together. The setup miss runs through two
+  hold buffers of the ECO round.
 - The release run reused the stages built by development runs P19 (the
   partition, from an empty build folder) and T29 (the top from synthesis),
   because their inputs had not changed; no single run has built release
@@ -141,10 +147,9 @@ r12-sources`), the partition to GDS (`make part2-final`) and its views for
 the top's layout, the partition's ECO beside the top's flow up to global
 route, the partition's final views and the SRAM power views beside the
 top's detailed route (so that two detailed routers never run at once), the
-top to GDS and its two ECO rounds (`make
-top2-skew`, which repairs core_clk skew first, and `make top2-leaves`,
-which cuts wide register leaves first), then both levels' sign-off beside
-the own checks that do not read them, and flat IR and power by group. `make signoff
+top to GDS and its ECO round (`make top2-skew`, which repairs core_clk skew
+first), then both levels' sign-off beside the own checks that do not read
+them, and flat IR and power by group. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars to both sign-off runs;
 `SIGNOFF_RECORD=1` writes the top's figures to `runs/signoff.csv` in a run
 of their own ahead of its sign-off (the command refuses `--record` beside
@@ -177,9 +182,8 @@ sram-views-selftest`, `make spares-selftest`, `make cell-classes-selftest`,
 `runs/reports/` are excerpts of these runs, as written by the commands.
 
 Each level ends in ECO rounds on its final database (`make part2-eco`;
-`make top2-skew` and `make top2-leaves`; `flow/common/eco.tcl` and
-`flow/common/eco_route.tcl`, at the top through
-`flow/vbe_top_r2/eco_skew.tcl`, `flow/vbe_top_r2/eco_leaves.tcl` and
+`make top2-skew`; `flow/common/eco.tcl` and `flow/common/eco_route.tcl`,
+at the top through `flow/vbe_top_r2/eco_skew.tcl` and
 `flow/common/eco_route_restart.tcl`). A round times the routed database with its
 extracted parasitics at the slow, typical and fast corners, repairs data
 slew and load, setup and hold with margins (setup to +15 ps), buffers
@@ -244,5 +248,5 @@ its self-test, its views, the top's synthesis on release 1.2's RTL and
 and calls it.
 
 Other targets: `make part2-place`, `make part2-final`, `make part2-eco`,
-`make part2-views`, `make top2-grt`, `make top2-final`, `make top2-leaves`,
+`make part2-views`, `make top2-grt`, `make top2-final`, `make top2-skew`,
 `make xcheck`, `make scan-shift NETLIST=... LEVEL=...`, `make model`.
