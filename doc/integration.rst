@@ -940,11 +940,11 @@ for the top in T14).
 Open items
 ==========
 
-What remains open is below; no check misses, and ``signoff/pending`` is
-empty.
+What remains open for release 1.1 is below; none of its checks misses, and
+``signoff/pending`` holds only release 2.0's rows.
 
 Both levels are SIGNOFF PASS (runs P11 and T14, rebuilt by the release
-run R1), and ``signoff/pending`` holds no row. Margins are thin in three places: the top's port skew
+run R1). Margins are thin in three places: the top's port skew
 (41.1 ps against 42.1 ps), hold at the fast corner (+1.9 ps at the top,
 +2.2 ps in the partition, +1.1 ps flat) and setup at the top (+10.6 ps;
 flat +10.0 ps, on the SRAM write inputs and the distributors' limit
@@ -965,12 +965,18 @@ supplies at the bumps and so leaves out the bumps and the package, and
 the timing at the staging SRAMs, which depends on the real SRAM views.
 
 
-Release 2.0, in development
-===========================
+Release 2.0, not yet signed off
+===============================
 
 Release 2.0 is not signed off and is not handed off; the views above stay
-release 1.1's. This section gives what release 2.0 changes at the block's
-boundary, from its development runs, so that the chip's plan can follow.
+release 1.1's. Its top carries release 1.2's five repairs of the top's RTL
+(the interface specification states the repaired behaviour), and its last
+release run, R10, signs its partition off (SIGNOFF PASS under the release
+bars) while its top misses clock slew on one wide leaf of snapshot
+registers, one data slew pin and setup by 6.7 ps at SS, with flat core_clk
+skew 105.5 ps at SS against 100. This section gives what release 2.0
+changes at the block's boundary, from R10's final databases, so that the
+chip's plan can follow.
 
 Outlines
 --------
@@ -979,17 +985,15 @@ The partition is 190.512 by 149.040 um (28,394 um2, release 1.1 190.512 by
 153.630 um): release 1.1's width, with the height cut out of the central
 band between the macro rows. The top is 1,007.100 by 169.290 um (170,492
 um2, release 1.1 1,007.100 by 173.880 um): the partition's height plus a
-10 um channel on the north and on the south. The top keeps its width, its
-pin sides (stream input on the north edge, output on the south, AHB-Lite
-on the west) and its pin order. The partitions stand at x = 12.000,
-212.512, 606.076 and 806.588 um and y = 10.128 um, u_part2 and u_part3
-mirrored (MY); the staging SRAMs stand at x = 415.024 (u_out0), 450.274
-(u_in0, MY), 525.576 (u_in1) and 560.826 um (u_out1, MY) (run RH2's
-floorplan of the top). The partition's pins stay on its east edge in
-release 1.1's order, 15 M4 tracks (0.720 um) apart, from y = 53.6 to
-102.6 um, with ``core_clk`` at y = 74.496 um. Without the spare cells the
-partition would be 190.512 by 148.770 um and the top 1,007.100 by 169.020
-um.
+channel of about 10 um on the north and on the south. The top keeps its
+width, its pin sides (stream input on the north edge, output on the south,
+AHB-Lite on the west) and its pin order. The partitions stand at x =
+12.000, 212.512, 606.076 and 806.588 um and y = 10.128 um, u_part2 and
+u_part3 mirrored (MY); the staging SRAMs stand at x = 415.024 (u_out0),
+450.274 (u_in0, MY), 525.576 (u_in1) and 560.826 um (u_out1, MY) (run
+T29's floorplan, which R10 used). The partition's 67 pins stay on its east
+edge in release 1.1's order, 0.720 um apart, from y = 53.628 to 102.588 um
+(shape centres), with ``core_clk`` at y = 74.508 um (run P19).
 
 Scan
 ----
@@ -997,38 +1001,38 @@ Scan
 The chains keep their ports and their number: two per partition and 11 at
 the top, chains 8 and 9 on ``core_clk`` and 10 on ``hclk``. Their order is
 new: each clock's flops follow its tree, and lockup latches (DLLx1,
-transparent while the launch clock is low) stand on the few links whose
-clock paths part two or more levels up (3 in the partition in RH2, 11 at
-the top in T24). A lockup passes the shifted bit half a cycle after the
-launch edge, so a chain still shifts one bit a cycle and keeps its length
-in flops. The chains hold 5,168 and 5,168 flops in the partition, as in release
-1.1, and 4,454, 4,453 and 674 in chains 8, 9 and 10 at the top, as in
-release 1.1's ECO'd top (T24).
-Each chain port of both levels has one buffer beside its pin (BUFx2 where
-the flow adds it), the only load of ``scan_in[i]`` and the only driver of
-``scan_out[i]``.
+transparent while the launch clock is low) stand on the links whose clock
+paths part two or more levels up with negative hold slack (3 in the
+partition, 23 at the top). A lockup passes the shifted bit half a cycle
+after the launch edge, so a chain still shifts one bit a cycle and keeps
+its length in flops. On R10's final netlists the partition's chains hold
+5,168 flops each and the top's chains 8, 9 and 10 hold 4,454, 4,454 and 679
+flops; chain 10 returns its pattern inverted and the others true (the
+interface specification, section Scan and test). Each chain port of both
+levels has one buffer beside its pin, the only load of ``scan_in[i]`` and
+the only driver of ``scan_out[i]``.
 
 Spare cells
 -----------
 
 Both levels carry groups of 17 spare cells (specification, section Release
 2.0, Spare cells): 25 groups in each partition on a 32 um pitch, every
-register within 36 um of a group (worst 31.0 um in RH2), and 22 at the top
-on a 60 um pitch, every register within 60 um. At the top no group stands
-within 10 um of a partition's pins, where the tracks belong to the pins'
-nets. Their inputs are tied to the group's TIELO and their outputs are
-open. To use a cell, an ECO releases its hold (dont_touch) and the tie
-net's, disconnects the input from the tie and routes the new nets; the
-flop's clock must be brought from a nearby leaf. The tables are the
-listings that ``scripts/spare_check.tcl`` writes, each with the group's
-centroid in um and its cells.
+register within 36 um of a group, and 21 at the top on a 60 um pitch, every
+register within 60 um. At the top no group stands within 10 um of a
+partition's pins, where the tracks belong to the pins' nets. Their inputs
+are tied to the group's TIELO and their outputs are open. To use a cell, an
+ECO releases its hold (dont_touch) and the tie net's, disconnects the input
+from the tie and routes the new nets; the flop's clock must be brought from
+a nearby leaf. The tables are the listings that ``scripts/spare_check.tcl``
+wrote on R10's final databases, each with the group's centroid in um and
+its cells.
 
-.. csv-table:: Spare groups, partition (run RH2, routed)
-   :file: ../runs/reports/spares_vbe_part_rh2.csv
+.. csv-table:: Spare groups, partition (run R10, final database)
+   :file: ../runs/reports/spares_vbe_part_r10.csv
    :header-rows: 1
    :widths: 10 8 8 74
 
-.. csv-table:: Spare groups, top (run T25, placed)
-   :file: ../runs/reports/spares_vbe_top_t25.csv
+.. csv-table:: Spare groups, top (run R10, final database)
+   :file: ../runs/reports/spares_vbe_top_r10.csv
    :header-rows: 1
    :widths: 10 8 8 74
