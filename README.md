@@ -39,13 +39,13 @@ passes on the final database, with the mended chain-order step, and so do
 its bench (16 of 16), gate-level runs, coverage, mutants, LVS, routing and
 IR. The distributor path that failed before passes. R10 was stopped in the
 top's DRC, the last sign-off check to report, so the top's DRC, flat IR and
-power by group were not run on this layout. Our own checks in R10
+power by group were not run on this layout. The own checks that R10 ran
 pass but flat timing: core_clk skew 105.5 ps at SS (limit 100, from 124.0 ps
 on T29's final database before the round) and the same setup miss. A second
 ECO round that cut the wide leaf into groups, each with a copy of the leaf
 buffer on the same input net, made it worse in release run R11 (flat skew
 146.1 ps, flat hold -46.1 ps at FF), was stopped and is not in the flow
-(record R10). The last finished and signed-off
+(record `runs/r10_release.rst`, section R11). The last finished and signed-off
 layout is release 1.1's, at commit a1e3f82 (run R2), and release 1.1 stays
 the release that is handed off.
 
@@ -124,6 +124,8 @@ and are estimates. Release 1.1's figures are in its record R2.
   spread over 156 um of the north channel; it needs a buffer level of its
   own or its registers placed together. The setup miss runs through two
   hold buffers of the ECO round.
+- Not run on release 2.0's final top: the top's DRC (R10 was stopped in
+  it), flat IR and power by group.
 - The release run reused the stages built by development runs P19 (the
   partition, from an empty build folder) and T29 (the top from synthesis),
   because their inputs had not changed; no single run has built release
