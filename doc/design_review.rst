@@ -489,7 +489,9 @@ placed in run T24), with only the requirements beside them.
      - Separate power goals for the partition (59.53 mW) and the top's own
        cells and SRAMs (30.52 mW), 1.1's figures in each mode as baselines.
      - power_groups.py on both levels (runs/reports/power_groups_r11.txt
-       for release 1.1); open for release 2.0
+       for release 1.1); release 2.0 on run R10's databases: partition
+       58.30 mW, the top's own cells and SRAMs 29.89 mW
+       (runs/reports/power_groups_vbe_*_r10.txt)
    * - R4
      - Building 2.0 in 1.1's folders would overwrite the views, GDS and
        start database that 1.1's configurations read.
@@ -504,7 +506,9 @@ placed in run T24), with only the requirements beside them.
      - medium
      - A budget for each stage from measured times (specification, section
        Release 2.0, Run time), 12 threads, two top ECO rounds.
-     - open: the release run and its rehearsal
+     - the release runs R10 and R11 (runs/r10_release.rst) and the
+       specification's measured times: at least 5 h 53 min from an empty
+       build folder, which no run has yet done
    * - V1
      - The tree-order walk is cut into equal chains, so a chain's first and
        last flops are wherever the cut falls. In the partition the port
@@ -515,8 +519,8 @@ placed in run T24), with only the requirements beside them.
      - Run the chain order before the port register step in the
        partition; measure the links that cross between levels again on
        2.0's databases.
-     - open: in the flow for the next partition run; sign-off's port
-       skew on vbe_part_r2 and vbe_top_r2
+     - closed: sign-off's port skew in run R10, partition 5.2 ps, top
+       27.5 ps in func (limit 42.1) and 43.1 ps in shift (limit 500)
    * - V2
      - Chains 8 to 10 could join the core_clk and hclk walks in one chain,
        whose junction link no lockup covers.
@@ -548,8 +552,9 @@ placed in run T24), with only the requirements beside them.
        capacitance or fanout limit on it cannot be repaired.
      - medium
      - Sign-off's electrical check on both levels decides.
-     - partition: signoff electrical on vbe_part_r2 passes (run P19, 13
-       of 13 items); top: open, signoff electrical on vbe_top_r2
+     - closed: the partition's electrical check passes (runs P19 and R10,
+       13 of 13 items); at the top (R10) capacitance and the port buffers
+       pass, and its one failing item is a data slew pin elsewhere
    * - V6
      - The width-only shrink takes 380 um2 from the central band too, and a
        4.61 um height cut gives a smaller top (170,467 against 171,133 um2)
@@ -569,7 +574,8 @@ placed in run T24), with only the requirements beside them.
      - medium
      - The section gives the expected saving by group from release 1.1's
        breakdown, to be measured in the same window.
-     - open: power_groups.py on release 2.0's sign-off runs
+     - power_groups.py on run R10's databases
+       (runs/reports/power_groups_vbe_*_r10.txt)
    * - V8
      - The top's channels were misdescribed: the 10 um channels lie between
        partitions 0 and 1 and between 2 and 3, and the centre region holds
@@ -584,9 +590,11 @@ placed in run T24), with only the requirements beside them.
      - low
      - Corrected in the section; the final counts come from release 2.0's
        final databases.
-     - cell_classes.tcl on the final databases (open)
+     - cell_classes.tcl on run R10's final databases (the top: 323
+       scan-link cells, 23 of them lockups)
    * - V10
      - The section gave no run-time budget.
      - low
      - Section Run time added.
-     - open: the release run
+     - the specification's Run time section gives the measured times of
+       T29 and R10

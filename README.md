@@ -39,7 +39,11 @@ passes on the final database, with the mended chain-order step, and so do
 its bench (16 of 16), gate-level runs, coverage, mutants, LVS, routing and
 IR. The distributor path that failed before passes. R10 was stopped in the
 top's DRC, the last sign-off check to report, so the top's DRC, flat IR and
-power by group were not run on this layout. The own checks that R10 ran
+power by group were not run in it; flat IR (worst rail 1.353% of VDD
+against 3%) and power by group (the top's own cells and SRAMs 29.89 mW
+against the goal of 30.52 mW, the partition 58.30 mW against 59.53 mW)
+pass when run after it on the same databases (`runs/reports/ir_flat_r10.txt`,
+`runs/reports/power_groups_vbe_*_r10.txt`). The own checks that R10 ran
 pass but flat timing: core_clk skew 105.5 ps at SS (limit 100, from 124.0 ps
 on T29's final database before the round) and the same setup miss. A second
 ECO round that cut the wide leaf into groups, each with a copy of the leaf
@@ -108,7 +112,8 @@ and are estimates. Release 1.1's figures are in its record R2.
 | Equivalence | final netlist against synthesis | both levels pass (top 6 of 6 items but the pending row, now removed) | R10, sign-off |
 | Scan | every chain shifts a pattern through | 2 partition chains of 5,168 flops; top chains 8, 9 and 10 of 4,454, 4,454 and 679 flops, each with one buffer at each port | R10, `make scan-shift` |
 | Power at the virus window | partition goal 59.53 mW | partition 58.3 mW; whole block 263.1 mW | R10, sign-off `power` |
-| Static IR drop | 0.6% partition, 1.8% top | partition 0.423% VDD, 0.373% VSS; top 0.922% on its worse rail | R10, sign-off `ir` |
+| Static IR drop | 0.6% partition, 1.8% top, 3% flat | partition 0.423% VDD, 0.373% VSS; top 0.922% on its worse rail; flat 1.353% VDD (u_part3), 1.090% VSS | R10, sign-off `ir`; `make ir-flat` after R10 |
+| Power by group | partition 59.53 mW, the top's own cells and SRAMs 30.52 mW | partition 58.30 mW; top's own 29.89 mW (SRAMs 12.49 mW) | R10's power, `make power-groups` after R10 |
 | SLVT share | at most 32% of cells | partition 17.5%, top 9.2%, block 16.3% | R10, `make layout-targets` |
 | Partition utilization | 52% to the whole percent | 52.01% | R10, `make layout-targets` |
 | Die area | release 2.0's outlines | partition 28,394 um2, top 170,492 um2 | R10, sign-off |
@@ -125,7 +130,8 @@ and are estimates. Release 1.1's figures are in its record R2.
   own or its registers placed together. The setup miss runs through two
   hold buffers of the ECO round.
 - Not run on release 2.0's final top: the top's DRC (R10 was stopped in
-  it), flat IR and power by group.
+  it). Flat IR and power by group ran after R10 on its databases, not
+  inside a release run.
 - The release run reused the stages built by development runs P19 (the
   partition, from an empty build folder) and T29 (the top from synthesis),
   because their inputs had not changed; no single run has built release
