@@ -41,7 +41,8 @@ mutants, LVS, routing and IR. The own checks pass but flat timing: skew
 miss. R10 was stopped at 16:29 UTC in the top's DRC, the last check of its
 sign-off to report, so that release run R11, which adds a second ECO round
 that cuts wide register leaves, had the cores; R10's flat IR and power by
-group did not run.
+group did not run. The layout picture ``runs/vbe_top_r2_r10.png`` is the
+final report's picture of R10's top.
 
 ::
 

@@ -53,6 +53,8 @@ buffer on the same input net, made it worse in release run R11 (flat skew
 layout is release 1.1's, at commit a1e3f82 (run R2), and release 1.1 stays
 the release that is handed off.
 
+![vbe_top of release 2.0 on run R10's final database (the final report's picture)](runs/vbe_top_r2_r10.png)
+
 **Release 1.2** is release 1.1's RTL with five repairs of the top, each
 where release 1.1 broke the interface specification (specification,
 section Release 1.2): an AHB-Lite transfer on the first two hclk edges
