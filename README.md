@@ -95,9 +95,10 @@ threads. ECO 1's metal change is kept outside the build and CI in
 ## Targets and results
 
 Release 2.0's figures, from release run R10 (`make signoff NUM_THREADS=12
-SIGNOFF_ARGS=--release SIGNOFF_RECORD=1 PART_SIGNOFF_JOBS=12`, record
-`runs/r10_release.rst`), which found the partition's stages up to date from
-run P19 and the top's from run T29 and laid nothing out again. Sign-off
+SIGNOFF_ARGS=--release SIGNOFF_RECORD=1 TOP_SIGNOFF_JOBS=11
+PART_SIGNOFF_JOBS=4`, record `runs/r10_release.rst`), which found the
+partition's stages up to date from run P19 and the top's up to its final
+stage from run T29, and ran the top's ECO round. Sign-off
 figures are on extracted parasitics, setup at the slow corner and hold at
 the corner named. Paths through the SRAMs rest on their typical-only views
 and are estimates. Release 1.1's figures are in its record R2.
