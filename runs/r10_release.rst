@@ -250,3 +250,18 @@ capture makes. R11 was stopped at 16:51 UTC before its sign-off; the round
 is taken out of the flow, and the build's final database of the top is the
 skew round's again. What the leaf needs is a buffer level of its own in
 front of the groups, or its 20 registers placed together.
+
+
+After R10, on its databases
+===========================
+
+The checks that R10 did not reach ran afterwards on the same final
+databases: the sign-off command's DRC on the top (``signoff run
+signoff/vbe_top_r2.toml --only drc -j 7``) passed, 3 of 3 items, on 344 of
+the die's 1,717 windows, with 942,494 markers in 19 rules that stock blocks
+break too, which it does not judge; flat IR passed, worst rail 1.353% of
+VDD in ``u_part3`` against 3% (``runs/reports/ir_flat_r10.txt``); power by
+group gives the partition 58.30 mW against its goal of 59.53 and the top's
+own cells and SRAMs 29.89 mW against 30.52
+(``runs/reports/power_groups_vbe_*_r10.txt``). None of these is part of a
+release run.
